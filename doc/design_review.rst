@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan of the store coalescing unit was reviewed before design work, from
+the requirements and the plan alone. The reviewers worked concrete cases
+through it: ordinary operation (O), limits, errors and mode changes (L), and
+the budgets (B). Every finding below came with a failing case, and the plan
+was fixed before the RTL. Where the test or run that covers a finding does
+not exist yet, the last column says planned.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and what covers it.
+
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1, B2
+     - The grouper makes one group a cycle, so a half-warp with a 32-byte
+       stride (eight groups) has its last group written at edge 12, and one
+       with a 64-byte stride at edge 20. The plan counted the 8-cycle bound
+       from entry into the grouper, not from accept.
+     - high
+     - The bound is stated from accept as ``4 + k`` edges for ``k`` groups, so
+       it holds for up to four groups. No pipeline at one group a cycle can do
+       better for more than eight, so the three spare cycles are not spent.
+       The integration notes give the figures to the owner of the store check.
+     - planned: testbench run for ``k`` = 1, 4, 5 and 16 asserting writes at
+       edges 5, 8, 9 and 20
+   * - O2
+     - About 196 flits of buffering hid a slow drain. At 0.91 flits a cycle
+       (32 credits over a 35-cycle round trip) the workload still printed 2.00
+       cycles per warp over 1,000 warps, while a long stream would run at 2.19.
+     - medium
+     - The workload withholds credits until the intake stalls, then returns
+       each credit 24 cycles after its flit and measures 4,000 warps with the
+       backlog full.
+     - planned: workload run against the throughput goal of at most 2.0
+   * - O3
+     - Lane 3 active with ``st_be[15:12]`` = 0 formed a group with an empty
+       mask. It evicted a live line, its own victim was never read and its
+       slot never freed. About 16 such stores hang the bank and every later
+       flush.
+     - high
+     - A lane takes part only if it is active and has a byte enable set. An
+       evicted entry with an empty mask frees its slot at once.
+     - planned: directed run with zero-enable lanes and a flush that must
+       complete, and a bank assertion that free and owned slots add up to 32
+   * - L1, B3
+     - The draft register-port limit named ``cfg_*``, which matched only the
+       ``cfg_clk`` pin. Every ``csr_*`` port fell to the 470 ps catch-all row,
+       4 ns looser than 45% of ``cfg_clk``.
+     - high
+     - The locked row names ``csr_*``.
+     - planned: early sign-off run and the constraint check at every landing
+   * - L2
+     - Register inputs were sampled straight into ``clk_core``. With the
+       request 0.1 ns and the address 4.4 ns after a ``cfg_clk`` edge, both
+       inside the budget, the synchronized request arrived 1.87 ns after the
+       core edge and the wrong register was written. The 0.937 ns crossing
+       bound also failed by 3.6 ns through the input delay.
+     - high
+     - Every ``csr_*`` input is captured in ``cfg_clk`` flops at the east edge.
+       Only the registered request is synchronized, and the registered address
+       and data cross as data qualified by it.
+     - planned: crossing check, and a testbench run with the register inputs
+       skewed across the budget
+   * - L3
+     - ``st_ready`` and ``l2w_valid`` stayed high at the first edge after
+       ``rst_core_n`` fell, so a store was taken into logic in reset and lost,
+       and the NoC stop was left one credit high. ``csr_ack`` could rise about
+       20 ns into a core reset for a write that the reset undid.
+     - high
+     - Both outputs fall at the first edge that sees the synchronized reset,
+       and the logic behind them is reset one edge later. A ``cfg_clk``
+       synchronizer of ``rst_core_n`` clears the acknowledge path. The minimum
+       reset is 4 ``cfg_clk`` plus 4 ``clk_core`` periods. This replaces the
+       asynchronous gating first chosen (second review, case 3).
+     - planned: each reset alone in mid-traffic, at the minimum length and in
+       every cycle of a register transfer, asserting ``st_ready``,
+       ``l2w_valid`` and ``csr_ack``
+   * - L4
+     - With 20 flits in the NoC stop, a 64-cycle ``rst_core_n`` reloaded 32
+       credits, and a flush then sent 26 flits into 12 free places.
+     - high
+     - ``rst_core_n`` is also the L2 link's reset, and the stop is reset with
+       it. The integration notes say so.
+     - planned: reset run in which the NoC stop model is reset with the core
+       and checks its own occupancy
+   * - L5
+     - A store accepted at the edge at which ``flush_req`` rose was still in
+       the grouper, placement or on the group bus when every bank reported
+       empty. ``flush_ack`` rose and the line stayed in its entry.
+     - high
+     - The intake accepts nothing while ``flush_req`` is high, and
+       ``flush_ack`` waits for the skid buffer, grouper, placement, group bus,
+       every bank and the drain to be empty.
+     - planned: flush runs with stores in every stage and with no credits
+   * - B1
+     - Two columns of four SRAMs with inward pins put the outer column's 800
+       pins and the 592 feedthrough bits on the M6 tracks over the inner
+       column, 1,376 against about 1,100.
+     - high
+     - One column of four along the outer edge, the other four in pairs at
+       the north and south edges, no pin edge facing a macro. The pairs stand
+       upright (second review, case 2).
+     - planned: placed congestion map and global-route overflow of the bank,
+       in CI's flow through global placement and in the first full pass
+   * - B4
+     - The locked cell ceilings (40,000 for the bank, 38,000 for the top) are
+       twice the estimates, so the size check passes a design far above the
+       plan.
+     - medium
+     - No change. The ceiling only bounds the size check, because synthesis
+       settings alone move the count by half. ``ENTRIES`` is set from the
+       first synthesis, and the count is reported against 20,000 and 19,000.
+     - planned: cell count of every synthesis in the run table
+   * - B5
+     - At 52% of the 4,800 um2 synthesized area the bank is 9,126 um2, and
+       scan, taps, SRAM hold buffers and repair add 8 to 24%, for a routed
+       utilization of 58 to 63%.
+     - medium
+     - The outline is sized from the routed area, about 10,700 um2
+       (84 x 127 um), and measured at the first full pass before RTL freeze.
+     - planned: utilization check on the routed bank
+
+
+Second review
+-------------
+
+A second review of the fixed plan found these five cases, and each changed
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - 1
+     - A one-group half-warp accepted one edge after a 16-group half-warp
+       waits for all sixteen groups and is written at edge 20, not 5. The
+       8-cycle bound did not say that it needs an empty intake.
+     - high
+     - The bound holds only from an empty skid buffer and an idle grouper.
+       The integration notes give the worst wait, and the interface
+       specification gives the exact formula behind queued half-warps.
+     - planned: testbench run of back-to-back multi-group half-warps asserting
+       the formula
+   * - 2
+     - Four SRAMs of each bank were planned rotated by 90 degrees at the north
+       and south edges. ASAP7 FinFET macros cannot be rotated, so the
+       placement is illegal.
+     - high
+     - Only R0, R180, MX and MY are used. The north and south SRAMs stand
+       upright with their pin edges toward the logic, and the floorplan check
+       rejects any other orientation.
+     - planned: floorplan check of the placed bank in CI
+   * - 3
+     - ``st_ready``, gated by an asynchronously cleared reset flop, fell at the
+       moment ``rst_core_n`` was asserted, anywhere in the cycle. It could
+       change inside the setup window of the load-store unit's flop, so the
+       two sides could disagree on whether a store was taken.
+     - high
+     - Reset assertion is synchronized into ``clk_core``. ``st_ready`` and
+       ``l2w_valid`` are plain flops that fall at a clock edge, and the logic
+       behind them is reset one cycle later. The minimum reset length covers
+       these cycles.
+     - planned: reset runs asserting that both outputs change only at clock
+       edges, and the crossing check of the reset synchronizers
+   * - 4
+     - A write of 32 to ``CREDIT_INIT`` with 20 flits in the NoC stop let the
+       unit send 32 more into 12 free places. Had the write changed only the
+       register, it would have had no effect until the next reset.
+     - high
+     - The write takes effect on the register and the live count only while
+       no flit is outstanding and the drain FIFO is empty. Otherwise it is
+       ignored. ``rst_core_n`` restores 32.
+     - planned: directed run writing ``CREDIT_INIT`` with flits outstanding
+       and with the link idle, checked by read-back and by the NoC stop
+       model's occupancy
+   * - 5
+     - The top's static IR-drop check had no power figure for the four banks,
+       so the top's 1.5% would have been judged with the banks drawing
+       nothing.
+     - medium
+     - The top's sign-off counts each bank at the power of its own sign-off
+       run, drawn at its M6 supply pins, which is the sign-off command's
+       default for a hardened block. The integration notes state it.
+     - planned: IR-drop check of the top in the first full sign-off run

@@ -1,0 +1,314 @@
+Store coalescing unit
+=====================
+
+The store coalescing unit (``scu``) sits beside the L1 of one SM. It takes
+half-warp stores from the load-store unit, merges them by 128-byte line in
+four write-combining banks, and sends the written bytes of evicted lines to the
+L2 over a credit link. It also carries the SM's 544-bit L2 read-return bus
+through two register stages. We build it on ASAP7 at 937 ps (``clk_core``) as
+four hardened copies of one bank partition (``scu_bank``) and a top, with 41
+``fakeregfile_64x64`` SRAMs and about 99,000 placed cells.
+
+What is seen at the ports and registers, with every rule a testbench checks,
+is given in the interface specification. This note covers how the unit is
+built and why its sizes are what they are.
+
+
+Units and pipeline
+------------------
+
+One half-warp is accepted per cycle at most, and the grouper turns it into one
+group a cycle, one group per 64-byte half-line that its lanes touch. A
+coalesced warp is two groups, so it takes two cycles.
+
+===== ================== ========= ===================================================
+stage unit               level     work
+===== ================== ========= ===================================================
+I     intake             top       two-entry skid buffer, ``st_ready`` from a flop,
+                                   lane participation and the 120 half-line address
+                                   compares of the 16 lanes
+G     grouper            top       leader is the lowest lane not yet grouped, group
+                                   mask from the compares, remaining-lane update in
+                                   one cycle
+P     placement          top       16 words of 4 bytes, the highest lane of the group
+                                   wins each byte, 512-bit data and 64-bit byte mask
+T     group bus          top, bank 608 bits broadcast to the banks with one valid per
+                                   bank, captured in the bank's input register
+M     match, allocate    bank      compare with every tag, a hit ORs the mask in, a
+                                   miss takes a free entry or evicts the oldest, tags
+                                   and masks update in the same cycle
+W     SRAM write         bank      row = slot x 2 + half, byte mask widened to the
+                                   bit mask of the eight SRAMs
+===== ================== ========= ===================================================
+
+A single-group half-warp accepted at edge 0 is written at edge 5, and one of
+``k`` groups has its last group written at edge ``4 + k``. The load path's
+store check assumes a write within 8 cycles of accept, which therefore holds
+for ``k`` up to 4 from an empty skid buffer and idle grouper. No pipeline at
+one group a cycle can meet 8 cycles for ``k`` over 8, so we spend none of the
+three spare cycles on repeater stages. The wait behind queued half-warps and
+the formula the testbench asserts are in the interface specification.
+
+The match-to-allocate loop of stage M stays in one cycle. The two halves of a
+coalesced warp reach the same entry on consecutive cycles, and the second must
+see the tag and mask that the first wrote.
+
+
+Bank
+----
+
+Each bank holds ``ENTRIES`` write-combining entries. An entry is a valid bit,
+a 31-bit tag, a 128-bit byte mask and a 5-bit slot number, all in flops, and
+each entry has its own clock gate.
+
+* Slots. The eight SRAMs form 64 rows of 64 bytes, which is 32 line slots. An
+  entry owns one slot. An evicted line keeps its slot until the drain has read
+  it, so a miss never waits for a read. A free-slot bitmap offers the next slot
+  one cycle before it is needed.
+* Victim queue. A FIFO of slot, tag and mask. A victim may be read only after
+  every write to its slot has left stage W. An evicted entry with an empty mask
+  frees its slot at once and is not queued.
+* Drain read. On a grant the bank reads one row and presents the half-line
+  from flops. Half-lines with an empty mask are skipped, and the slot is freed
+  after its last read.
+* Backpressure. ``grp_ready`` is a flop. It is low unless the bank has a free
+  slot and victim-queue room for every group that may already be between G and
+  M (``GRP_INFLIGHT``), so a launched group is never dropped or stalled.
+* Flush. While ``flush_req`` is high every valid entry is evicted.
+* Feedthrough. 592 bits from ``ft_in`` to ``ft_out`` through buffers. In the
+  west banks they carry eight intake lanes each from the west die edge to the
+  spine (see Floorplan). In the east banks the inputs are tied low and the
+  outputs left open.
+
+Fewer entries do not change the throughput. They only send more partial lines
+to the L2.
+
+
+Drain
+-----
+
+A round-robin arbiter grants one half-line read a cycle over the four banks'
+victim requests, following the grant rule of the bank ports. Flits go into a
+64-deep FIFO of nine SRAMs (eight for data, one for the byte mask), with the
+half-line addresses in a flop FIFO beside it. The read side sends one flit a
+cycle on the L2 link while a credit is available.
+
+The drain must sustain one flit a cycle. A stream of coalesced warps to
+distinct lines evicts one full line, two flits, every two cycles, so any
+bubble in arbitration, SRAM read or credit handling lowers the intake rate once
+the slots fill. Flits of one line leave in order, and a line evicted twice
+leaves in eviction order, because a line always maps to one bank and each
+bank's victims are read in queue order.
+
+``rst_core_n`` is also the reset of the L2 link. A core reset alone with flits
+still in the NoC stop would otherwise reload 32 credits against a partly full
+stop and overflow it.
+
+
+Register port and clocking
+--------------------------
+
+The register port runs on ``cfg_clk`` (10 ns), asynchronous to ``clk_core``.
+Every ``csr_*`` input is first captured in ``cfg_clk`` flops at the east edge.
+The registered request crosses into ``clk_core`` through a two-flop
+synchronizer (``scu_sync``). The registered address, write data and write
+enable cross as data qualified by it, held stable while the request is up, and
+the crossing is bounded at 0.937 ns. The acknowledge returns through a
+synchronizer into ``cfg_clk``, where ``csr_ack`` and ``csr_rdata`` come from
+flops. The registers themselves are ``clk_core`` flops.
+
+Both resets are asserted asynchronously and synchronized into their own clock
+for assertion and release. The core's port flops (``st_ready``, ``l2w_valid``)
+see the synchronized reset one edge before the rest of the core, so every port
+changes at a clock edge and none accepts a transfer while the logic behind it
+is in reset. A ``cfg_clk`` synchronizer of ``rst_core_n`` clears the
+acknowledge path. The minimum reset length and its derivation are in the
+interface specification.
+
+Every flop outside the synchronizers resets synchronously or not at all,
+because no ASAP7 scan flop has an asynchronous reset. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``scu_clock_gate``, with the test enable from
+``scan_en``. In the shift mode both clocks run at 5 ns, and ``test_mode`` holds
+the internal resets inactive.
+
+
+Floorplan
+---------
+
+::
+
+                 north: L2 write, rret_in
+        +--------+---------------+--------+
+        | bank0  |     spine     | bank1  |
+        |  NW    | drain, SRAMs  |  NE    |
+        |        | rret stage 1  |        |
+      W +--------+ intake, G, P  +--------+ E  csr, flush,
+        | bank2  | group bus     | bank3  |    cfg_clk
+        |  SW    | rret stage 2  |  SE    |
+        |        |               |        |
+        +--------+---------------+--------+
+                 south: rret_out, clk_core, test
+
+* The four partitions stand in a 2x2 arrangement around a north-south spine of
+  top logic. Each is 1.5:1 tall. The channel between the north and south
+  partitions is at most 12 um wide.
+* Store intake pins are on the west edge, the L2 write on the north, the
+  register port and flush on the east. The read-return bus enters north and
+  leaves south. ``clk_core`` and the scan ports are on the south edge.
+* The east banks are the west design mirrored about the y axis, so every
+  bank's inner edge, with the group and victim pins, faces the spine.
+* In each bank four SRAMs stand in one column along the outer edge. The other
+  four stand upright in pairs at the north and south edges, back to back, with
+  their pin edges facing the logic on either side. No pin edge faces another
+  macro.
+* SRAMs are placed only in R0, R180, MX and MY. ASAP7 FinFET macros cannot be
+  rotated by 90 degrees, so the column SRAMs are mirrored to turn their pin
+  edge toward the logic, and the floorplan check rejects any other
+  orientation.
+* The pass-through registers sit about a third of the height from the north
+  and from the south edge. The drain and its nine SRAMs sit at the north end
+  of the spine, under the L2 write pins.
+* Layers: banks M1 to M6 with supply pins on M6, top signals M1 to M7 (M7 is
+  the only signal layer over the banks), top power grid on M8 and M9.
+
+West intake
+~~~~~~~~~~~
+
+The intake has 1,202 bits at the west edge (608 address, 512 data, 64 byte
+enable, 16 active, valid and ready). Only the 12 um channel between the west
+banks reaches the spine without crossing a partition. Its horizontal tracks
+are about 311 on M2 (seven per 270 nm row), 250 on M4 (48 nm) and 187 on M6
+(64 nm), so about 750 in all, well short of the intake. We therefore carry
+eight lanes (592 bits) through each west bank on its feedthrough and route the
+other 18 bits in the channel.
+
+The feedthrough crosses the bank's outer SRAM column on M6, because M1 to M4
+are blocked over the macros and M5 runs vertically. The column is 112 um tall,
+which gives 1,750 M6 track positions, and we count on about 1,100 free after
+the bank's M6 supply straps. The 592 bits take about half. A second SRAM column
+would add the 800 pins of its macros to the same M6 tracks and overflow them.
+
+Spine
+~~~~~
+
+The spine is about 90 um wide, which follows from a near-square die (aspect
+0.9 to 1.1) around two 84 um banks. Its vertical tracks are about 2,500 on M3,
+1,875 on M5 and 1,406 on M7. The heaviest cross-section, at the middle of the spine,
+carries the 544 pass-through bits and the two south victim buses of 609 bits,
+about 1,760 bits or a third of the tracks. The low utilization of the spine is
+spent on these buses and on the 608-bit group bus toward the four inner edges.
+
+
+Power plan
+----------
+
+The top grid is on M8 and M9 and is fed from a bump array on M9. Its M8 straps
+drop through stacked vias onto the M6 supply pins of the banks and onto the
+top's own straps, which feed the standard-cell rails of the spine. Each bank
+has its own grid up to M6.
+
+The static IR drop may be 2% of the supply in all. We give 0.5% to the inside
+of a bank, from its M6 pins to its cells, and 1.5% to the top, from the bumps
+to the bank pins and the top cells. The drops of the two levels add, so the
+split must hold at each level separately. A bank is small and carries only its
+own current, while the top's straps carry the whole unit's current, hence the
+larger share. Each SRAM counts at 1.2 mW. In the top's IR check each bank is
+counted at the power of its own sign-off run, drawn at its M6 supply pins.
+
+
+Sizes and margins
+-----------------
+
+Bank outline
+~~~~~~~~~~~~
+
+The 52% utilization is that of the routed bank, so the outline is sized from
+the routed area, not the synthesized one. About 4,800 um2 of synthesized
+cells and SRAMs (the eight SRAMs are 1,873 um2 of it) grow to about
+5,550 um2 with scan, taps, the clock tree, repair and SRAM hold buffers. At
+52% that is about 10,700 um2, which at 1.5:1 is about 84 x 127 um. The first
+full pass measures the routed area, and the outline is frozen at RTL freeze.
+
+Die
+~~~
+
+Two banks and the spine give a width of about 84 + 90 + 84, and two banks and
+a channel of 11 to 12 um a height of about 127 + 12 + 127. The die is about
+260 x 265 um.
+
+Timing
+~~~~~~
+
+Setup is timed at SS, 0.63 V, 100 C with 5% OCV and 28 ps of uncertainty,
+hold at FF with 8 ps. The SRAM has only a typical view, so its arcs carry a
+10% derate and figures that rest on it are estimates. Placed setup slack must
+be at least 70 ps and post-tree slack at least 35 ps, from one flow script set
+for both levels.
+
+The port budgets leave the following inside the unit.
+
+================================== ============ ================
+path                               port budget  left for the unit
+================================== ============ ================
+intake and flush input to flop     330 ps       579 ps
+flop to ``st_ready``, flush, L2    470 ps       439 ps
+``rret_in`` to pass-through stage  470 ps       439 ps
+pass-through stage to ``rret_out`` 375 ps       534 ps
+register port                      45% of 10 ns 5.47 ns
+================================== ============ ================
+
+Every boundary path between top and bank is a full cycle from flop to flop:
+the group bus from the placement register to the bank's input register, the
+victim buses from the bank's output flops to the drain, and ``grp_ready`` and
+the victim requests into the top. After uncertainty and the placed margin each
+has 839 ps for clock-to-output, wire and setup. The longest is a south bank's
+victim bus to the drain at the north end of the spine, about 200 um.
+
+Throughput
+~~~~~~~~~~
+
+The intake and grouper run at one group a cycle and the drain at one flit a
+cycle. With 32 credits and a NoC stop that returns each credit 24 cycles after
+its flit, the credit loop is shorter than the credit count, so the drain is not
+credit-bound. A drain at 0.91 flits a cycle would still look like 2.00 cycles
+per warp over a short stream, because the banks and the drain FIFO buffer
+about 196 flits. The workload run therefore first withholds credits until the
+intake stalls, so that every slot and the drain FIFO are full, and then
+returns each credit 24 cycles after its flit. Over the next 4,000 warps it
+prints ``FIGURE cycles_per_warp X``, the cycles from the first to the last
+accepted half-warp, inclusive, divided by the warps. The specification's limit
+is 2.00.
+
+Entries
+~~~~~~~
+
+``ENTRIES`` may be 8 to 15, and 12 is planned. Each bank should come near
+20,000 cells and the top near 19,000. The count is set from the first
+synthesis and recorded in this table.
+
+========= ============ =========== =====================
+ENTRIES   bank cells   top cells   routed bank outline
+========= ============ =========== =====================
+12        not yet      not yet     not yet measured
+          synthesized  synthesized
+========= ============ =========== =====================
+
+Other limits
+~~~~~~~~~~~~
+
+SLVT cells may be at most 28% of each level. The generated technology set-up
+removes SLVT flops, the smallest buffers and inverters, and every cell but RVT
+and LVT from clock trees.
+
+
+Protocol models
+---------------
+
+Ordering is a main job of the unit, so two Murphi models come before the bank
+and drain RTL. One covers the flush handshake, the credit link and the victim
+reads as messages. The other follows the bank pipeline cycle by cycle with its
+entries, slots, victim queue and drain reads, and only the stalls and bypasses
+given here. They check that the last store to each byte wins, that the flits
+of a line leave in order, that no slot is reused before its drain read and
+that nothing deadlocks. ``make model`` runs them. Their sizes and what they
+leave out are stated in the models.
