@@ -17,8 +17,8 @@ module fakeregfile_64x64 (
   // of one row at one edge are caught whichever process runs first. They are
   // blocking assignments on purpose, to be seen within the same time step.
   /* verilator lint_off BLKSEQ */
-  time        read_time;
-  time        write_time;
+  realtime    read_time;
+  realtime    write_time;
   logic [5:0] read_row;
   logic [5:0] write_row;
   logic       read_seen;
@@ -33,10 +33,10 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_time = $time;
+      write_time = $realtime;
       write_row = waddr_in;
       write_seen = 1'b1;
-      if (read_seen && read_time == $time && read_row == waddr_in) begin
+      if (read_seen && read_time == $realtime && read_row == waddr_in) begin
         rdata_out <= 'x;
         $error("fakeregfile_64x64 %m: read and write of row %0d at one edge", waddr_in);
       end
@@ -46,10 +46,10 @@ module fakeregfile_64x64 (
   // READ PORT
   always @(posedge rclk) begin
     if (ren_in) begin
-      read_time = $time;
+      read_time = $realtime;
       read_row = raddr_in;
       read_seen = 1'b1;
-      if (write_seen && write_time == $time && write_row == raddr_in) begin
+      if (write_seen && write_time == $realtime && write_row == raddr_in) begin
         rdata_out <= 'x;
         $error("fakeregfile_64x64 %m: read and write of row %0d at one edge", raddr_in);
       end
