@@ -1,0 +1,49 @@
+# DESIGN
+export DESIGN_NAME = scu
+export DESIGN_NICKNAME = scu
+export PLATFORM = asap7
+include $(TECH_MK)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/scu_func.sdc
+export VERILOG_FILES = $(LEVEL_NETLIST)
+
+# LIBRARIES
+# Slow corner; the banks come in as the abstract and slow view of the placed bank
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(TECH_SRAM_LEF) $(BANK_VIEWS)/scu_bank.lef
+export ADDITIONAL_LIBS = $(TECH_SRAM_LIB) $(BANK_VIEWS)/scu_bank_slow.lib
+export GDS_ALLOW_EMPTY = fakeregfile.* scu_bank
+
+# FLOORPLAN
+# Width: two banks of 93.96 um, a spine of 90.40 um and 5.18 um at each side
+# for the port buffers of the intake bits that enter the west banks (three
+# steps of the 1.728 um grid on which the banks stay on track), 288.684 um
+# (5,346 sites). Height: two
+# banks of 140.94 um, a channel of 11.51 um and the margins that put every
+# bank on the M4 and M6 track grid, 297.54 um (1,102 rows). Aspect 0.97.
+export DIE_AREA = 0 0 288.684 297.54
+export CORE_AREA = 1.08 1.08 287.604 296.46
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scu/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu/macros.tcl
+export BANK_EDGE_MARGIN = 5.184
+export BANK_CHANNEL = 11.5
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1.08 0.54
+export PDN_TCL = $(PROJECT_ROOT)/flow/scu/grid.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scu/pins.tcl
+
+# ROUTING LAYERS
+# M7 is the only signal layer over the banks; M8 and M9 carry the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scu/global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_place.tcl
+export SCAN_TOP_CHAINS = clk_core {32 7} cfg_clk {39 1}
+export TNS_END_PERCENT = 100

@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The kit's M8 and M9 have no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+
+# STANDARD CELL GRID
+# Rails on M1 and M2 and straps on M5 in the spine and channels, fed from a
+# mesh on M8 and M9 over the whole die.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# Default via arrays between M8 and M9 break the kit's spacing rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANK GRID
+# M7 straps over each bank join its M6 supply pins to the M8 mesh. The
+# default M6 to M7 vias stand 34 nm apart, under the 45 nm that the deck asks.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells scu_bank -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
+
+# SRAM GRID
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8}

@@ -1,0 +1,46 @@
+# DESIGN
+export DESIGN_NAME = scu_bank
+export DESIGN_NICKNAME = scu_bank
+export PLATFORM = asap7
+include $(TECH_MK)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/scu_bank_func.sdc
+export VERILOG_FILES = $(LEVEL_NETLIST)
+
+# LIBRARIES
+# Slow corner for every step up to placement; RVT first for taps and fill
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(TECH_SRAM_LEF)
+export ADDITIONAL_LIBS = $(TECH_SRAM_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# FLOORPLAN
+# The first placement of the bank with ENTRIES = 12 held 6,353 um2 of cells
+# and SRAMs (4,480 um2 of cells after scan swap, taps and port buffers, and
+# 1,873 um2 of SRAMs). The clock tree, hold buffers at the SRAM inputs and on
+# the scan chains, and routing repair are expected to add about 500 um2, for
+# about 6,850 um2 routed. At 52% that needs 13,170 um2, and the 1.5:1 outline
+# on the row and site grid is 93.96 x 140.94 um (1,740 sites by 522 rows).
+export DIE_AREA = 0 0 93.96 140.94
+export CORE_AREA = 1.08 1.08 92.88 139.86
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu_bank/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1.08 0.54
+export PDN_TCL = $(PROJECT_ROOT)/flow/scu_bank/grid.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scu_bank/pins.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scu_bank/global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_place.tcl
+export SCAN_CHAINS = 8
+export TNS_END_PERCENT = 100

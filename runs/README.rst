@@ -1,0 +1,140 @@
+Runs
+====
+
+Every run below stops after detailed placement. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the SRAMs and
+28 ps of setup uncertainty, on placement parasitics and ideal clocks, so hold
+is shown only for reference. Nothing has been routed yet, so global-route
+overflow and DRC were not run. Area is that of cells and macros, and at the
+top it includes the four banks. Figures that rest on the SRAM's typical-only
+view or on the placed bank's views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst setup slack (ps)
+     - hold, ideal clock (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - bank-1
+     - scu_bank
+     - detailed placement
+     - 0
+     - 0
+     - +70.0 (no derates)
+     - +4.7
+     - not run
+     - not run
+     - 6,353 (62%)
+   * - bank-2
+     - scu_bank
+     - detailed placement
+     - 0
+     - 0
+     - +49.8
+     - +20.8
+     - not run
+     - not run
+     - 6,365 (50%)
+   * - bank-3
+     - scu_bank
+     - detailed placement
+     - 0
+     - 0
+     - +78.5
+     - +38.7
+     - not run
+     - not run
+     - 6,502 (51%)
+   * - bank-4
+     - scu_bank
+     - detailed placement
+     - 0
+     - 0
+     - +119.4
+     - +17.5
+     - not run
+     - not run
+     - 6,451 (51%)
+   * - top-1
+     - scu
+     - detailed placement
+     - -620.9
+     - -236,674
+     - -620.9
+     - -2.3
+     - not run
+     - not run
+     - 62,639
+   * - top-2
+     - scu
+     - detailed placement
+     - -161.4
+     - -7,969
+     - -161.4
+     - -8.7
+     - not run
+     - not run
+     - 62,259
+   * - top-3
+     - scu
+     - detailed placement
+     - -20.9
+     - -381
+     - -20.9
+     - -8.2
+     - not run
+     - not run
+     - 62,177
+   * - top-4
+     - scu
+     - detailed placement
+     - 0
+     - 0
+     - +32.1
+     - -1.4
+     - not run
+     - not run
+     - 62,114
+
+The records are :doc:`bank_outline`, :doc:`top_intake_buffers` and
+:doc:`delay_cells_in_repair`. The pictures ``scu_bank_placed.png`` and
+``scu_placed.png`` are of bank-4 and top-4.
+
+Cell counts at synthesis
+------------------------
+
+The bank was synthesized once for each of three values of ``ENTRIES``, with
+the parameter given to synthesis only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ENTRIES
+     - cells
+     - registers
+     - area with SRAMs (um2)
+   * - 8
+     - 18,219
+     - 8,792
+     - 5,102
+   * - 12
+     - 20,172
+     - 9,460
+     - 5,403
+   * - 15
+     - 22,042
+     - 9,961
+     - 5,653
+
+With ``ENTRIES`` = 12 the bank comes nearest the planned 20,000 cells. After
+the change of the technology set-up (see :doc:`delay_cells_in_repair`) the
+bank had 20,142 cells, SRAMs included. The top had 34,817 cells, of which
+34,804 are its own standard cells and the rest the four banks and nine
+SRAMs, against the planned 19,000.
