@@ -223,6 +223,12 @@ lines evicted from one bank, a line evicted twice    eviction order
 lines of different banks                             free, set by the drain's round-robin
 ==================================================== =======================================
 
+The drain grants one half-line read a cycle, round robin over the eligible
+banks in the order 0, 1, 2, 3, and flits leave in grant order. After a core
+reset bank 0 comes first. So when every bank presents its first victim in one
+cycle (a flush that evicts one line in each bank, say), the first flit after
+the reset comes from bank 0.
+
 A testbench that applies every flit's masked bytes to an L2 image in the order
 of arrival, and then flushes, must find the image equal to that of all
 accepted stores applied in order of acceptance, within a half-warp with the
