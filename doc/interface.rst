@@ -311,7 +311,9 @@ A write to ``CREDIT_INIT`` takes effect at the edge at which it is performed,
 on ``CREDIT_INIT`` and on the live count together, only if no flit is
 outstanding (the live count equals ``CREDIT_INIT``) and the drain is empty.
 Otherwise it is ignored, and a read shows the old value. The write is still
-acknowledged. A value of 0 stops the drain, and a flush then never completes.
+acknowledged. A write of 0 is ignored as well, because with no credit a
+flit would wait in the drain for ever, every later write would be refused and
+a flush would never complete.
 ``rst_core_n`` restores 32.
 
 ``BUSY`` is 1 while any accepted store has not yet been sent on the L2 link,
