@@ -86,7 +86,7 @@ var
   shadow: array [line_t] of array [half_t] of data_t;
   l2: array [line_t] of array [half_t] of data_t;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure ClearGroup(var g: Group);
 begin

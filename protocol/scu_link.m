@@ -70,7 +70,7 @@ var
   flush_seen: boolean;
   reset_used: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure ClearStore(var s: Store);
 begin
