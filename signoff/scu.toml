@@ -1,0 +1,70 @@
+include = "signoff/scu.limits.toml"
+design = "designs/scu.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/scu/synth/netlist.v"
+def = "$build/scu/final/scu.def"
+gds = "$build/scu/final/scu.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "scu_bank"
+lef = "$build/scu_bank/views/scu_bank.lef"
+gds = "$build/scu_bank/final/scu_bank.gds"
+lib = { slow = "$build/scu_bank/views/scu_bank_slow.lib", typical = "$build/scu_bank/views/scu_bank_typical.lib", fast = "$build/scu_bank/views/scu_bank_fast.lib" }
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, and the banks' chains are joined to the top's ports there, so the scan outputs are tied low in the RTL and in synthesis"
+
+# CROSSINGS
+# Shift mode only shifts the chains, which never cross clocks, so these are
+# the functional crossings.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at outside pins. rst_core_n enters only the two-flop synchronizers u_reset.u_core_sync (clk_core) and u_reset.u_core_cfg_sync (cfg_clk), and rst_cfg_n only u_reset.u_cfg_sync (cfg_clk)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cfg.request*"]
+reason = "the registered register-port request is a level of the four-phase handshake, held until the acknowledge returns, and enters clk_core only through the two-flop synchronizer u_csr_core.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cfg.address*", "u_csr_cfg.write*"]
+reason = "the registered address, write flag and write data are held by their cfg_clk flops while the request is high, and clk_core reads them only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_core.done*"]
+reason = "the acknowledge level rises after the access in clk_core and falls after the request falls, and enters cfg_clk only through the two-flop synchronizer u_csr_cfg.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.read_data*"]
+reason = "the read data is written in clk_core before the acknowledge level rises and held until the next request, and the csr_rdata flops load it only when the synchronized acknowledge has risen and csr_ack is still low"

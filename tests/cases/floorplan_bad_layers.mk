@@ -1,0 +1,4 @@
+# expect: MAX_ROUTING_LAYER is M7
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 1.08 0.54
+export SCAN_CHAINS = 8

@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M6
+export MACRO_PLACE_HALO = 1.08 0.54
+export SCAN_CHAINS = 8
