@@ -229,12 +229,20 @@ cells and SRAMs (the eight SRAMs are 1,873 um2 of it) grow to about
 52% that is about 10,700 um2, which at 1.5:1 is about 84 x 127 um. The first
 full pass measures the routed area, and the outline is frozen at RTL freeze.
 
+The first placement measured more. The placed bank holds about 6,350 um2 of
+cells and SRAMs before the tree, and we expect about 500 um2 more from the
+tree, the hold buffers and routing repair. At 52% the routed bank then needs
+about 13,170 um2, so the outline is 93.96 x 140.94 um (1,740 sites by 522
+rows). The routed bank must confirm it before RTL freeze.
+
 Die
 ~~~
 
 Two banks and the spine give a width of about 84 + 90 + 84, and two banks and
 a channel of 11 to 12 um a height of about 127 + 12 + 127. The die is about
-260 x 265 um.
+260 x 265 um on paper. With the measured bank outline, a spine of 90.4 um,
+a channel of 11.51 um and 5.18 um at each side for the intake port buffers,
+the die is 288.684 x 297.54 um (aspect 0.97).
 
 Timing
 ~~~~~~
@@ -283,15 +291,23 @@ Entries
 ~~~~~~~
 
 ``ENTRIES`` may be 8 to 15, and 12 is planned. Each bank should come near
-20,000 cells and the top near 19,000. The count is set from the first
-synthesis and recorded in this table.
+20,000 cells and the top near 19,000. The bank was synthesized at the slow
+corner with each of three values, and 12 came nearest, so it stays the
+default.
 
-========= ============ =========== =====================
-ENTRIES   bank cells   top cells   routed bank outline
-========= ============ =========== =====================
-12        not yet      not yet     not yet measured
-          synthesized  synthesized
-========= ============ =========== =====================
+========= ============ ========== ============================
+ENTRIES   bank cells   registers  cell and SRAM area (um2)
+========= ============ ========== ============================
+8         18,219       8,792      5,102
+12        20,172       9,460      5,403
+15        22,042       9,961      5,653
+========= ============ ========== ============================
+
+The counts include the eight SRAMs. With ``ENTRIES`` = 12 the top has 34,804
+standard cells of its own, far above the 19,000 estimate and below the 38,000
+ceiling. Most of the excess is in the intake, whose 120 address comparators
+of the two skid entries (about 5,500 cells) keep the compare out of the
+grouper's one-cycle loop, and in the drain's 64-entry address FIFO.
 
 Other limits
 ~~~~~~~~~~~~
