@@ -5,8 +5,8 @@ The plan of the store coalescing unit was reviewed before design work, from
 the requirements and the plan alone. The reviewers worked concrete cases
 through it: ordinary operation (O), limits, errors and mode changes (L), and
 the budgets (B). Every finding below came with a failing case, and the plan
-was fixed before the RTL. Where the test or run that covers a finding does
-not exist yet, the last column says planned.
+was fixed before the RTL. The last column names the test or run that
+covers each finding and its result, or says what has not run yet.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and what covers it.
@@ -34,8 +34,8 @@ First review
        it holds for up to four groups. No pipeline at one group a cycle can do
        better for more than eight, so the three spare cycles are not spent.
        The integration notes give the figures to the owner of the store check.
-     - planned: testbench run for ``k`` = 1, 4, 5 and 16 asserting writes at
-       edges 5, 8, 9 and 20
+     - latency bench (``make sim``): writes seen at edges 5, 8, 9 and 20
+       for ``k`` = 1, 4, 5 and 16, passing
    * - O2
      - About 196 flits of buffering hid a slow drain. At 0.91 flits a cycle
        (32 credits over a 35-cycle round trip) the workload still printed 2.00
@@ -44,7 +44,8 @@ First review
      - The workload withholds credits until the intake stalls, then returns
        each credit 24 cycles after its flit and measures 4,000 warps with the
        backlog full.
-     - planned: workload run against the throughput goal of at most 2.0
+     - workload run of the sign-off bench: 2.00 cycles a warp, goal
+       ``bench_cycles_per_warp`` passing
    * - O3
      - Lane 3 active with ``st_be[15:12]`` = 0 formed a group with an empty
        mask. It evicted a live line, its own victim was never read and its
@@ -53,15 +54,15 @@ First review
      - high
      - A lane takes part only if it is active and has a byte enable set. An
        evicted entry with an empty mask frees its slot at once.
-     - planned: directed run with zero-enable lanes and a flush that must
-       complete, and a bank assertion that free and owned slots add up to 32
+     - zero_enable run with a flush that completes, passing, and the bank's
+       slot-accounting assertion in every run
    * - L1, B3
      - The draft register-port limit named ``cfg_*``, which matched only the
        ``cfg_clk`` pin. Every ``csr_*`` port fell to the 470 ps catch-all row,
        4 ns looser than 45% of ``cfg_clk``.
      - high
      - The locked row names ``csr_*``.
-     - planned: early sign-off run and the constraint check at every landing
+     - early sign-off of both levels in CI, sdc check passing
    * - L2
      - Register inputs were sampled straight into ``clk_core``. With the
        request 0.1 ns and the address 4.4 ns after a ``cfg_clk`` edge, both
@@ -72,8 +73,9 @@ First review
      - Every ``csr_*`` input is captured in ``cfg_clk`` flops at the east edge.
        Only the registered request is synchronized, and the registered address
        and data cross as data qualified by it.
-     - planned: crossing check, and a testbench run with the register inputs
-       skewed across the budget
+     - registers run with skewed inputs, passing. The crossing check passed
+       on the placed top once, outside CI, and is pending for the routed
+       layout
    * - L3
      - ``st_ready`` and ``l2w_valid`` stayed high at the first edge after
        ``rst_core_n`` fell, so a store was taken into logic in reset and lost,
@@ -85,17 +87,18 @@ First review
        synchronizer of ``rst_core_n`` clears the acknowledge path. The minimum
        reset is 4 ``cfg_clk`` plus 4 ``clk_core`` periods. This replaces the
        asynchronous gating first chosen (second review, case 3).
-     - planned: each reset alone in mid-traffic, at the minimum length and in
-       every cycle of a register transfer, asserting ``st_ready``,
-       ``l2w_valid`` and ``csr_ack``
+     - resets runs (two seeds): each reset alone in mid-traffic at the
+       minimum length, both together, and in every cycle of a register
+       transfer, with assertions on ``st_ready``, ``l2w_valid`` and
+       ``csr_ack``, passing
    * - L4
      - With 20 flits in the NoC stop, a 64-cycle ``rst_core_n`` reloaded 32
        credits, and a flush then sent 26 flits into 12 free places.
      - high
      - ``rst_core_n`` is also the L2 link's reset, and the stop is reset with
        it. The integration notes say so.
-     - planned: reset run in which the NoC stop model is reset with the core
-       and checks its own occupancy
+     - resets runs, whose NoC stop model is reset with the core and checks
+       its own occupancy, passing
    * - L5
      - A store accepted at the edge at which ``flush_req`` rose was still in
        the grouper, placement or on the group bus when every bank reported
@@ -104,7 +107,8 @@ First review
      - The intake accepts nothing while ``flush_req`` is high, and
        ``flush_ack`` waits for the skid buffer, grouper, placement, group bus,
        every bank and the drain to be empty.
-     - planned: flush runs with stores in every stage and with no credits
+     - flush runs (two seeds) with stores in every stage and with no
+       credits, passing. The link model checks the same handshake
    * - B1
      - Two columns of four SRAMs with inward pins put the outer column's 800
        pins and the 592 feedthrough bits on the M6 tracks over the inner
@@ -113,8 +117,8 @@ First review
      - One column of four along the outer edge, the other four in pairs at
        the north and south edges, no pin edge facing a macro. The pairs stand
        upright (second review, case 2).
-     - planned: placed congestion map and global-route overflow of the bank,
-       in CI's flow through global placement and in the first full pass
+     - floorplan check of the placed bank in CI (passing). Global-route
+       overflow is not yet run
    * - B4
      - The locked cell ceilings (40,000 for the bank, 38,000 for the top) are
        twice the estimates, so the size check passes a design far above the
@@ -123,7 +127,7 @@ First review
      - No change. The ceiling only bounds the size check, because synthesis
        settings alone move the count by half. ``ENTRIES`` is set from the
        first synthesis, and the count is reported against 20,000 and 19,000.
-     - planned: cell count of every synthesis in the run table
+     - cell counts in the run table: bank 20,142, top 34,804 of its own
    * - B5
      - At 52% of the 4,800 um2 synthesized area the bank is 9,126 um2, and
        scan, taps, SRAM hold buffers and repair add 8 to 24%, for a routed
@@ -131,7 +135,8 @@ First review
      - medium
      - The outline is sized from the routed area, about 10,700 um2
        (84 x 127 um), and measured at the first full pass before RTL freeze.
-     - planned: utilization check on the routed bank
+     - placed outline 93.96 x 140.94 um at 50.6% (run bank-4). The routed
+       utilization is not yet measured
 
 
 Second review
@@ -157,8 +162,8 @@ the plan.
      - The bound holds only from an empty skid buffer and an idle grouper.
        The integration notes give the worst wait, and the interface
        specification gives the exact formula behind queued half-warps.
-     - planned: testbench run of back-to-back multi-group half-warps asserting
-       the formula
+     - latency bench: back-to-back half-warps of 16, 16, 16 and 1 groups
+       written at edges 20, 36, 52 and 53 as the formula gives, passing
    * - 2
      - Four SRAMs of each bank were planned rotated by 90 degrees at the north
        and south edges. ASAP7 FinFET macros cannot be rotated, so the
@@ -167,7 +172,8 @@ the plan.
      - Only R0, R180, MX and MY are used. The north and south SRAMs stand
        upright with their pin edges toward the logic, and the floorplan check
        rejects any other orientation.
-     - planned: floorplan check of the placed bank in CI
+     - floorplan check of the placed bank in CI (passing), seen to fail on
+       a rotated SRAM in tests/cases
    * - 3
      - ``st_ready``, gated by an asynchronously cleared reset flop, fell at the
        moment ``rst_core_n`` was asserted, anywhere in the cycle. It could
@@ -178,8 +184,8 @@ the plan.
        ``l2w_valid`` are plain flops that fall at a clock edge, and the logic
        behind them is reset one cycle later. The minimum reset length covers
        these cycles.
-     - planned: reset runs asserting that both outputs change only at clock
-       edges, and the crossing check of the reset synchronizers
+     - resets runs, passing. Both outputs come from plain flops, which the
+       crossing check of the routed top is to confirm (pending)
    * - 4
      - A write of 32 to ``CREDIT_INIT`` with 20 flits in the NoC stop let the
        unit send 32 more into 12 free places. Had the write changed only the
@@ -188,9 +194,9 @@ the plan.
      - The write takes effect on the register and the live count only while
        no flit is outstanding and the drain FIFO is empty. Otherwise it is
        ignored. ``rst_core_n`` restores 32.
-     - planned: directed run writing ``CREDIT_INIT`` with flits outstanding
-       and with the link idle, checked by read-back and by the NoC stop
-       model's occupancy
+     - registers run writing ``CREDIT_INIT`` with flits outstanding and with
+       the link idle, passing. The link model found that a write of 0
+       deadlocks the link, so such a write is ignored too
    * - 5
      - The top's static IR-drop check had no power figure for the four banks,
        so the top's 1.5% would have been judged with the banks drawing
@@ -199,4 +205,4 @@ the plan.
      - The top's sign-off counts each bank at the power of its own sign-off
        run, drawn at its M6 supply pins, which is the sign-off command's
        default for a hardened block. The integration notes state it.
-     - planned: IR-drop check of the top in the first full sign-off run
+     - not yet run: IR-drop check of the top in the first whole sign-off
