@@ -1,7 +1,8 @@
 # SYNTHESIS AND PLACEMENT OF BOTH LEVELS
 # A stage is redone only when the content of its inputs changes: each stage
 # keeps a hash of its inputs and settings in inputs.sha, which is rewritten
-# only when the hash differs.
+# only when the hash differs. The hash is taken once the inputs are built,
+# so a clean build does not redo a stage on the next call.
 
 FLOW_BUILD ?= $(BUILD)
 PROJECT_ROOT := $(abspath .)
@@ -9,9 +10,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILE_LIST))
 BANK_PARAMETERS ?=
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+TREE_SCRIPTS := flow/common/pre_tree.tcl flow/common/post_tree.tcl flow/common/scan_reorder.tcl flow/common/tree_constraints.tcl
+ROUTE_SCRIPTS := flow/common/global_route_layers.tcl flow/common/post_global_route.tcl flow/common/tree_constraints.tcl
+FINAL_SCRIPTS := flow/common/export_final.tcl flow/common/tree_constraints.tcl
+FLOW_COMMON := $(filter-out $(TREE_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard flow/common/*.tcl))
 
-.PHONY: synth-scu_bank place-scu_bank views-scu_bank synth-scu place-scu FORCE
+.PHONY: synth-scu_bank place-scu_bank cts-scu_bank route-scu_bank final-scu_bank views-scu_bank picture-scu_bank synth-scu place-scu FORCE
 .PRECIOUS: $(FLOW_BUILD)/%/technology/inputs.sha $(FLOW_BUILD)/%/technology/technology.mk
 FORCE:
 
@@ -33,7 +37,7 @@ $(FLOW_BUILD)/%/technology/technology.mk: $(FLOW_BUILD)/%/technology/inputs.sha
 # SYNTHESIS
 # $(1) level, $(2) parameters, $(3) extra Liberty files, $(4) black boxes
 define synth_rules
-$(FLOW_BUILD)/$(1)/synth/inputs.sha: FORCE
+$(FLOW_BUILD)/$(1)/synth/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/technology/technology.mk
 	$$(call refresh_stamp,$$@,$(RTL_FILE_LIST) $$(RTL_FILES) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(3),$(2))
 
 $(FLOW_BUILD)/$(1)/synth/netlist.v: $(FLOW_BUILD)/$(1)/synth/inputs.sha $(FLOW_BUILD)/$(1)/technology/technology.mk $(3)
@@ -50,7 +54,7 @@ comma := ,
 # placement, taps, grid, global placement, scan stitching, repair and
 # detailed placement.
 define place_rules
-$(FLOW_BUILD)/$(1)/place/inputs.sha: FORCE
+$(FLOW_BUILD)/$(1)/place/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/synth/netlist.v
 	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/synth/netlist.v constraints/$(1)_func.sdc $(FLOW_COMMON) $$(wildcard flow/$(1)/*) tools/flow.mk mk/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(2),)
 
 $(FLOW_BUILD)/$(1)/place/placed.odb: $(FLOW_BUILD)/$(1)/place/inputs.sha $(FLOW_BUILD)/$(1)/synth/netlist.v
@@ -90,17 +94,78 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_OPTIONS) \
 # until hold repair after the clock tree
 PLACE_DONT_USE := HB*
 
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+# Each stage starts from the saved database of the stage before, copied into
+# the flow's results under the name that the flow expects. The flow loads
+# both corners from the tree on. Behind the tree the constraints must count
+# port budgets from the mean clock arrival, so the later stages read the
+# committed file through flow/common/tree_constraints.tcl.
+layout_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# $(call layout_steps,LEVEL,STAGE,STEPS)
+layout_steps = $(call orfs,$(1)) BOTH_CORNERS=1 \
+    TREE_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/cts) ROUTE_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/route) \
+    $(3) >> $(FLOW_BUILD)/$(1)/$(2)/flow.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/$(2)/flow.log; exit 1; }
+
+define layout_rules
+$(FLOW_BUILD)/$(1)/cts/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/place/placed.odb
+	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/place/placed.odb constraints/$(1)_func.sdc $(TREE_SCRIPTS) flow/$(1)/config.mk tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk,)
+
+$(FLOW_BUILD)/$(1)/cts/cts.odb: $(FLOW_BUILD)/$(1)/cts/inputs.sha
+	mkdir -p $(call layout_results,$(1))
+	rm -f $(FLOW_BUILD)/$(1)/cts/flow.log
+	cp $(FLOW_BUILD)/$(1)/place/placed.odb $(call layout_results,$(1))/3_place.odb
+	cp constraints/$(1)_func.sdc $(call layout_results,$(1))/3_place.sdc
+	$$(call layout_steps,$(1),cts,do-4_1_cts do-4_cts)
+	cp $(call layout_results,$(1))/4_cts.odb $$@
+	@cat $(FLOW_BUILD)/$(1)/cts/summary.rpt
+
+$(FLOW_BUILD)/$(1)/route/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/cts/cts.odb
+	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/cts/cts.odb constraints/$(1)_func.sdc $(ROUTE_SCRIPTS) flow/$(1)/config.mk tools/flow.mk,)
+
+$(FLOW_BUILD)/$(1)/route/route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
+	mkdir -p $(FLOW_BUILD)/$(1)/route
+	rm -f $(FLOW_BUILD)/$(1)/route/flow.log
+	cp $(FLOW_BUILD)/$(1)/cts/cts.odb $(call layout_results,$(1))/4_cts.odb
+	cp flow/common/tree_constraints.tcl $(call layout_results,$(1))/4_cts.sdc
+	$$(call layout_steps,$(1),route,do-5_1_grt)
+	@cat $(FLOW_BUILD)/$(1)/route/global_route.rpt
+	cp flow/common/tree_constraints.tcl $(call layout_results,$(1))/5_1_grt.sdc
+	$$(call layout_steps,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(call layout_results,$(1))/5_route.odb $$@
+
+$(FLOW_BUILD)/$(1)/final/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/route/route.odb
+	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/route/route.odb constraints/$(1)_func.sdc $(FINAL_SCRIPTS) flow/$(1)/config.mk tools/flow.mk,)
+
+$(FLOW_BUILD)/$(1)/final/$(1).odb: $(FLOW_BUILD)/$(1)/final/inputs.sha
+	mkdir -p $(FLOW_BUILD)/$(1)/final
+	rm -f $(FLOW_BUILD)/$(1)/final/flow.log
+	cp $(FLOW_BUILD)/$(1)/route/route.odb $(call layout_results,$(1))/5_route.odb
+	cp flow/common/tree_constraints.tcl $(call layout_results,$(1))/5_route.sdc
+	$$(call layout_steps,$(1),final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$$(call orfs,$(1)) BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/final) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/export_final.tcl run > $(FLOW_BUILD)/$(1)/final/export.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/$(1)/final/export.log; exit 1; }
+	cp $(call layout_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final/$(1).gds
+	@cat $(FLOW_BUILD)/$(1)/final/summary.rpt
+endef
+
 # BANK VIEWS
-# Abstract and timing views of the placed bank, one session per corner
+# Abstract and timing views of the bank for the top, one session per corner.
+# They are taken from the routed bank with its extracted wires once that
+# exists, and from the placed bank before.
 BANK_VIEWS_DIR := $(FLOW_BUILD)/scu_bank/views
 BANK_TECH := $(FLOW_BUILD)/scu_bank/technology/technology.mk
+BANK_ROUTED := $(wildcard $(FLOW_BUILD)/scu_bank/final/scu_bank.odb)
+BANK_VIEW_DB := $(if $(BANK_ROUTED),$(FLOW_BUILD)/scu_bank/final/scu_bank.odb,$(FLOW_BUILD)/scu_bank/place/placed.odb)
+BANK_VIEW_SPEF := $(if $(BANK_ROUTED),$(abspath $(FLOW_BUILD)/scu_bank/final/scu_bank.spef))
 
-$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank.lef: $(FLOW_BUILD)/scu_bank/place/placed.odb flow/scu_bank/views.tcl
+$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank.lef: $(BANK_VIEW_DB) flow/scu_bank/views.tcl
 	mkdir -p $(BANK_VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/scu_bank_func.sdc > $(BANK_VIEWS_DIR)/views.sdc
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner VIEW_OUTPUT=$(abspath $(BANK_VIEWS_DIR)) VIEW_DB=$(abspath $(FLOW_BUILD)/scu_bank/place/placed.odb) \
-	    VIEW_SDC=$(abspath $(BANK_VIEWS_DIR)/views.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_CORNER=$$corner VIEW_OUTPUT=$(abspath $(BANK_VIEWS_DIR)) VIEW_DB=$(abspath $(BANK_VIEW_DB)) \
+	    VIEW_SPEF=$(BANK_VIEW_SPEF) VIEW_SDC=$(abspath $(BANK_VIEWS_DIR)/views.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    VIEW_LIBS="$$(sed -n "s/^TECH_LIBS_$${corner^^} := //p" $(BANK_TECH)) $$(sed -n 's/^TECH_SRAM_LIB := //p' $(BANK_TECH))" \
 	    $(PNR) $(PNR_OPTIONS) flow/scu_bank/views.tcl > $(BANK_VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(BANK_VIEWS_DIR)/$$corner.log; exit 1; }; \
@@ -112,10 +177,27 @@ views-scu_bank: $(BANK_VIEWS_DIR)/scu_bank_slow.lib
 BANK_VIEW_LIBS = $(FLOW_BUILD)/scu_bank/views/scu_bank_slow.lib
 $(eval $(call synth_rules,scu_bank,$(BANK_PARAMETERS),))
 $(eval $(call place_rules,scu_bank,))
+$(eval $(call layout_rules,scu_bank))
 $(eval $(call synth_rules,scu,,$(BANK_VIEW_LIBS),scu_bank))
 $(eval $(call place_rules,scu,$(BANK_VIEW_LIBS) $(FLOW_BUILD)/scu_bank/views/scu_bank.lef))
 
 synth-scu_bank: $(FLOW_BUILD)/scu_bank/synth/netlist.v
 place-scu_bank: $(FLOW_BUILD)/scu_bank/place/placed.odb
+cts-scu_bank: $(FLOW_BUILD)/scu_bank/cts/cts.odb
+route-scu_bank: $(FLOW_BUILD)/scu_bank/route/route.odb
+final-scu_bank: $(FLOW_BUILD)/scu_bank/final/scu_bank.odb
 synth-scu: $(FLOW_BUILD)/scu/synth/netlist.v
 place-scu: $(FLOW_BUILD)/scu/place/placed.odb
+
+# PICTURE OF THE ROUTED BANK
+# In 32 colours, which keeps the file small enough to commit
+BANK_PICTURE := $(FLOW_BUILD)/scu_bank/final/scu_bank.png
+
+$(BANK_PICTURE): $(FLOW_BUILD)/scu_bank/final/scu_bank.odb flow/common/picture.tcl
+	PICTURE_LEFS="$$(sed -n 's/^TECH_\(LEF\|CELL_LEFS\|SRAM_LEF\) := //p' $(BANK_TECH))" \
+	    PICTURE_DEF=$(FLOW_BUILD)/scu_bank/final/scu_bank.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/common/picture.tcl > $(FLOW_BUILD)/scu_bank/final/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/scu_bank/final/picture.log; exit 1; }
+	convert $@ -colors 32 PNG8:$@
+
+picture-scu_bank: $(BANK_PICTURE)

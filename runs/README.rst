@@ -1,13 +1,14 @@
 Runs
 ====
 
-Every run below stops after detailed placement. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the SRAMs and
-28 ps of setup uncertainty, on placement parasitics and ideal clocks, so hold
-is shown only for reference. Nothing has been routed yet, so global-route
-overflow and DRC were not run. Area is that of cells and macros, and at the
-top it includes the four banks. Figures that rest on the SRAM's typical-only
-view or on the placed bank's views are estimates.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates on cells
+and nets, 10% on the SRAMs and 28 ps of setup uncertainty. Runs that stop
+after detailed placement are timed on placement parasitics and ideal clocks,
+so their hold is shown only for reference. Routed runs show hold at the fast
+corner (FF) on propagated clocks, and their final figures come from the
+flow's own extraction. Area is that of cells and macros, and at the top it
+includes the four banks. Figures that rest on the SRAM's typical-only view or
+on the placed bank's views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +63,16 @@ view or on the placed bank's views are estimates.
      - not run
      - not run
      - 6,451 (51%)
+   * - bank-5
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +72.3 (extracted; +71.4 after the tree)
+     - +10.1 (FF)
+     - 0
+     - 0 (router)
+     - 6,753 (53%)
    * - top-1
      - scu
      - detailed placement
@@ -103,9 +114,10 @@ view or on the placed bank's views are estimates.
      - not run
      - 62,114
 
-The records are :doc:`bank_outline`, :doc:`top_intake_buffers` and
-:doc:`delay_cells_in_repair`. The pictures ``scu_bank_placed.png`` and
-``scu_placed.png`` are of bank-4 and top-4.
+The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
+:doc:`delay_cells_in_repair` and :doc:`bank_routing`. The pictures
+``scu_bank_placed.png`` and ``scu_placed.png`` are of bank-4 and top-4, and
+``scu_bank_routed.png`` is of bank-5.
 
 Cell counts at synthesis
 ------------------------

@@ -11,8 +11,12 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set row_height 0.27
 set site_width 0.054
+
+# The pins of an SRAM in R0 or MY lie on M4 tracks (0.048 um from the die
+# origin) only if its lower edge does too. With rows of 0.27 um on the same
+# origin that leaves a grid of 2.16 um for the lower edges.
+set sram_grid 2.16
 
 proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
@@ -32,11 +36,13 @@ set master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
-# Outer column, centred in the core height, SRAMs 2 to 5 from the top
-set column_bottom [snap [expr {($core_bottom + $core_top) / 2 - 2 * $sram_height}] $core_bottom $row_height]
+# Outer column, centred in the core height, SRAMs 2 to 5 from the top, on
+# the grid with a gap of 0.08 um between them
+set column_pitch [expr {ceil($sram_height / $sram_grid - 1e-6) * $sram_grid}]
+set column_bottom [snap [expr {($core_bottom + $core_top) / 2 - 2 * $column_pitch}] 0 $sram_grid]
 for {set slot 0} {$slot < 4} {incr slot} {
     set name [lindex $srams [expr {2 + $slot}]]
-    set y [expr {$column_bottom + (3 - $slot) * $sram_height}]
+    set y [expr {$column_bottom + (3 - $slot) * $column_pitch}]
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY -exact
 }
 
@@ -44,8 +50,8 @@ for {set slot 0} {$slot < 4} {incr slot} {
 # the same width: the channel to the column and the one to the inner edge.
 set column_face [expr {$core_left + $sram_width}]
 set pair_left [snap [expr {($column_face + $core_right - 2 * $sram_width) / 2}] $core_left $site_width]
-set north_y [snap [expr {$core_top - $sram_height}] $core_bottom $row_height]
-set south_y $core_bottom
+set north_y [snap [expr {$core_top - $sram_height}] 0 $sram_grid]
+set south_y [expr {[snap $core_bottom 0 $sram_grid] + $sram_grid}]
 foreach {name x y orientation} [list \
     [lindex $srams 0] $pair_left $north_y R0 \
     [lindex $srams 1] [expr {$pair_left + $sram_width}] $north_y MY \

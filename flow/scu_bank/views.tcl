@@ -11,7 +11,12 @@ foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name scu_bank_$corner -cell_name scu_bank $output/scu_bank_$corner.lib
 if {$corner eq "slow"} {

@@ -1,0 +1,163 @@
+# AFTER THE CLOCK TREE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set output $::env(TREE_OUTPUT)
+file mkdir $output
+
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+
+# UNGATED REGISTER TREE
+# Nets reached from the clock ports through buffers alone, without passing a
+# clock gate, each with the pin that drives it
+set tree_nets {}
+set nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { lappend tree_nets [list $net $driver] }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer of its own beside its clock pins, as large as the
+# largest of the tree, fed from the tree net whose arrival best gives the
+# SRAM a clock SRAM_CLOCK_LEAD ahead of the mean of the registers. The write
+# and read address paths have over 250 ps of setup slack, and the early
+# clock covers most of the 50 ps hold of the SRAM inputs, which would
+# otherwise take about five delay cells each.
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
+set buffer_master ""
+set candidates {}
+foreach entry $tree_nets {
+    lassign $entry net driver
+    set master [[$driver getInst] getMaster]
+    if {$buffer_master eq "" || [$master getWidth] > [$buffer_master getWidth]} { set buffer_master $master }
+    set arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival ne ""} { lappend candidates [list $net {*}[pin_centre $driver] $arrival] }
+}
+set sram_pins [dict create]
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    dict lappend sram_pins $inst_name $pin_name
+}
+proc choose_net {candidates x y target} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net net_x net_y arrival
+        set length [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        set error [expr {abs($arrival + 0.5 * $length + 25 - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+set sram_buffers {}
+dict for {inst_name pin_names} $sram_pins {
+    set sram [$block findInst $inst_name]
+    lassign [pin_centre [$sram findITerm [lindex $pin_names 0]]] x y
+    set name "clock_sram_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_macro$} $inst_name {}] _]"
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set clock_net [odb::dbNet_create $block $name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [choose_net $candidates $x $y $target]
+    [$buffer findITerm Y] connect $clock_net
+    foreach pin_name $pin_names { [$sram findITerm $pin_name] connect $clock_net }
+    lappend sram_buffers [list $buffer [$sram findITerm [lindex $pin_names 0]] $x $y $target]
+
+    # Just outside the row halo in front of the pin edge
+    set box [$sram getBBox]
+    set offset [expr {round(2.0 * $dbu)}]
+    if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {[$box xMax] + $offset}]
+    } else {
+        set buffer_x [expr {[$box xMin] - $offset - [$buffer_master getWidth]}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# The wire estimate of the choice is rough: one more choice, with the aim
+# moved by what the first one missed
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+    lassign $entry buffer sram_pin x y aim
+    set missed [expr {[late_arrival [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]] - $target}]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [choose_net $candidates $x $y [expr {$aim - $missed}]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach entry $::sram_clock_pins {
+    set pin [get_pins [join [lrange $entry 0 1] /]]
+    puts "clock tree: [get_full_name $pin] at [late_arrival $pin] ps, target [format %.1f $target] ps"
+}
+
+# CONSTRAINTS AGAINST THE TREE
+read_sdc $::env(PROJECT_ROOT)/flow/common/tree_constraints.tcl
+report_worst_slack -max -digits 1 > $output/before_repair.rpt
+report_worst_slack -min -digits 1 >> $output/before_repair.rpt
+
+# REPAIR
+# Setup first, without the delay cells. They are freed for hold repair alone
+# and barred again for the later stages, which repair setup.
+repair_timing_helper -setup
+set barred [lsearch -all -inline -glob $::env(DONT_USE_CELLS) HB?*]
+set delay_cells {}
+foreach cell [get_lib_cells */HB*] {
+    set name [get_name $cell]
+    if {$name ni $barred} { lappend delay_cells $name }
+}
+set delay_cells [lsort -unique $delay_cells]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_worst_slack -max -digits 1 > $output/summary.rpt
+report_worst_slack -min -digits 1 >> $output/summary.rpt
+report_tns -digits 1 >> $output/summary.rpt
+report_clock_latency -digits 1 >> $output/summary.rpt
+report_clock_skew -digits 1 >> $output/summary.rpt
+report_clock_skew -hold -digits 1 >> $output/summary.rpt
+report_design_area >> $output/summary.rpt
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} { incr hold_cells }
+}
+set handle [open $output/summary.rpt a]
+puts $handle "delay cells $hold_cells"
+close $handle
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $output/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $output/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/electrical.rpt

@@ -1,0 +1,105 @@
+# SCAN REORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so most
+# neighbours in a chain sit on different leaves of the tree and a hold check
+# across the skew of the whole tree falls on nearly every scan input. Each
+# chain keeps its flops and its ends, but its flops are regrouped by the leaf
+# net that clocks them, and the groups follow one another in their old order.
+# Only the steps between groups then need hold cells.
+set block [ord::get_db_block]
+
+# Flop or port behind a net, through buffers and inverter pairs
+proc scan_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return [$inst getName] }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The pin nearest the chain's last flop on the way to an output port
+proc port_sink {bterm} {
+    set sink $bterm
+    set net [$bterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $sink }
+        set sink [$inst findITerm A]
+        set net [$sink getNet]
+    }
+}
+
+set successor [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict set successor [scan_source [[$inst findITerm SI] getNet]] $inst
+}
+
+set reordered 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+
+    # Walk the chain from its input port
+    set flops {}
+    set source [$bterm getName]
+    while {[dict exists $successor $source]} {
+        set flop [dict get $successor $source]
+        lappend flops $flop
+        set source [$flop getName]
+    }
+    set out_sink [port_sink [$block findBTerm "scan_out\[$chain\]"]]
+    if {[llength $flops] < 2 || $out_sink eq ""} {
+        error "scan reorder: chain $chain not found"
+    }
+
+    # Group by leaf net in the order of first appearance
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $groups]]
+
+    # A chain never ends on the first stage of a synchronizer
+    if {[string match *stage1_q* [[lindex $ordered end] getName]]} {
+        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    }
+
+    # Rewire the scan inputs and the end of the chain
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach flop $ordered {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    $out_sink disconnect
+    $out_sink connect $previous
+    puts "scan reorder: chain $chain, [llength $ordered] flops on [dict size $groups] leaf nets"
+    incr reordered
+}
+if {$reordered == 0} {
+    error "scan reorder: no chain found"
+}
+
+# Buffers and inverters that drove scan inputs alone are now left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
