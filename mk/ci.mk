@@ -15,6 +15,7 @@ CI_LAYOUT_TOOL = $(PNR) $(PNR_OPTIONS)
 test:
 	$(MAKE) --no-print-directory signoff-lock
 	$(MAKE) --no-print-directory signoff-bench
+	$(MAKE) --no-print-directory sim
 	$(MAKE) --no-print-directory place-check-scu_bank
 	$(MAKE) --no-print-directory equiv-scu_bank
 	$(MAKE) --no-print-directory early-scu_bank
@@ -28,8 +29,8 @@ signoff-lock:
 	signoff lock
 
 signoff-bench:
-	signoff run signoff/scu_bank.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff/scu_bank.bench
-	signoff run signoff/scu.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff/scu.bench
+	signoff run signoff/scu_bank.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/scu_bank.bench
+	signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/scu.bench
 
 # BANK THROUGH PLACEMENT
 # The placed bank must have every endpoint constrained, every query of its

@@ -73,3 +73,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement, so the scan outputs are tied low in the RTL and in synthesis"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank's reset comes from a top flop that test_mode already forces inactive, so the partition keeps the port for the common scan interface and reads nothing from it"
