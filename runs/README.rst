@@ -113,9 +113,20 @@ on the placed bank's views are estimates.
      - not run
      - not run
      - 62,114
+   * - top-5
+     - scu
+     - detailed placement
+     - 0
+     - 0
+     - +45.0
+     - -8.8
+     - not run
+     - not run
+     - 62,351
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
-:doc:`delay_cells_in_repair` and :doc:`bank_routing`. The pictures
+:doc:`delay_cells_in_repair`, :doc:`bank_routing` and
+:doc:`intake_compare_split`. The pictures
 ``scu_bank_placed.png`` and ``scu_placed.png`` are of bank-4 and top-4, and
 ``scu_bank_routed.png`` is of bank-5.
 
