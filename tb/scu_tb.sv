@@ -371,6 +371,8 @@ module scu_tb;
   int          flush_acks = 0;
   longint      last_accept_edge = 0;
   bit          counters_exact = 1'b1;           // no flush has met stores in flight
+  bit          order_watch = 1'b0;
+  logic [1:0]  order_seen[$];                   // sending bank of each flit while watched
 
   // Calibration and throughput
   bit          recording = 1'b0;
@@ -413,6 +415,7 @@ module scu_tb;
     flit.data = l2w_data;
     flit.mask = l2w_mask;
     flits_seen++;
+    if (order_watch) order_seen.push_back(bank_of(flit.address));
     if (recording) begin
       recorded_flits.push_back(flit);
       return;
@@ -731,6 +734,60 @@ module scu_tb;
     rst_cfg_n = 1'b1;
   endtask
 
+  // DRAIN ORDER
+  // One line in each bank, stored from bank 3 down to bank 0 and evicted by
+  // one flush. Every bank offers its victim in the same cycle, so the round
+  // robin alone sets the order of the four flits.
+  task automatic check_drain_order(string when);
+    string seen;
+    bit    in_order;
+    for (int b = BANKS - 1; b >= 0; b--) send(coalesced_store(fresh_line(b), 1'b0));
+    idle(20);
+    order_seen.delete();
+    order_watch = 1'b1;
+    flush_sequence();
+    order_watch = 1'b0;
+    seen = "";
+    in_order = order_seen.size() == BANKS;
+    foreach (order_seen[i]) begin
+      seen = {seen, $sformatf(" %0d", order_seen[i])};
+      if (order_seen[i] != 2'(i)) in_order = 1'b0;
+    end
+    if (!in_order) report_error($sformatf("flits of a flush %s came from banks%s, expected 0 1 2 3", when, seen));
+  endtask
+
+  // SLOT PRESSURE
+  // With every credit held back, misses to one bank fill the drain and then
+  // the bank's victim queue until the bank holds grp_ready low and the intake
+  // stalls. Credits come back after a long stall, and every byte must then
+  // reach the L2. All lines write half 0, so two lines given one slot would
+  // overwrite each other's row.
+  task automatic fill_bank(int bank, int count);
+    bit released;
+    int offered;
+    stop_mode = STOP_WITHHOLD;
+    released = 1'b0;
+    offered = 0;
+    fork
+      begin
+        for (int n = 0; n < count && !released; n++) begin
+          send(coalesced_store(fresh_line(bank), 1'b0));
+          offered++;
+        end
+        drive_idle();
+      end
+      begin
+        while (stall_run < 200 && offered < count) core_step();
+        if (offered >= count) report_error($sformatf("bank %0d took %0d misses without stalling the intake", bank, count));
+        stop_mode = STOP_FIXED;
+        released = 1'b1;
+      end
+    join
+    idle(20);
+    flush_sequence();
+    drain_out();
+  endtask
+
   // ENTRIES
   // The bench cannot look inside the design, so it measures the entries of
   // each bank: 16 fresh lines per bank evict 16 - ENTRIES of them before the
@@ -920,6 +977,7 @@ module scu_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [15:0] unmapped[9] = '{16'h002C, 16'h0030, 16'h003C, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
+    logic [31:0] large_counts[4] = '{32'd40, 32'd127, 32'd64, 32'd65};
 
     // Reset values
     expect_register(REG_CTRL, 32'h1, "CTRL");
@@ -1031,6 +1089,35 @@ module scu_tb;
     flush_req = 1'b0;
     while (flush_ack_last) core_step();
     drain_out();
+
+    // Counts of 64 and more, in use and then rewritten while idle
+    csr_write(REG_CREDIT_INIT, 32'd100);
+    expect_register(REG_CREDIT_INIT, 32'd100, "CREDIT_INIT written to 100");
+    expect_register(REG_CREDIT_LIVE, 32'd100, "CREDIT_LIVE after CREDIT_INIT 100");
+    stop_capacity = 100;
+    stop_mode = STOP_WITHHOLD;
+    for (int n = 0; n < 60; n++) begin
+      logic [32:0] line;
+      line = fresh_line(n % 4);
+      send(coalesced_store(line, 1'b0));
+      send(coalesced_store(line, 1'b1));
+    end
+    idle(40);
+    flush_req = 1'b1;
+    core_steps(300);
+    if (stop_held != 100) report_error($sformatf("%0d flits sent against 100 credits", stop_held));
+    stop_mode = STOP_RANDOM;
+    while (!flush_ack_last) core_step();
+    flush_req = 1'b0;
+    while (flush_ack_last) core_step();
+    drain_out();
+    expect_register(REG_CREDIT_LIVE, 32'd100, "CREDIT_LIVE after 100 credits returned");
+    foreach (large_counts[i]) begin
+      csr_write(REG_CREDIT_INIT, large_counts[i]);
+      stop_capacity = int'(large_counts[i]);
+      expect_register(REG_CREDIT_INIT, large_counts[i], "CREDIT_INIT written while idle");
+      expect_register(REG_CREDIT_LIVE, large_counts[i], "CREDIT_LIVE after CREDIT_INIT");
+    end
     csr_write(REG_CREDIT_INIT, 32'd32);
     stop_capacity = 32;
     expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT restored");
@@ -1099,7 +1186,19 @@ module scu_tb;
       flush_req = 1'b0;
       while (flush_ack_last) core_step();
     end
+
+    // Lines held in one bank alone
+    for (int b = 0; b < BANKS; b++) begin
+      for (int n = 0; n < 3; n++) send(coalesced_store(fresh_line(b), 1'(n % 2)));
+      idle(20);
+      expect_register(REG_STATUS, 32'h1, $sformatf("STATUS with lines held in bank %0d alone", b));
+      flush_sequence(5000);
+    end
     drain_out();
+
+    // Every slot of one bank in use
+    for (int b = 0; b < BANKS; b++) fill_bank(b, 400);
+    stop_mode = STOP_RANDOM;
     check_counters();
   endtask
 
@@ -1138,6 +1237,37 @@ module scu_tb;
     if (value !== 32'd32) csr_write(REG_CREDIT_INIT, 32'd32);
   endtask
 
+  // A core reset while a read is acknowledged and csr_req is still high. The
+  // reset falls lead ns before a cfg_clk edge, ahead of the core logic's own
+  // reset, so csr_ack must be cleared by the cfg_clk synchronizer of
+  // rst_core_n at the third cfg_clk edge. The monitor checks that.
+  task automatic core_reset_with_ack(real lead);
+    int waited;
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_addr = REG_CREDIT_LIVE;
+    csr_we = 1'b0;
+    csr_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_strobe);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < 200);
+    if (csr_ack !== 1'b1) report_error("no csr_ack ahead of the core reset");
+    @(posedge cfg_clk);
+    #(CFG_PERIOD - lead);
+    fork
+      core_reset();
+      begin
+        @(posedge cfg_clk);
+        #(CFG_DRIVE_DELAY);
+        csr_req = 1'b0;
+      end
+    join
+    cfg_steps(6);
+    cfg_junk();
+  endtask
+
   task automatic cfg_steps(int count);
     repeat (count) cfg_step();
   endtask
@@ -1145,6 +1275,9 @@ module scu_tb;
   task automatic test_resets();
     logic [31:0] value;
     int          length;
+    stop_mode = STOP_FIXED;
+    stop_delay = 24;
+    check_drain_order("after the first reset");
     measure_entries();
     build_pool(12);
     stop_mode = STOP_RANDOM;
@@ -1197,6 +1330,20 @@ module scu_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= length; offset++) write_under_reset(kind, offset);
     end
+
+    // A core reset with csr_ack high
+    for (int n = 0; n < 3; n++) core_reset_with_ack(0.5 + 1.0 * real'(n));
+    expect_register(REG_CTRL, 32'h1, "CTRL after core resets with csr_ack high");
+
+    // Drain order after a core reset that meets a round robin past bank 0
+    send(coalesced_store(fresh_line(0), 1'b0));
+    send(coalesced_store(fresh_line(1), 1'b1));
+    idle(20);
+    flush_sequence();
+    drain_out();
+    core_reset();
+    check_drain_order("after a core reset");
+    drain_out();
     expect_register(REG_CTRL, 32'h1, "CTRL at the end");
   endtask
 
