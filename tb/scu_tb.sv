@@ -383,6 +383,8 @@ module scu_tb;
   longint      measured = 0;
   longint      first_measured_edge = 0;
   longint      last_measured_edge = 0;
+  realtime     first_measured_time = 0;
+  realtime     last_measured_time = 0;
 
   function automatic void check_flushed();
     string first;
@@ -492,9 +494,13 @@ module scu_tb;
         last_accept_edge = core_edge;
         take_store();
         if (measuring) begin
-          if (measured == 0) first_measured_edge = core_edge;
+          if (measured == 0) begin
+            first_measured_edge = core_edge;
+            first_measured_time = $realtime;
+          end
           measured++;
           last_measured_edge = core_edge;
+          last_measured_time = $realtime;
           if (measured == measure_target) measuring = 1'b0;
         end
       end
@@ -889,6 +895,86 @@ module scu_tb;
     end
   endtask
 
+  // VICTIM QUEUE SWEEP
+  // Lanes 0-7 and lanes 8-15 of a half-warp write the same words of one half
+  // of two lines, so two groups reach the bank in consecutive cycles. Two
+  // lines given one slot would then overwrite each other's row.
+  function automatic half_warp_t pair_store(logic [32:0] first, logic first_half, logic [32:0] second, logic second_half);
+    half_warp_t store;
+    store = noise_store();
+    store.active = 16'hFFFF;
+    store.enable = '1;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane < 8) store.address[38*lane +: 38] = word_address(first, first_half, 4'(lane));
+      else store.address[38*lane +: 38] = word_address(second, second_half, 4'(lane - 8));
+      store.data[32*lane +: 32] = random_word(TRAFFIC);
+    end
+    return store;
+  endfunction
+
+  // Every group misses in bank 0, so once its entries are full the bank
+  // evicts in consecutive cycles. Each pass pushes more victims than the
+  // victim queue has rows. The first writes only half 1 of lines with the
+  // high tag bits set and the second only half 0 of lines with them clear,
+  // so every row of the queue carries both values of each tag bit and of
+  // each half flag. The last pass merges into the oldest line in the same
+  // half-warp as the miss that evicts it, and the victim must carry the
+  // merged mask.
+  task automatic victim_sweep();
+    localparam int PAIRS = 24;
+    stop_mode = STOP_FIXED;
+    stop_delay = 24;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < PAIRS; n++) begin
+        logic [30:0] first;
+        logic [30:0] second;
+        first = 31'(2 * n);
+        second = 31'(2 * n + 1);
+        if (pass == 0) begin
+          first = ~first;
+          second = ~second;
+        end
+        send(pair_store({first, 2'd0}, !1'(pass), {second, 2'd0}, !1'(pass)));
+      end
+    end
+    for (int n = 0; n < PAIRS; n++) begin
+      line_t oldest;
+      logic  empty_half;
+      oldest = model.lines[0][0];
+      empty_half = oldest.mask[63:0] != 64'b0;
+      send(pair_store({oldest.tag, 2'd0}, empty_half, {31'h2AAA_0000 + 31'(n), 2'd0}, 1'b1));
+    end
+    idle(40);
+    flush_sequence();
+    drain_out();
+    check_counters();
+  endtask
+
+  // A core reset while bank 0 evicts in nearly every cycle, at a few phases.
+  // Nothing pushed before the reset may be read out after it.
+  task automatic reset_during_evictions();
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_stop = 1'b0;
+      fork
+        begin
+          while (!traffic_stop) send(pair_store(fresh_line(0), 1'b0, fresh_line(0), 1'b0));
+          drive_idle();
+        end
+        begin
+          core_steps(60 + phase);
+          core_reset();
+          core_steps(30);
+          traffic_stop = 1'b1;
+        end
+      join
+      idle(40);
+      flush_sequence();
+      drain_out();
+      check_counters(1'b0);
+    end
+    traffic_stop = 1'b0;
+  endtask
+
   // TESTS
   task automatic test_workload();
     logic [32:0] line;
@@ -921,9 +1007,18 @@ module scu_tb;
     rounded = real'($rtoi(per_warp * 100.0 + 0.5)) / 100.0;
     $display("workload: 8000 half-warps accepted from edge %0d to edge %0d", first_measured_edge, last_measured_edge);
     $display("FIGURE cycles_per_warp %.2f", per_warp);
+    $display("FIGURE measure_start_ns %0.0f", first_measured_time);
+    $display("FIGURE measure_end_ns %0.0f", last_measured_time);
     if (rounded > 2.0) report_error($sformatf("%.4f cycles per warp, over 2.00", per_warp));
+
+    // The flush waits until every group has reached its bank, so that the
+    // hits, misses and evictions are exact.
+    idle(40);
     flush_sequence();
     check_counters();
+
+    victim_sweep();
+    reset_during_evictions();
   endtask
 
   task automatic test_random();
