@@ -68,3 +68,11 @@ reason = "the acknowledge level rises after the access in clk_core and falls aft
 scheme = "qualified"
 from = ["u_csr_core.read_data*"]
 reason = "the read data is written in clk_core before the acknowledge level rises and held until the next request, and the csr_rdata flops load it only when the synchronized acknowledge has risen and csr_ack is still low"
+
+# POWER
+# The activity of the workload run's measured window, with the backlog full
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"

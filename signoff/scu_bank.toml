@@ -80,3 +80,11 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 what = "unread_input"
 names = ["test_mode"]
 reason = "the bank's reset comes from a top flop that test_mode already forces inactive, so the partition keeps the port for the common scan interface and reads nothing from it"
+
+# POWER
+# The activity of the workload run's measured window, with the backlog full
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
