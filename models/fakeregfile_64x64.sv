@@ -14,8 +14,10 @@ module fakeregfile_64x64 (
   logic [63:0] memory [64];
 
   // Times and rows of the last edge on each port, so that a read and a write
-  // of one row at one edge are caught whichever process runs first. They are
-  // blocking assignments on purpose, to be seen within the same time step.
+  // of one row at one edge get unknown data whichever process runs first. They
+  // are blocking assignments on purpose, to be seen within the same time step.
+  // The model reports nothing, because gate-level runs start from random
+  // pointers before reset; the testbench's own checks flag a collision.
   /* verilator lint_off BLKSEQ */
   realtime    read_time;
   realtime    write_time;
@@ -38,7 +40,6 @@ module fakeregfile_64x64 (
       write_seen = 1'b1;
       if (read_seen && read_time == $realtime && read_row == waddr_in) begin
         rdata_out <= 'x;
-        $error("fakeregfile_64x64 %m: read and write of row %0d at one edge", waddr_in);
       end
     end
   end
@@ -51,7 +52,6 @@ module fakeregfile_64x64 (
       read_seen = 1'b1;
       if (write_seen && write_time == $realtime && write_row == raddr_in) begin
         rdata_out <= 'x;
-        $error("fakeregfile_64x64 %m: read and write of row %0d at one edge", raddr_in);
       end
       else begin
         rdata_out <= memory[raddr_in];
