@@ -76,3 +76,10 @@ reason = "the read data is written in clk_core before the acknowledge level rise
 workload = "test=workload,seed=1"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register has a writable bit above bit 6 (CREDIT_INIT[6:0] and CTRL[0]), so the upper write data bits are not captured"
