@@ -11,11 +11,12 @@ RTL_FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILE_LIST))
 BANK_PARAMETERS ?=
 TREE_SCRIPTS := flow/common/pre_tree.tcl flow/common/post_tree.tcl flow/common/scan_reorder.tcl flow/common/tree_constraints.tcl
-ROUTE_SCRIPTS := flow/common/global_route_layers.tcl flow/common/post_global_route.tcl flow/common/tree_constraints.tcl
+ROUTE_SCRIPTS := flow/common/global_route_layers.tcl flow/common/post_global_route.tcl flow/common/tree_constraints.tcl $(wildcard tools/route_settings.tcl)
 FINAL_SCRIPTS := flow/common/export_final.tcl flow/common/tree_constraints.tcl
 FLOW_COMMON := $(filter-out $(TREE_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard flow/common/*.tcl))
 
-.PHONY: synth-scu_bank place-scu_bank cts-scu_bank route-scu_bank final-scu_bank views-scu_bank picture-scu_bank synth-scu place-scu FORCE
+.PHONY: synth-scu_bank place-scu_bank cts-scu_bank route-scu_bank final-scu_bank views-scu_bank picture-scu_bank
+.PHONY: synth-scu place-scu cts-scu route-scu final-scu picture-scu FORCE
 .PRECIOUS: $(FLOW_BUILD)/%/technology/inputs.sha $(FLOW_BUILD)/%/technology/technology.mk
 FORCE:
 
@@ -80,7 +81,7 @@ orfs_steps = $(call orfs,$(1)) $(2) >> $(FLOW_BUILD)/$(1)/place/flow.log 2>&1 \
     || { tail -30 $(FLOW_BUILD)/$(1)/place/flow.log; exit 1; }
 
 # $(call orfs,LEVEL)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_OPTIONS) \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_OPTIONS) $(ORFS_OPTIONS_$(1)) \
     DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
     WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
     PROJECT_ROOT=$(PROJECT_ROOT) \
@@ -88,6 +89,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_OPTIONS) \
     LEVEL_NETLIST=$(abspath $(FLOW_BUILD)/$(1)/synth/netlist.v) \
     PLACE_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/place) \
     BANK_VIEWS=$(abspath $(FLOW_BUILD)/scu_bank/views) \
+    BANK_GDS=$(abspath $(FLOW_BUILD)/scu_bank/final/scu_bank.gds) \
     DONT_USE_CELLS="$$(sed -n 's/^TECH_DONT_USE := //p' $(FLOW_BUILD)/$(1)/technology/technology.mk) $(PLACE_DONT_USE)"
 
 # Repair took the HB delay cells as buffers on long nets; they stay barred
@@ -107,9 +109,10 @@ layout_steps = $(call orfs,$(1)) BOTH_CORNERS=1 \
     TREE_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/cts) ROUTE_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/route) \
     $(3) >> $(FLOW_BUILD)/$(1)/$(2)/flow.log 2>&1 || { tail -30 $(FLOW_BUILD)/$(1)/$(2)/flow.log; exit 1; }
 
+# $(2) holds the views of blocks that the level uses from the tree on
 define layout_rules
-$(FLOW_BUILD)/$(1)/cts/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/place/placed.odb
-	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/place/placed.odb constraints/$(1)_func.sdc $(TREE_SCRIPTS) flow/$(1)/config.mk tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk,)
+$(FLOW_BUILD)/$(1)/cts/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/place/placed.odb $(2)
+	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/place/placed.odb constraints/$(1)_func.sdc $(TREE_SCRIPTS) flow/$(1)/config.mk tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(2),)
 
 $(FLOW_BUILD)/$(1)/cts/cts.odb: $(FLOW_BUILD)/$(1)/cts/inputs.sha
 	mkdir -p $(call layout_results,$(1))
@@ -121,7 +124,7 @@ $(FLOW_BUILD)/$(1)/cts/cts.odb: $(FLOW_BUILD)/$(1)/cts/inputs.sha
 	@cat $(FLOW_BUILD)/$(1)/cts/summary.rpt
 
 $(FLOW_BUILD)/$(1)/route/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/cts/cts.odb
-	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/cts/cts.odb constraints/$(1)_func.sdc $(ROUTE_SCRIPTS) flow/$(1)/config.mk tools/flow.mk,)
+	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/cts/cts.odb constraints/$(1)_func.sdc $(ROUTE_SCRIPTS) flow/$(1)/config.mk tools/flow.mk $(2),)
 
 $(FLOW_BUILD)/$(1)/route/route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
 	mkdir -p $(FLOW_BUILD)/$(1)/route
@@ -134,8 +137,8 @@ $(FLOW_BUILD)/$(1)/route/route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
 	$$(call layout_steps,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(call layout_results,$(1))/5_route.odb $$@
 
-$(FLOW_BUILD)/$(1)/final/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/route/route.odb
-	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/route/route.odb constraints/$(1)_func.sdc $(FINAL_SCRIPTS) flow/$(1)/config.mk tools/flow.mk,)
+$(FLOW_BUILD)/$(1)/final/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/route/route.odb $(3)
+	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/route/route.odb constraints/$(1)_func.sdc $(FINAL_SCRIPTS) flow/$(1)/config.mk tools/flow.mk $(2) $(3),)
 
 $(FLOW_BUILD)/$(1)/final/$(1).odb: $(FLOW_BUILD)/$(1)/final/inputs.sha
 	mkdir -p $(FLOW_BUILD)/$(1)/final
@@ -160,7 +163,7 @@ BANK_ROUTED := $(wildcard $(FLOW_BUILD)/scu_bank/final/scu_bank.odb)
 BANK_VIEW_DB := $(if $(BANK_ROUTED),$(FLOW_BUILD)/scu_bank/final/scu_bank.odb,$(FLOW_BUILD)/scu_bank/place/placed.odb)
 BANK_VIEW_SPEF := $(if $(BANK_ROUTED),$(abspath $(FLOW_BUILD)/scu_bank/final/scu_bank.spef))
 
-$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank.lef: $(BANK_VIEW_DB) flow/scu_bank/views.tcl
+$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank_fast.lib $(BANK_VIEWS_DIR)/scu_bank.lef: $(BANK_VIEW_DB) flow/scu_bank/views.tcl
 	mkdir -p $(BANK_VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/scu_bank_func.sdc > $(BANK_VIEWS_DIR)/views.sdc
 	for corner in slow typical fast; do \
@@ -180,6 +183,7 @@ $(eval $(call place_rules,scu_bank,))
 $(eval $(call layout_rules,scu_bank))
 $(eval $(call synth_rules,scu,,$(BANK_VIEW_LIBS),scu_bank))
 $(eval $(call place_rules,scu,$(BANK_VIEW_LIBS) $(FLOW_BUILD)/scu_bank/views/scu_bank.lef))
+$(eval $(call layout_rules,scu,$(BANK_VIEW_LIBS) $(FLOW_BUILD)/scu_bank/views/scu_bank_fast.lib $(FLOW_BUILD)/scu_bank/views/scu_bank.lef,$(FLOW_BUILD)/scu_bank/final/scu_bank.gds))
 
 synth-scu_bank: $(FLOW_BUILD)/scu_bank/synth/netlist.v
 place-scu_bank: $(FLOW_BUILD)/scu_bank/place/placed.odb
@@ -188,16 +192,21 @@ route-scu_bank: $(FLOW_BUILD)/scu_bank/route/route.odb
 final-scu_bank: $(FLOW_BUILD)/scu_bank/final/scu_bank.odb
 synth-scu: $(FLOW_BUILD)/scu/synth/netlist.v
 place-scu: $(FLOW_BUILD)/scu/place/placed.odb
+cts-scu: $(FLOW_BUILD)/scu/cts/cts.odb
+route-scu: $(FLOW_BUILD)/scu/route/route.odb
+final-scu: $(FLOW_BUILD)/scu/final/scu.odb
 
-# PICTURE OF THE ROUTED BANK
+# PICTURES OF THE ROUTED LEVELS
 # In 32 colours, which keeps the file small enough to commit
-BANK_PICTURE := $(FLOW_BUILD)/scu_bank/final/scu_bank.png
+define picture_rules
+$(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/$(1).odb flow/common/picture.tcl
+	PICTURE_LEFS="$$$$(sed -n 's/^TECH_\(LEF\|CELL_LEFS\|SRAM_LEF\) := //p' $(FLOW_BUILD)/$(1)/technology/technology.mk) $(2)" \
+	    PICTURE_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash flow/common/picture.tcl > $(FLOW_BUILD)/$(1)/final/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/final/picture.log; exit 1; }
+	convert $$@ -resize 480x -colors 32 PNG8:$$@
 
-$(BANK_PICTURE): $(FLOW_BUILD)/scu_bank/final/scu_bank.odb flow/common/picture.tcl
-	PICTURE_LEFS="$$(sed -n 's/^TECH_\(LEF\|CELL_LEFS\|SRAM_LEF\) := //p' $(BANK_TECH))" \
-	    PICTURE_DEF=$(FLOW_BUILD)/scu_bank/final/scu_bank.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash flow/common/picture.tcl > $(FLOW_BUILD)/scu_bank/final/picture.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/scu_bank/final/picture.log; exit 1; }
-	convert $@ -colors 32 PNG8:$@
-
-picture-scu_bank: $(BANK_PICTURE)
+picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
+endef
+$(eval $(call picture_rules,scu_bank,))
+$(eval $(call picture_rules,scu,$(abspath $(FLOW_BUILD)/scu_bank/views/scu_bank.lef)))

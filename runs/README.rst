@@ -73,6 +73,16 @@ on the placed bank's views are estimates.
      - 0
      - 0 (router)
      - 6,753 (53%)
+   * - bank-6
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +73.9 (extracted; sign-off +69.5)
+     - +10.4 (FF; sign-off +9.1)
+     - 0
+     - 0 (router)
+     - 6,787 (53%)
    * - top-1
      - scu
      - detailed placement
@@ -123,12 +133,23 @@ on the placed bank's views are estimates.
      - not run
      - not run
      - 62,351
+   * - top-6
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +23.9 (extracted; sign-off +34.4)
+     - +9.7 (FF; sign-off +9.6)
+     - 42 before repair
+     - 0 (router)
+     - 62,467
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
-:doc:`delay_cells_in_repair`, :doc:`bank_routing` and
-:doc:`intake_compare_split`. The pictures
-``scu_bank_placed.png`` and ``scu_placed.png`` are of bank-4 and top-4, and
-``scu_bank_routed.png`` is of bank-5.
+:doc:`delay_cells_in_repair`, :doc:`bank_routing`,
+:doc:`intake_compare_split`, :doc:`scan_enable_tree` and :doc:`top_routing`.
+The pictures ``scu_bank_placed.png`` and ``scu_placed.png`` are of bank-4
+and top-4, ``scu_bank_routed.png`` is of bank-5 and ``scu_routed.png`` of
+top-6. Top-6 is route-7 of :doc:`top_routing`.
 
 Cell counts at synthesis
 ------------------------

@@ -1,5 +1,6 @@
 # AFTER GLOBAL PLACEMENT
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 file mkdir $::env(PLACE_OUTPUT)
 write_def $::env(PLACE_OUTPUT)/global.def

@@ -8,24 +8,24 @@ source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
 # UNGATED REGISTER TREE
 # Nets reached from the clock ports through buffers alone, without passing a
-# clock gate, each with the pin that drives it
+# clock gate, each with the pin that drives it and the name of the port's net
 set tree_nets {}
 set nets {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set bterm [$block findBTerm [get_full_name $source]]
-        if {$bterm ne "NULL"} { lappend nets [$bterm getNet] }
+        if {$bterm ne "NULL"} { lappend nets [list [$bterm getNet] [[$bterm getNet] getName]] }
     }
 }
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net root
     set nets [lrange $nets 1 end]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} { lappend tree_nets [list $net $driver] }
+    if {$driver ne "NULL"} { lappend tree_nets [list $net $driver $root] }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend nets [[$inst findITerm Y] getNet]
+            lappend nets [list [[$inst findITerm Y] getNet] $root]
         }
     }
 }
@@ -52,28 +52,42 @@ set target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_CLOCK_LEAD)}]
 set buffer_master ""
 set candidates {}
 foreach entry $tree_nets {
-    lassign $entry net driver
+    lassign $entry net driver root
     set master [[$driver getInst] getMaster]
     if {$buffer_master eq "" || [$master getWidth] > [$buffer_master getWidth]} { set buffer_master $master }
     set arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    if {$arrival ne ""} { lappend candidates [list $net {*}[pin_centre $driver] $arrival] }
+    if {$arrival ne ""} { lappend candidates [list $net {*}[pin_centre $driver] $arrival $root] }
 }
 set sram_pins [dict create]
+set sram_roots [dict create]
 foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name
+    lassign $entry inst_name pin_name root
     dict lappend sram_pins $inst_name $pin_name
+    dict set sram_roots $inst_name $root
 }
-proc choose_net {candidates x y target} {
+
+# Only nets of the SRAM's own clock are taken. Where SRAM_CLOCK_REACH is
+# set, in microns, nets driven from further away are passed over too, since
+# across the top a far net left 0.6 ns of slew at the SRAM's buffer.
+proc choose_net {candidates x y target root {reach ""}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$reach eq ""} {
+        set reach [expr {[info exists ::env(SRAM_CLOCK_REACH)] ? $::env(SRAM_CLOCK_REACH) : 1e9}]
+    }
     set best ""
-    foreach candidate $candidates {
-        lassign $candidate net net_x net_y arrival
-        set length [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-        set error [expr {abs($arrival + 0.5 * $length + 25 - $target)}]
-        if {$best eq "" || $error < $best_error} {
-            set best $net
-            set best_error $error
+    foreach limit [list $reach 1e9] {
+        foreach candidate $candidates {
+            lassign $candidate net net_x net_y arrival net_root
+            if {$net_root ne $root} continue
+            set length [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$length > $limit} continue
+            set error [expr {abs($arrival + 0.5 * $length + 25 - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $net
+                set best_error $error
+            }
         }
+        if {$best ne ""} break
     }
     return $best
 }
@@ -85,10 +99,10 @@ dict for {inst_name pin_names} $sram_pins {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set clock_net [odb::dbNet_create $block $name]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect [choose_net $candidates $x $y $target]
+    [$buffer findITerm A] connect [choose_net $candidates $x $y $target [dict get $sram_roots $inst_name]]
     [$buffer findITerm Y] connect $clock_net
     foreach pin_name $pin_names { [$sram findITerm $pin_name] connect $clock_net }
-    lappend sram_buffers [list $buffer [$sram findITerm [lindex $pin_names 0]] $x $y $target]
+    lappend sram_buffers [list $buffer [$sram findITerm [lindex $pin_names 0]] $x $y $target [dict get $sram_roots $inst_name]]
 
     # Just outside the row halo in front of the pin edge
     set box [$sram getBBox]
@@ -106,11 +120,11 @@ dict for {inst_name pin_names} $sram_pins {
 # moved by what the first one missed
 estimate_parasitics -placement
 foreach entry $sram_buffers {
-    lassign $entry buffer sram_pin x y aim
+    lassign $entry buffer sram_pin x y aim root
     set missed [expr {[late_arrival [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]] - $target}]
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [choose_net $candidates $x $y [expr {$aim - $missed}]]
+    $input connect [choose_net $candidates $x $y [expr {$aim - $missed}] $root]
 }
 global_connect
 detailed_placement
@@ -119,6 +133,56 @@ foreach entry $::sram_clock_pins {
     set pin [get_pins [join [lrange $entry 0 1] /]]
     puts "clock tree: [get_full_name $pin] at [late_arrival $pin] ps, target [format %.1f $target] ps"
 }
+
+# LATE LEAVES
+# At the top the register tree came out with the L2 write registers, which
+# drive output ports, 35 to 45 ps after the mean, where the bank keeps its
+# port registers within 30 ps of it. Where LEAF_LATE_LIMIT is set, in ps,
+# each leaf buffer of the ungated tree with a register later than that takes
+# its clock from an earlier tree net driven within LEAF_REACH microns, chosen
+# to bring its registers' mean to the mean of all. Returns the number of
+# leaves moved.
+proc hang_late_leaves {tree_nets} {
+    if {![info exists ::env(LEAF_LATE_LIMIT)]} { return 0 }
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk_core slow]
+    set candidates {}
+    foreach entry $tree_nets {
+        lassign $entry net driver root
+        set arrival [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        if {$arrival ne ""} { lappend candidates [list $net {*}[pin_centre $driver] $arrival $root] }
+    }
+    set moved 0
+    set latest 0
+    foreach entry $tree_nets {
+        lassign $entry net driver root
+        set leaf [$driver getInst]
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set arrival [late_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+            if {$arrival ne ""} { lappend arrivals $arrival }
+        }
+        if {[llength $arrivals] == 0} continue
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals] - $mean)}]
+        if {[tcl::mathfunc::max {*}$arrivals] - $mean < $::env(LEAF_LATE_LIMIT)} continue
+        set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+        set input [$leaf findITerm A]
+        set input_arrival [late_arrival [get_pins [$leaf getName]/A]]
+        lassign [pin_centre $driver] x y
+        set others [lsearch -all -inline -not -index 0 $candidates $net]
+        set choice [choose_net $others $x $y [expr {$input_arrival - $late + 25}] $root $::env(LEAF_REACH)]
+        if {$choice eq "" || $choice eq [$input getNet]} continue
+        $input disconnect
+        $input connect $choice
+        incr moved
+        puts "clock tree: leaf [$leaf getName] [format %.1f $late] ps late, now on [$choice getName]"
+    }
+    estimate_parasitics -placement
+    puts "clock tree: mean [format %.1f $mean] ps, latest register [format %.1f $latest] ps after it, $moved late leaves moved"
+    return $moved
+}
+hang_late_leaves $tree_nets
 
 # CONSTRAINTS AGAINST THE TREE
 read_sdc $::env(PROJECT_ROOT)/flow/common/tree_constraints.tcl
@@ -138,8 +202,15 @@ foreach cell [get_lib_cells */HB*] {
 set delay_cells [lsort -unique $delay_cells]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
-set_dont_use $delay_cells
 detailed_placement
+
+# Repair and legalizing move the leaves again, so they are checked once
+# more, and hold is repaired behind any that moved
+if {[hang_late_leaves $tree_nets] > 0} {
+    repair_timing_helper -hold
+    detailed_placement
+}
+set_dont_use $delay_cells
 check_placement -verbose
 estimate_parasitics -placement
 

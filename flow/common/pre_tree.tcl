@@ -7,7 +7,8 @@ set_wire_rc -clock -layer M5
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which is balanced apart
 # from the registers and clocks the SRAMs well before them. Their clock pins
-# come off the clock here and are hung on the register tree afterwards.
+# come off the clock here and are hung on the register tree afterwards. The
+# banks stay on the tree, which balances them by their insertion delay.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach clock [all_clocks] {
@@ -16,7 +17,8 @@ foreach clock [all_clocks] {
         if {$bterm eq "NULL"} continue
         set net [$bterm getNet]
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] || ![string match fakeregfile* [$master getName]]} continue
             lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
             $iterm disconnect
         }

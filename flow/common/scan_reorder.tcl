@@ -24,7 +24,10 @@ proc scan_source {net} {
     return ""
 }
 
-# The pin nearest the chain's last flop on the way to an output port
+# The pin nearest the chain's last flop on the way to an output port. The
+# walk stops at a buffer that also drives other loads, because repair can
+# share one buffer between the scan output and the flop's functional loads,
+# and rewiring its input would hand those loads to another flop.
 proc port_sink {bterm} {
     set sink $bterm
     set net [$bterm getNet]
@@ -33,9 +36,55 @@ proc port_sink {bterm} {
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
         if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $sink }
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > 1} { return $sink }
         set sink [$inst findITerm A]
         set net [$sink getNet]
     }
+}
+
+# A scan input port whose net reaches a block's pin
+proc port_reaches_block {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { return 1 }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+        }
+        if {$next eq ""} { return 0 }
+        set net $next
+    }
+    return 0
+}
+
+# Location of the pin or port that takes a chain's output
+proc output_location {sink} {
+    if {[string match *dbBTerm* $sink]} {
+        set box [$sink getBBox]
+    } else {
+        set box [[$sink getInst] getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_flop {flops location} {
+    lassign $location x y
+    set best ""
+    foreach flop $flops {
+        set box [$flop getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 set successor [dict create]
@@ -56,6 +105,8 @@ foreach bterm [$block getBTerms] {
         lappend flops $flop
         set source [$flop getName]
     }
+    # The chains of a hardened block pass through it whole
+    if {[llength $flops] == 0 && [port_reaches_block $bterm]} continue
     set out_sink [port_sink [$block findBTerm "scan_out\[$chain\]"]]
     if {[llength $flops] < 2 || $out_sink eq ""} {
         error "scan reorder: chain $chain not found"
@@ -66,7 +117,16 @@ foreach bterm [$block getBTerms] {
     foreach flop $flops {
         dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set ordered [concat {*}[dict values $groups]]
+
+    # The chain ends on the flop nearest its output, so that the functional
+    # path from that flop to the scan_out pin stays short. Its group goes
+    # last, with that flop at the end.
+    set last [nearest_flop $flops [output_location $out_sink]]
+    set last_group [[[$last findITerm CLK] getNet] getName]
+    set tail [dict get $groups $last_group]
+    set tail [concat [lsearch -all -inline -not -exact $tail $last] [list $last]]
+    dict unset groups $last_group
+    set ordered [concat {*}[dict values $groups] $tail]
 
     # A chain never ends on the first stage of a synchronizer
     if {[string match *stage1_q* [[lindex $ordered end] getName]]} {

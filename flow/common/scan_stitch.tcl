@@ -61,10 +61,54 @@ proc serpentine {insts} {
     lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }
 }
 
+# Has a scan output port driven from a net, through the port's buffer. With
+# make_buffer set, a port that placement left without one gets one.
+proc drive_output {scan_out net {make_buffer 0}} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $scan_out]
+
+    # The tie that held the scan output low in the netlist goes
+    set out_net [$bterm getNet]
+    set sink ""
+    foreach iterm [$out_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set sink [$inst findITerm A]
+            set out_net [$sink getNet]
+        }
+    }
+    if {$sink eq "" && !$make_buffer} {
+        set sink $bterm
+    } elseif {$sink eq ""} {
+        set name [regsub -all {[^A-Za-z0-9_]+} $scan_out _]
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master ${name}buffer]
+        set port_net [odb::dbNet_create $block ${name}buffered]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm Y] connect $port_net
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax] - [$master getWidth], [$box xMin]))}] \
+            [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax] - [$master getHeight], [$box yMin]))}]
+        $buffer setPlacementStatus PLACED
+        set sink [$buffer findITerm A]
+    }
+    $sink disconnect
+    $sink connect $net
+    foreach iterm [$out_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$out_net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+        odb::dbNet_destroy $out_net
+    }
+}
+
 # Joins a chain's flops between two ports
 proc stitch {flops scan_in scan_out} {
-    set block [ord::get_db_block]
-
     # A chain never ends on the first stage of a synchronizer, whose output
     # would reach a port
     set last [expr {[llength $flops] - 1}]
@@ -81,29 +125,7 @@ proc stitch {flops scan_in scan_out} {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-
-    # The tie that held the scan output low in the netlist goes
-    set out_net [[$block findBTerm $scan_out] getNet]
-    set sink [$block findBTerm $scan_out]
-    foreach iterm [$out_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            set sink [$inst findITerm A]
-            set out_net [$sink getNet]
-        }
-    }
-    $sink disconnect
-    $sink connect $previous
-    foreach iterm [$out_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$out_net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-            break
-        }
-    }
-    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
-        odb::dbNet_destroy $out_net
-    }
+    drive_output $scan_out $previous
 }
 
 # FLOPS BY DOMAIN
@@ -153,10 +175,17 @@ foreach inst [$block getInsts] {
             $bank_in disconnect
             $bank_in connect [port_inner_net "scan_in\[$number\]"]
         }
-        set top_out [$block findBTerm "scan_out\[$number\]"]
-        if {[$top_out getNet] ne [$bank_out getNet]} {
-            $top_out disconnect
-            $top_out connect [$bank_out getNet]
-        }
+        drive_output "scan_out\[$number\]" [$bank_out getNet] 1
+    }
+}
+
+# NET NAMES
+# A tie net shared with other constant inputs can keep the name of the scan
+# output port that it held low. Written out, it then reads as that port,
+# whose tie fights the chain's end, so such a net is renamed.
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]tie"
     }
 }

@@ -7,12 +7,12 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/scu_func.sdc
 export VERILOG_FILES = $(LEVEL_NETLIST)
 
 # LIBRARIES
-# Slow corner; the banks come in as the abstract and slow view of the placed bank
+# Slow corner up to placement; the banks come in as their abstract and slow view
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(TECH_SRAM_LEF) $(BANK_VIEWS)/scu_bank.lef
 export ADDITIONAL_LIBS = $(TECH_SRAM_LIB) $(BANK_VIEWS)/scu_bank_slow.lib
-export GDS_ALLOW_EMPTY = fakeregfile.* scu_bank
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
 # Width: two banks of 93.96 um, a spine of 90.40 um and 5.18 um at each side
@@ -47,3 +47,43 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scu/global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_place.tcl
 export SCAN_TOP_CHAINS = clk_core {32 7} cfg_clk {39 1}
 export TNS_END_PERCENT = 100
+
+# CORNERS
+# As in the bank; each corner takes the bank's view of its own corner
+ifdef BOTH_CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(TECH_LIBS_SLOW) $(TECH_SRAM_LIB) $(BANK_VIEWS)/scu_bank_slow.lib
+export FAST_LIB_FILES = $(TECH_LIBS_FAST) $(TECH_SRAM_LIB) $(BANK_VIEWS)/scu_bank_fast.lib
+endif
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The drain's SRAMs come off the tree and are hung back on it ahead of the
+# registers, as in the bank. The banks stay on it, and the tree builder
+# takes their insertion delay from the clock tree paths of their views, so
+# the banks' registers line up with the top's own.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 20 -no_gate_clones
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export SRAM_CLOCK_LEAD = 40
+# The SRAM's clock buffer takes a tree net driven within this many microns
+export SRAM_CLOCK_REACH = 30
+# Leaves with a register later than this, in ps, are hung higher, on a
+# tree net driven within LEAF_REACH microns
+export LEAF_LATE_LIMIT = 20
+export LEAF_REACH = 60
+
+# ROUTING
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
+
+# FINAL LAYOUT
+# The banks' GDS goes into the top's
+export ADDITIONAL_GDS = $(BANK_GDS)

@@ -55,24 +55,52 @@ proc snap {value origin step} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# The SRAM pins lie on the M4 tracks only if the lower edge does too, which
+# with the rows leaves a grid of 2.16 um from the die origin, as in the bank.
+set sram_grid 2.16
+set sram_pitch [expr {ceil($sram_height / $sram_grid - 1e-6) * $sram_grid}]
 set spine_left [expr {$margin + $bank_width}]
 set spine_width [expr {$east_x - $spine_left}]
 set gap [expr {($spine_width - 4 * $sram_width) / 3}]
-set top_y [snap [expr {$core_top - $sram_height}] $core_bottom 0.27]
+set top_y [snap [expr {$core_top - $sram_height}] 0 $sram_grid]
 set index 0
 foreach column {0 1} {
     set pair_x [snap [expr {$spine_left + $gap + $column * (2 * $sram_width + $gap)}] $core_left 0.054]
-    foreach y [list $top_y [expr {$top_y - $sram_height}]] {
+    foreach y [list $top_y [expr {$top_y - $sram_pitch}]] {
         place_macro -macro_name [lindex $srams $index] -location [list $pair_x $y] -orientation R0 -exact
         place_macro -macro_name [lindex $srams [expr {$index + 1}]] -location [list [expr {$pair_x + $sram_width}] $y] -orientation MY -exact
         incr index 2
     }
 }
 set last_x [snap [expr {$spine_left + ($spine_width - $sram_width) / 2}] $core_left 0.054]
-place_macro -macro_name [lindex $srams 8] -location [list $last_x [expr {$top_y - 2 * $sram_height - 2.16}]] -orientation MY -exact
+# It stands 10.8 um below the stack, because 2.16 um left the channel
+# between the two columns no way out to the south and global routing
+# overflowed at its mouth.
+place_macro -macro_name [lindex $srams 8] -location [list $last_x [expr {$top_y - 2 * $sram_pitch - 5 * $sram_grid}]] -orientation MY -exact
 foreach name $srams {
     [$block findInst $name] setPlacementStatus FIRM
     set_macro_halo -macro_name $name -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+}
+
+# SRAM PIN EDGES
+# As in the bank, a soft blockage of 4 um beyond the end caps in front of
+# each pin edge keeps the placed logic out and leaves the room to repair.
+# Global routing overflowed at these edges without it.
+set end_cap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set keep_gap [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu) + [$end_cap getWidth]}]
+set strip [expr {round(4.0 * $dbu)}]
+foreach name $srams {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] + $keep_gap}]
+        set x1 [expr {$x0 + $strip}]
+    } else {
+        set x1 [expr {[$box xMin] - $keep_gap}]
+        set x0 [expr {$x1 - $strip}]
+    }
+    set keep_out [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $keep_out setSoft
 }
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
     set_macro_halo -macro_name $name -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]

@@ -42,12 +42,17 @@ if {[llength $placed] != $intake_bits} {
 set channel_low [expr {$south_top + 0.5}]
 set channel_high [expr {$north_bottom - 0.5}]
 set intake_control [concat st_valid st_ready [bus st_active 0 15]]
-spread_pins $intake_control [free_tracks M4 $channel_low $channel_high] M4 $die_left
+
+# NORTH BANKS' SCAN PORTS
+# The north banks' scan ports enter and leave by the channel edge on their
+# own side. On the south edge they crossed the die, and in the functional
+# mode those were the worst paths of the top.
+spread_pins [concat $intake_control [bus scan_in 0 7] [bus scan_out 0 7]] [free_tracks M4 $channel_low $channel_high] M4 $die_left
 
 # REGISTER PORT, FLUSH AND CONFIGURATION CLOCK
 # East channel between the east banks
 set east_pins [concat cfg_clk rst_cfg_n csr_req csr_we csr_ack [bus csr_addr 0 15] [bus csr_wdata 0 31] \
-    [bus csr_rdata 0 31] flush_req flush_ack]
+    [bus csr_rdata 0 31] flush_req flush_ack [bus scan_in 8 15] [bus scan_out 8 15]]
 spread_pins $east_pins [free_tracks M4 $channel_low $channel_high] M4 $die_right
 
 # NORTH EDGE
@@ -62,7 +67,7 @@ spread_pins $l2_pins [free_tracks M5 $spine_low $spine_high] M5 $die_top
 spread_pins [bus rret_in 0 543] [free_tracks M7 $wide_low $wide_high] M7 $die_top
 
 # SOUTH EDGE
-# Read-return output on M7; core clock, core reset and test on M5
+# Read-return output on M7; core clock, core reset and the other test ports on M5
 spread_pins [bus rret_out 0 543] [free_tracks M7 $wide_low $wide_high] M7 $die_bottom
-set south_pins [concat clk_core rst_core_n scan_en test_mode [bus scan_in 0 39] [bus scan_out 0 39]]
+set south_pins [concat clk_core rst_core_n scan_en test_mode [bus scan_in 16 39] [bus scan_out 16 39]]
 spread_pins $south_pins [free_tracks M5 $spine_low $spine_high] M5 $die_bottom
