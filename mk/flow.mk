@@ -210,3 +210,9 @@ picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).png
 endef
 $(eval $(call picture_rules,scu_bank,))
 $(eval $(call picture_rules,scu,$(abspath $(FLOW_BUILD)/scu_bank/views/scu_bank.lef)))
+
+# BUMP FEED POINTS
+# The top's sign-off power sources follow its M9 straps
+.PHONY: bumps-scu
+bumps-scu: $(FLOW_BUILD)/scu/final/scu.def
+	python3 flow/scu/bump_sources.py $< signoff/scu_bumps.toml

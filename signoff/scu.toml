@@ -1,4 +1,4 @@
-include = "signoff/scu.limits.toml"
+include = ["signoff/scu.limits.toml", "signoff/scu_bumps.toml"]
 design = "designs/scu.json"
 
 [vars]
