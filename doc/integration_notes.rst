@@ -108,8 +108,13 @@ are held inactive.
 Power
 -----
 
-The unit is fed from a bump array on M9, over its own M8 and M9 grid. The bump
-pitch will be stated here once the top grid is built. Of the 2% static IR drop,
+The unit is fed from a bump array on M9, over its own M8 and M9 grid. Each rail
+has 16 um bumps on a 43.2 um pitch, with the VSS bumps between the VDD ones
+in a checkerboard, over M9 straps of 1.6 um on a 21.6 um pitch (M8 straps of
+0.6 um on 10.8 um). The bump centres are those of the sign-off power sources,
+generated from the routed top by ``make bumps-scu``. With this array the top's
+drop is still 7.8% on VDD and 11.2% on VSS at the drain SRAMs, so the array or
+the straps over the north end of the spine will change. Of the 2% static IR drop,
 1.5% is the top's from the bumps to the bank pins and top cells, and 0.5% is
 inside each bank. The top's check counts each bank at the power of the bank's
 own sign-off run, drawn at its M6 supply pins, and every SRAM at 1.2 mW. The
