@@ -117,8 +117,8 @@ First review
      - One column of four along the outer edge, the other four in pairs at
        the north and south edges, no pin edge facing a macro. The pairs stand
        upright (second review, case 2).
-     - floorplan check of the placed bank in CI (passing). Global-route
-       overflow is not yet run
+     - floorplan check of the placed bank in CI (passing), and zero
+       global-route overflow of the routed bank (run bank-6)
    * - B4
      - The locked cell ceilings (40,000 for the bank, 38,000 for the top) are
        twice the estimates, so the size check passes a design far above the
@@ -135,8 +135,8 @@ First review
      - medium
      - The outline is sized from the routed area, about 10,700 um2
        (84 x 127 um), and measured at the first full pass before RTL freeze.
-     - placed outline 93.96 x 140.94 um at 50.6% (run bank-4). The routed
-       utilization is not yet measured
+     - outline 93.96 x 140.94 um, 53.3% after routing (run bank-6), so
+       the outline may shrink slightly before it is frozen
 
 
 Second review
@@ -205,4 +205,6 @@ the plan.
      - The top's sign-off counts each bank at the power of its own sign-off
        run, drawn at its M6 supply pins, which is the sign-off command's
        default for a hardened block. The integration notes state it.
-     - not yet run: IR-drop check of the top in the first whole sign-off
+     - IR-drop check of the top's sign-off (run top-6): fails at 7.83% on
+       VDD and 11.15% on VSS, and the banks' power is not yet counted
+       because the bank has no passing whole run on the top's GDS
