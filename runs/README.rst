@@ -146,7 +146,8 @@ on the placed bank's views are estimates.
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
-:doc:`intake_compare_split`, :doc:`scan_enable_tree` and :doc:`top_routing`.
+:doc:`intake_compare_split`, :doc:`scan_enable_tree`, :doc:`top_routing`
+and :doc:`bank_signoff`.
 The pictures ``scu_bank_placed.png`` and ``scu_placed.png`` are of bank-4
 and top-4, ``scu_bank_routed.png`` is of bank-5 and ``scu_routed.png`` of
 top-6. Top-6 is route-7 of :doc:`top_routing`.
