@@ -10,8 +10,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILE_LIST))
 BANK_PARAMETERS ?=
-TREE_SCRIPTS := flow/common/pre_tree.tcl flow/common/post_tree.tcl flow/common/scan_reorder.tcl flow/common/tree_constraints.tcl
-ROUTE_SCRIPTS := flow/common/global_route_layers.tcl flow/common/post_global_route.tcl flow/common/tree_constraints.tcl $(wildcard tools/route_settings.tcl)
+TREE_SCRIPTS := flow/common/pre_tree.tcl flow/common/post_tree.tcl flow/common/scan_reorder.tcl flow/common/tree_constraints.tcl flow/common/stages.mk
+ROUTE_SCRIPTS := flow/common/global_route_layers.tcl flow/common/post_global_route.tcl flow/common/tree_constraints.tcl flow/common/stages.mk $(wildcard tools/route_settings.tcl)
 FINAL_SCRIPTS := flow/common/export_final.tcl flow/common/tree_constraints.tcl
 FLOW_COMMON := $(filter-out $(TREE_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard flow/common/*.tcl))
 

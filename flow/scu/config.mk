@@ -58,31 +58,18 @@ endif
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
 
-# CLOCK TREE
-# The drain's SRAMs come off the tree and are hung back on it ahead of the
-# registers, as in the bank. The banks stay on it, and the tree builder
-# takes their insertion delay from the clock tree paths of their views, so
-# the banks' registers line up with the top's own.
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_tree.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_tree.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 20 -no_gate_clones
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
-export SRAM_CLOCK_LEAD = 40
+# CLOCK TREE AND ROUTING
+# The stage settings of the bank. The drain's SRAMs come off the tree and are
+# hung back on it ahead of the registers, as in the bank. The banks stay on
+# it, and the tree builder takes their insertion delay from the clock tree
+# paths of their views, so the banks' registers line up with the top's own.
+include $(PROJECT_ROOT)/flow/common/stages.mk
 # The SRAM's clock buffer takes a tree net driven within this many microns
 export SRAM_CLOCK_REACH = 30
 # Leaves with a register later than this, in ps, are hung higher, on a
 # tree net driven within LEAF_REACH microns
 export LEAF_LATE_LIMIT = 20
 export LEAF_REACH = 60
-
-# ROUTING
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
 
 # FINAL LAYOUT
 # The banks' GDS goes into the top's
