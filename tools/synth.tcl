@@ -1,9 +1,9 @@
 # Run as: gatesyn tools/synth.tcl top=NAME files=FILE_LIST sdc=FILE technology=FILE
 #         output=FOLDER threads=N [parameters=NAME=VALUE,..] [libs=FILE,..]
-#         [blackboxes=MODULE,..]
+#         [blackboxes=MODULE,..] [setup_uncertainty=PS]
 
 # ARGUMENTS
-array set option {parameters "" libs "" blackboxes "" threads 8}
+array set option {parameters "" libs "" blackboxes "" threads 8 setup_uncertainty ""}
 foreach word $argv {
     set split [string first = $word]
     set option([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
@@ -57,6 +57,12 @@ foreach module [split $option(blackboxes) ,] {
 read_rtl -top $option(top) $sources
 link_design $option(top)
 read_sdc -read_dir /opt/signoff $option(sdc)
+
+# The synthesizer stops once its estimate of the layout meets the clock, so
+# a wider setup uncertainty keeps the placed stage margin free
+if {$option(setup_uncertainty) ne ""} {
+    set_clock_uncertainty -setup $option(setup_uncertainty) [all_clocks]
+}
 
 # SYNTHESIS
 synthesize -effort medium
