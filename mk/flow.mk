@@ -36,15 +36,19 @@ $(FLOW_BUILD)/%/technology/technology.mk: $(FLOW_BUILD)/%/technology/inputs.sha
 	tclsh flow/common/technology.tcl $(PLATFORM_DIR) $(@D)
 
 # SYNTHESIS
+# Synthesis times every path against the constraints' 28 ps of setup
+# uncertainty plus the 70 ps that placement must leave
+SYNTH_SETUP_UNCERTAINTY := 98
+
 # $(1) level, $(2) parameters, $(3) extra Liberty files, $(4) black boxes
 define synth_rules
 $(FLOW_BUILD)/$(1)/synth/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/technology/technology.mk
-	$$(call refresh_stamp,$$@,$(RTL_FILE_LIST) $$(RTL_FILES) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(3),$(2))
+	$$(call refresh_stamp,$$@,$(RTL_FILE_LIST) $$(RTL_FILES) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(3),$(2) $(SYNTH_SETUP_UNCERTAINTY))
 
 $(FLOW_BUILD)/$(1)/synth/netlist.v: $(FLOW_BUILD)/$(1)/synth/inputs.sha $(FLOW_BUILD)/$(1)/technology/technology.mk $(3)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=$(1) files=$(RTL_FILE_LIST) \
 	    sdc=constraints/$(1)_func.sdc technology=$(FLOW_BUILD)/$(1)/technology/technology.tcl \
-	    output=$(FLOW_BUILD)/$(1)/synth parameters=$(2) libs=$(subst $(eval) ,$(comma),$(strip $(3))) blackboxes=$(4) \
+	    output=$(FLOW_BUILD)/$(1)/synth parameters=$(2) setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) libs=$(subst $(eval) ,$(comma),$(strip $(3))) blackboxes=$(4) \
 	    > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
 	@grep FLOW-040 $(FLOW_BUILD)/$(1)/synth/synth.log || true
 endef

@@ -15,14 +15,14 @@ export ADDITIONAL_LIBS = $(TECH_SRAM_LIB) $(BANK_VIEWS)/scu_bank_slow.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
-# Width: two banks of 93.96 um, a spine of 90.40 um and 5.18 um at each side
+# Width: two banks of 96.12 um, a spine of 90.40 um and 5.18 um at each side
 # for the port buffers of the intake bits that enter the west banks (three
-# steps of the 1.728 um grid on which the banks stay on track), 288.684 um
-# (5,346 sites). Height: two
-# banks of 140.94 um, a channel of 11.51 um and the margins that put every
-# bank on the M4 and M6 track grid, 297.54 um (1,102 rows). Aspect 0.97.
-export DIE_AREA = 0 0 288.684 297.54
-export CORE_AREA = 1.08 1.08 287.604 296.46
+# steps of the 1.728 um grid on which the banks stay on track), 293.004 um
+# (5,426 sites). Height: two banks of 144.18 um, a channel of 11.53 um and
+# the margins that put every bank on the M4 and M6 track grid, 304.29 um
+# (1,127 rows). Aspect 0.96.
+export DIE_AREA = 0 0 293.004 304.29
+export CORE_AREA = 1.08 1.08 291.924 303.21
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scu/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu/macros.tcl
 export BANK_EDGE_MARGIN = 5.184

@@ -15,14 +15,13 @@ export ADDITIONAL_LIBS = $(TECH_SRAM_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
-# The first placement of the bank with ENTRIES = 12 held 6,353 um2 of cells
-# and SRAMs (4,480 um2 of cells after scan swap, taps and port buffers, and
-# 1,873 um2 of SRAMs). The clock tree, hold buffers at the SRAM inputs and on
-# the scan chains, and routing repair are expected to add about 500 um2, for
-# about 6,850 um2 routed. At 52% that needs 13,170 um2, and the 1.5:1 outline
-# on the row and site grid is 93.96 x 140.94 um (1,740 sites by 522 rows).
-export DIE_AREA = 0 0 93.96 140.94
-export CORE_AREA = 1.08 1.08 92.88 139.86
+# The routed bank of the first full pass held 6,788 um2 of cells and SRAMs,
+# 53.3% of a core of 12,740 um2. About 51% routed leaves room under the 52%
+# target for the spread of later runs, so the core needs about 13,300 um2.
+# The 1.5:1 outline on the row and site grid is 96.12 x 144.18 um (1,780
+# sites by 534 rows), with a core of 93.96 x 142.02 um (13,344 um2).
+export DIE_AREA = 0 0 96.12 144.18
+export CORE_AREA = 1.08 1.08 95.04 143.10
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu_bank/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
