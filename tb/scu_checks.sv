@@ -84,17 +84,20 @@ endmodule
 module scu_drain_checks
   import scu_pkg::*;
 #(
-  parameter int FREE_W = 7
+  parameter int FREE_W = 7,
+  parameter int RETURN_COPIES = 10
 ) (
   input logic              clk,
   input logic              rst_n,
   input logic [BANKS-1:0]  vic_valid,
-  input logic [BANKS-1:0]  return_bank,
+  input logic [BANKS-1:0]  return_bank [RETURN_COPIES],
   input logic              granted,
   input logic [FREE_W-1:0] free_entries
 );
 
-  return_matches_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vic_valid == return_bank);
+  for (genvar copy = 0; copy < RETURN_COPIES; copy++) begin : g_copy
+    return_matches_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vic_valid == return_bank[copy]);
+  end
   grant_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !granted || (free_entries != '0));
 
 endmodule
@@ -179,7 +182,7 @@ endmodule
 bind scu_bank scu_bank_checks #(.ENTRIES(ENTRIES), .COUNT_W(COUNT_W)) checks (.*);
 bind scu_bank_data scu_bank_data_checks #(.ROW_W(ROW_W), .SRAMS(SRAMS_PER_BANK)) checks (.*);
 bind scu_bank_victims scu_bank_victims_checks #(.DEPTH(DEPTH), .PENDING_W(PENDING_W)) checks (.*);
-bind scu_drain scu_drain_checks #(.FREE_W(FREE_W)) checks (.*);
+bind scu_drain scu_drain_checks #(.FREE_W(FREE_W), .RETURN_COPIES(RETURN_COPIES)) checks (.*);
 bind scu_drain_fifo scu_drain_fifo_checks #(.PTR_W(PTR_W)) checks (.*);
 bind scu_drain_link scu_drain_link_checks checks (.*);
 bind scu_grouper scu_grouper_checks checks (.*);
