@@ -89,6 +89,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_OPTIONS) $(O
     DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
     WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)/orfs) \
     PROJECT_ROOT=$(PROJECT_ROOT) \
+    SET_RC_TCL=$(PROJECT_ROOT)/flow/common/layer_rc.tcl \
     TECH_MK=$(abspath $(FLOW_BUILD)/$(1)/technology/technology.mk) \
     LEVEL_NETLIST=$(abspath $(FLOW_BUILD)/$(1)/synth/netlist.v) \
     PLACE_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/place) \

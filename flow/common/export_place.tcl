@@ -12,7 +12,7 @@ write_db $output/placed.odb
 # TIMING AT THE SLOW CORNER
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_sdc $results/3_place.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $output/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $output/hold_paths.rpt
