@@ -9,3 +9,14 @@ SIM_RTL = -f rtl/files.f models/fakeregfile_64x64.sv tb/scu_checks.sv
 # $(SIM_MAIN) SEED PLUSARGS and $(SIM_LATENCY) SEED PLUSARGS
 SIM_MAIN = $(SIM) sim $(SIM_RTL) tb/scu_ref_pkg.sv tb/scu_tb.sv --top scu_tb $(SIM_OPTIONS) --seed
 SIM_LATENCY = $(SIM) sim $(SIM_RTL) tb/scu_latency_tb.sv --top scu_latency_tb $(SIM_OPTIONS) --seed
+
+# GATE-LEVEL RUNS
+# $(call SIM_GATE,TOP,CELLS) FILES runs a routed netlist from unknown values,
+# with the cell models of CELLS and without their specify blocks
+SIM_GATE_THREADS ?= 4
+SIM_GATE = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_GATE_THREADS) \
+    --build-threads $(SIM_GATE_THREADS) --top $(1) -v $(2)
+
+# $(call SIM_LATENCY_GATE,CELLS) FILES runs the latency bench on the routed
+# netlists, with its probes on the macros of the flat bank netlist
+SIM_LATENCY_GATE = $(call SIM_GATE,scu_latency_tb,$(1)) +define+SCU_NETLIST tb/scu_latency_tb.sv --seed 1
