@@ -8,20 +8,47 @@ include tools/tools.mk
 -include mk/model.mk
 -include mk/flow.mk
 -include mk/ci.mk
+-include mk/check_sim.mk
+-include mk/check_timing.mk
+-include mk/check_layout.mk
 
 .PHONY: help
 help:
 	@echo "make test      checks run by CI"
 	@echo "make model     protocol models"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make checks    the project's own checks of the final layouts"
+	@echo "make check-cases   each own check on its bad inputs, which must fail"
 
 # SIGN-OFF
 # Both levels from the sources to GDS, then the whole sign-off of the bank
-# and of the top, which finds the bank's run under $(BUILD)/signoff
-.PHONY: signoff
+# and of the top, which finds the bank's run under $(BUILD)/signoff, then
+# the project's own checks. Every step runs, and any failure fails the target.
+.PHONY: signoff checks check-cases
 signoff:
-	$(MAKE) --no-print-directory final-scu_bank final-scu
+	$(MAKE) --no-print-directory final-scu_bank
+	$(MAKE) --no-print-directory views-scu_bank final-scu
 	status=0; \
 	signoff run signoff/scu_bank.toml --out $(BUILD)/signoff/scu_bank || status=1; \
 	signoff run signoff/scu.toml --out $(BUILD)/signoff/scu || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-cases || status=1; \
+	exit $$status
+
+# PROJECT CHECKS
+# Each check prints its verdict as its last line, and the summary keeps
+# those lines
+checks:
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/summary.txt
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.out 2>&1 || status=1; \
+	    echo "$$check: $$(tail -1 $(BUILD)/checks/$$check.out)" | tee -a $(BUILD)/checks/summary.txt; \
+	done; \
+	exit $$status
+
+check-cases:
+	@status=0; \
+	for target in $(CHECK_CASES); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status

@@ -74,12 +74,26 @@ module scu_latency_tb;
   // SRAM WRITE STROBES
   logic [7:0] bank_write [4];
 
+`ifdef SCU_NETLIST
+  // Macro instances of the flat bank netlist have escaped names
+  `define SCU_SRAM_WRITES(bank) { \
+    dut.bank.\u_data.g_sram[7].u_sram.u_macro .wen_in, dut.bank.\u_data.g_sram[6].u_sram.u_macro .wen_in, \
+    dut.bank.\u_data.g_sram[5].u_sram.u_macro .wen_in, dut.bank.\u_data.g_sram[4].u_sram.u_macro .wen_in, \
+    dut.bank.\u_data.g_sram[3].u_sram.u_macro .wen_in, dut.bank.\u_data.g_sram[2].u_sram.u_macro .wen_in, \
+    dut.bank.\u_data.g_sram[1].u_sram.u_macro .wen_in, dut.bank.\u_data.g_sram[0].u_sram.u_macro .wen_in}
+  assign bank_write[0] = `SCU_SRAM_WRITES(u_bank0);
+  assign bank_write[1] = `SCU_SRAM_WRITES(u_bank1);
+  assign bank_write[2] = `SCU_SRAM_WRITES(u_bank2);
+  assign bank_write[3] = `SCU_SRAM_WRITES(u_bank3);
+  `undef SCU_SRAM_WRITES
+`else
   for (genvar s = 0; s < 8; s++) begin : g_sram
     assign bank_write[0][s] = dut.u_bank0.u_data.g_sram[s].u_sram.u_macro.wen_in;
     assign bank_write[1][s] = dut.u_bank1.u_data.g_sram[s].u_sram.u_macro.wen_in;
     assign bank_write[2][s] = dut.u_bank2.u_data.g_sram[s].u_sram.u_macro.wen_in;
     assign bank_write[3][s] = dut.u_bank3.u_data.g_sram[s].u_sram.u_macro.wen_in;
   end
+`endif
 
   // CLOCKS
   real    core_period = 0.937;

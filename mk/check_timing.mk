@@ -1,0 +1,195 @@
+# TIMING CHECKS OF THE FINAL LAYOUTS
+# Read the routed levels in $(FLOW_BUILD) and never start the flow, so a
+# level that is not built fails its check.
+FLOW_BUILD ?= $(BUILD)
+CHECK_TIMING_BUILD ?= $(BUILD)/checks_timing
+CHECK_TIMING_TOOL = $(PNR) $(PNR_OPTIONS)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# The flow's wire estimates, which the constraints behind the tree read
+export SET_RC_TCL = $(abspath flow/common/layer_rc.tcl)
+
+TIMING_CHECKS := check-rc-scu_bank check-rc-scu check-flat-timing check-port-clock-scu_bank check-port-clock-scu
+SIGNOFF_CHECKS += $(TIMING_CHECKS)
+CHECK_CASES += check-cases-timing
+
+.PHONY: $(TIMING_CHECKS) check-cases-timing
+
+# $(call tech,LEVEL,VARIABLE)
+tech = $$(sed -n "s/^$(2) := //p" $(FLOW_BUILD)/$(1)/technology/technology.mk)
+
+# Liberty of a level at a corner (slow or fast), with the bank's view at the top
+timing_libs_scu_bank = $(call tech,scu_bank,TECH_LIBS_$(1)) $(call tech,scu_bank,TECH_SRAM_LIB)
+timing_libs_scu = $(call tech,scu,TECH_LIBS_$(1)) $(call tech,scu,TECH_SRAM_LIB) \
+    $(FLOW_BUILD)/scu_bank/views/scu_bank_$(2).lib
+
+# $(call timing_verdict,LOG,STATUS,NAME)
+# Ends on the script's verdict line. A run without a PASS verdict fails, and
+# a run that ends without one says so.
+define timing_verdict
+verdict=$$(grep -E '^$(3) (PASS|FAIL):' $(1) | tail -1); \
+if [ -z "$$verdict" ]; then tail -20 $(1); verdict="$(3) FAIL: no verdict, exit status $(2), see $(1)"; fi; \
+echo "$$verdict"; \
+[ $(2) -eq 0 ] && echo "$$verdict" | grep -q '^$(3) PASS:'
+endef
+
+# RC CORRELATION
+# Wire estimates as placed against the extraction of the routed level, at
+# the slow corner in functional mode. RC_SPEF picks another extraction and
+# RC_ESTIMATE a file of wire settings to try on the estimates.
+RC_SPEF_scu_bank ?= $(FLOW_BUILD)/scu_bank/final/scu_bank.spef
+RC_SPEF_scu ?= $(FLOW_BUILD)/scu/final/scu.spef
+RC_ESTIMATE ?=
+
+# $(call rc_check,LEVEL,SPEF,ESTIMATE,SDC,LOG)
+define rc_check
+	@mkdir -p $(dir $(5))
+	@CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(2) CHECK_LAYER_RC=$(3) \
+	LEVEL_SDC=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" \
+	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $(5) 2>&1; status=$$?; \
+	grep -E '^(nets|wire|clock nets|per-net|worst|unannotated|estimates)' $(5); \
+	$(call timing_verdict,$(5),$$status,RC CORRELATION $(1))
+endef
+
+check-rc-scu_bank:
+	$(call rc_check,scu_bank,$(RC_SPEF_scu_bank),$(RC_ESTIMATE),constraints/scu_bank_func.sdc,$(CHECK_TIMING_BUILD)/rc_scu_bank.log)
+
+check-rc-scu:
+	$(call rc_check,scu,$(RC_SPEF_scu),$(RC_ESTIMATE),constraints/scu_func.sdc,$(CHECK_TIMING_BUILD)/rc_scu.log)
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# The top's netlist and wires with the bank's in each of u_bank0..u_bank3,
+# one session for each corner and mode
+FLAT_CORNERS := SS:slow FF:fast
+FLAT_MODES := func shift
+FLAT_SDC_func ?= constraints/scu_func.sdc
+FLAT_SDC_shift ?= constraints/scu_shift.sdc
+FLAT_REFERENCE ?= $(BUILD)/signoff/scu/report.json
+
+# $(call flat_session,CORNER,ROLE,MODE,SDC,LOG,REPORTS)
+define flat_session
+CHECK_MODE=$(3) CHECK_CORNER=$(1) CHECK_SDC=$(4) CHECK_OUTPUT=$(6) \
+CHECK_TOP_NETLIST=$(FLOW_BUILD)/scu/final/scu.v CHECK_TOP_SPEF=$(FLOW_BUILD)/scu/final/scu.spef \
+CHECK_BANK_NETLIST=$(FLOW_BUILD)/scu_bank/final/scu_bank.v CHECK_BANK_SPEF=$(FLOW_BUILD)/scu_bank/final/scu_bank.spef \
+CHECK_TECH_LEF="$(call tech,scu,TECH_LEF)" CHECK_LEFS="$(call tech,scu,TECH_CELL_LEFS) $(call tech,scu,TECH_SRAM_LEF)" \
+CHECK_LIBS="$(call tech,scu,TECH_LIBS_$(2)) $(call tech,scu,TECH_SRAM_LIB)" \
+$(CHECK_TIMING_TOOL) scripts/flat_timing.tcl > $(5) 2>&1
+endef
+
+check-flat-timing:
+	@mkdir -p $(CHECK_TIMING_BUILD)
+	@failed=0; summary=""; \
+	for pair in $(FLAT_CORNERS); do \
+	    corner=$${pair%%:*}; role=$${pair##*:}; \
+	    for mode in $(FLAT_MODES); do \
+	        log=$(CHECK_TIMING_BUILD)/flat_$${mode}_$$corner.log; \
+	        case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
+	        $(call flat_session,$$corner,$${role^^},$$mode,$$sdc,$$log,$(CHECK_TIMING_BUILD)/flat_$${mode}_$$corner); status=$$?; \
+	        grep -E '^(port budgets|across|unannotated)' $$log; \
+	        verdict=$$(grep -E '^FLAT TIMING .* (PASS|FAIL)' $$log | tail -1); \
+	        if [ -z "$$verdict" ]; then tail -20 $$log; verdict="FLAT TIMING $$mode $$corner FAIL: no verdict, exit status $$status"; fi; \
+	        echo "$$verdict"; \
+	        if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q ' PASS:'; then failed=1; fi; \
+	        if [ -f $(FLAT_REFERENCE) ]; then \
+	            python3 -c 'import json, re, sys; \
+	                figures = json.load(open(sys.argv[1]))["figures"]; \
+	                flat = dict(re.findall(r"(setup|hold) (-?[0-9.]+) ps", sys.argv[4])); \
+	                print("  top sign-off " + ", ".join("%s %.1f ps, flat %+.1f ps" % (side, 1000 * figures["%s_slack_%s_%s_ns" % (side, sys.argv[2], sys.argv[3])], float(flat[side]) - 1000 * figures["%s_slack_%s_%s_ns" % (side, sys.argv[2], sys.argv[3])]) for side in ("setup", "hold")))' \
+	                $(FLAT_REFERENCE) $$mode $$corner "$$verdict" || failed=1; \
+	        fi; \
+	        summary="$$summary $$(echo "$$verdict" | sed -n 's/^FLAT TIMING \([a-z]* [A-Z]*\) [A-Z]*: setup \(-\?[0-9.]*\) ps, hold \(-\?[0-9.]*\) ps.*/\1 \2\/\3/p')"; \
+	    done; \
+	done; \
+	[ -f $(FLAT_REFERENCE) ] || echo "no top sign-off report at $(FLAT_REFERENCE) to compare with"; \
+	if [ $$failed -eq 0 ]; then echo "FLAT TIMING PASS: setup/hold ps$$summary (limit 0)"; \
+	else echo "FLAT TIMING FAIL: setup/hold ps$$summary (limit 0)"; exit 1; fi
+
+# PORT REGISTER CLOCKS
+# Clock arrival at the registers on port paths, in functional mode at the
+# slow and the fast corner. The top also reports each bank's clock pin and
+# the bank's own port registers behind it, read from the bank's check.
+PORT_CORNERS := SS:slow FF:fast
+PORT_SDC_scu_bank ?= constraints/scu_bank_func.sdc
+PORT_SDC_scu ?= constraints/scu_func.sdc
+PORT_VIEW_scu_bank :=
+PORT_VIEW_scu = $(FLOW_BUILD)/scu_bank/views/scu_bank_$$role.lib
+
+# $(call port_check,LEVEL,LOG_PREFIX)
+define port_check
+	@mkdir -p $(CHECK_TIMING_BUILD)
+	@failed=0; summary=""; \
+	for pair in $(PORT_CORNERS); do \
+	    corner=$${pair%%:*}; role=$${pair##*:}; \
+	    log=$(2)_$$corner.log; \
+	    bank_mean=$$(sed -n 's/^clk_core: [0-9]* port registers, .* mean \([0-9.]*\) ps.*/\1/p' $(CHECK_TIMING_BUILD)/port_clock_scu_bank_$$corner.log 2>/dev/null); \
+	    CHECK_LEVEL=$(1) CHECK_CORNER=$$corner CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb \
+	    CHECK_SPEF=$(FLOW_BUILD)/$(1)/final/$(1).spef CHECK_SDC=$(PORT_SDC_$(1)) \
+	    CHECK_BANK_VIEW=$(PORT_VIEW_$(1)) CHECK_BANK_PORT_MEAN=$$bank_mean \
+	    CHECK_LIBS="$(call timing_libs_$(1),$${role^^},$$role)" \
+	    $(CHECK_TIMING_TOOL) scripts/port_clock.tcl > $$log 2>&1; status=$$?; \
+	    grep -E '^(clk_core|cfg_clk|u_bank)' $$log; \
+	    verdict=$$(grep -E '^PORT CLOCK .* (PASS|FAIL)' $$log | tail -1); \
+	    if [ -z "$$verdict" ]; then tail -20 $$log; verdict="PORT CLOCK $(1) $$corner FAIL: no verdict, exit status $$status"; fi; \
+	    echo "$$verdict"; \
+	    if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q ' PASS:'; then failed=1; fi; \
+	    summary="$$summary; $$corner $$(echo "$$verdict" | sed 's/^[^:]*: //')"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PORT CLOCK $(1) PASS$$summary"; \
+	else echo "PORT CLOCK $(1) FAIL$$summary"; exit 1; fi
+endef
+
+check-port-clock-scu_bank:
+	$(call port_check,scu_bank,$(CHECK_TIMING_BUILD)/port_clock_scu_bank)
+
+check-port-clock-scu:
+	$(call port_check,scu,$(CHECK_TIMING_BUILD)/port_clock_scu)
+
+# BAD INPUTS
+# Each case names on its first line the verdict that it must give. The RC
+# cases run with the proposed wire settings, which must pass on the real
+# extraction, so that the heavy extraction alone makes the check fail.
+TIMING_CASES_BUILD = $(CHECK_TIMING_BUILD)/cases
+RC_PROPOSAL := flow/common/layer_rc.tcl
+
+# $(call expect_failure,LOG,STATUS,CASE)
+define expect_failure
+expected=$$(sed -n '1s/^# expect: //p' $(3)); \
+if [ -z "$$expected" ]; then echo "FAIL $(3): no expected verdict on its first line"; failed=1; \
+elif [ $(2) -eq 0 ]; then echo "FAIL $(3): the check passed"; failed=1; \
+elif grep -qF "$$expected" $(1); then echo "pass $(3): $$(grep -m1 -F "$$expected" $(1))"; \
+else tail -5 $(1); echo "FAIL $(3): no verdict matching '$$expected'"; failed=1; fi
+endef
+
+check-cases-timing:
+	@mkdir -p $(TIMING_CASES_BUILD)
+	@failed=0; \
+	log=$(TIMING_CASES_BUILD)/rc_good.log; \
+	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(RC_SPEF_scu_bank) \
+	CHECK_LAYER_RC=$(RC_PROPOSAL) LEVEL_SDC=constraints/scu_bank_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" \
+	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^RC CORRELATION scu_bank PASS' $$log; then echo "pass the real extraction: $$(tail -1 $$log)"; \
+	else echo "FAIL the real extraction with $(RC_PROPOSAL): $$(tail -1 $$log)"; failed=1; fi; \
+	\
+	case=tests/cases/timing_rc_heavy_spef.tcl; log=$(TIMING_CASES_BUILD)/rc_heavy.log; \
+	tclsh $$case $(RC_SPEF_scu_bank) $(TIMING_CASES_BUILD)/heavy.spef; \
+	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(TIMING_CASES_BUILD)/heavy.spef \
+	CHECK_LAYER_RC=$(RC_PROPOSAL) LEVEL_SDC=constraints/scu_bank_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" \
+	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
+	$(call expect_failure,$$log,$$status,$$case); \
+	rm -f $(TIMING_CASES_BUILD)/heavy.spef; \
+	\
+	case=tests/cases/timing_flat_hold.sdc; log=$(TIMING_CASES_BUILD)/flat_hold.log; \
+	$(call flat_session,SS,SLOW,func,$$case,$$log,$(TIMING_CASES_BUILD)/flat_hold); status=$$?; \
+	$(call expect_failure,$$log,$$status,$$case); \
+	\
+	case=tests/cases/timing_port_clock_late_leaf.sdc; log=$(TIMING_CASES_BUILD)/port_clock_late_leaf.log; \
+	CHECK_LEVEL=scu_bank CHECK_CORNER=SS CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb \
+	CHECK_SPEF=$(FLOW_BUILD)/scu_bank/final/scu_bank.spef CHECK_SDC=$$case \
+	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" \
+	$(CHECK_TIMING_TOOL) scripts/port_clock.tcl > $$log 2>&1; status=$$?; \
+	$(call expect_failure,$$log,$$status,$$case); \
+	\
+	if [ $$failed -eq 0 ]; then echo "TIMING CASES PASS: every bad input failed as expected"; \
+	else echo "TIMING CASES FAIL"; exit 1; fi
