@@ -13,16 +13,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 # mesh on M8 and M9 over the whole die. The M5 pairs start at the core edge,
 # so one feeds the west margin and none lies in front of the west banks'
 # pin edge, where a pair 0.14 um off the edge kept the router from clearing
-# the M4 pins' vias.
+# the M4 pins' vias. The spine draws about 1.7 W/mm2 besides the drain's
+# SRAMs, and straps every 10.8 um on M5 and M8 left the top's cells 3.4%
+# below the supply, so both run at a finer pitch.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0
 # The stacks from M5 to M8 leave an M6 pad as tall as the M8 strap is wide,
-# and M6 may be at most 0.64 um wide, so M8 takes straps of 0.6 um at half
-# the pitch of M9. Wires over 1 um wide need 1 um to a neighbour on M9.
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 10.8 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+# and M6 may be at most 0.64 um wide, so M8 takes straps of 0.6 um, set
+# close together. M8 and M9 may be at most 2 um wide, and wires over 1 um
+# wide need 1 um to a neighbour.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Default via arrays between M8 and M9 break the kit's spacing rules, and
@@ -40,7 +43,9 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid bank -layers {M7 M8}
 
 # SRAM GRID
+# Each drain SRAM draws about 7 mW at sign-off, so its M4 pins get wide M5
+# straps (0.216 um, an allowed width on M5)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
