@@ -36,9 +36,10 @@ puts "intake buffers: $moved moved beside the west banks"
 # Port buffering left rst_core_n wired straight to its two synchronizers,
 # and repair removed a buffer put there without a hold on it. Every input
 # but the clocks that is read gets a buffer at its pin where it has none.
+# scan_en is left to its own buffer tree, built after the chains.
 set buffered 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core cfg_clk}} continue
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core cfg_clk scan_en}} continue
     set net [$bterm getNet]
     set loads {}
     foreach iterm [$net getITerms] {
