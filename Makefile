@@ -11,6 +11,7 @@ include tools/tools.mk
 -include mk/check_sim.mk
 -include mk/check_timing.mk
 -include mk/check_layout.mk
+-include mk/handoff.mk
 
 .PHONY: help
 help:
@@ -19,6 +20,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 	@echo "make checks    the project's own checks of the final layouts"
 	@echo "make check-cases   each own check on its bad inputs, which must fail"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # SIGN-OFF
 # Both levels from the sources to GDS, then the whole sign-off of the bank
