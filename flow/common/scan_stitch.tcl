@@ -125,7 +125,7 @@ proc stitch {flops scan_in scan_out} {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    drive_output $scan_out $previous
+    drive_output $scan_out $previous 1
 }
 
 # FLOPS BY DOMAIN
