@@ -21,10 +21,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0
 # The stacks from M5 to M8 leave an M6 pad as tall as the M8 strap is wide,
-# and M6 may be at most 0.64 um wide, so M8 takes straps of 0.6 um, set
-# close together. M8 and M9 may be at most 2 um wide, and wires over 1 um
-# wide need 1 um to a neighbour.
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 2.7 -offset 1.0
+# and M6 may be at most 0.64 um wide, so M8 takes straps of 0.6 um. Every
+# stack blocks M6 tracks, and at a pitch of 2.7 um the stacks took 44% of
+# M6 across the spine (891 tracks of global overflow), so M8 runs at 5.4 um.
+# M8 and M9 may be at most 2 um wide, and wires over 1 um wide need 1 um to
+# a neighbour.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 5.4 -offset 2.3
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
