@@ -135,8 +135,9 @@ First review
      - medium
      - The outline is sized from the routed area, about 10,700 um2
        (84 x 127 um), and measured at the first full pass before RTL freeze.
-     - outline 93.96 x 140.94 um, 53.3% after routing (run bank-6), so
-       the outline may shrink slightly before it is frozen
+     - outline 93.96 x 140.94 um measured 53.3% after routing (run
+       bank-6); the frozen outline of 96.12 x 144.18 um is held to 52% by
+       the project's utilization check in make signoff
 
 
 Second review

@@ -229,20 +229,20 @@ cells and SRAMs (the eight SRAMs are 1,873 um2 of it) grow to about
 52% that is about 10,700 um2, which at 1.5:1 is about 84 x 127 um. The first
 full pass measures the routed area, and the outline is frozen at RTL freeze.
 
-The first placement measured more. The placed bank holds about 6,350 um2 of
-cells and SRAMs before the tree, and we expect about 500 um2 more from the
-tree, the hold buffers and routing repair. At 52% the routed bank then needs
-about 13,170 um2, so the outline is 93.96 x 140.94 um (1,740 sites by 522
-rows). The routed bank must confirm it before RTL freeze.
+The first full pass measured more. Its routed bank held 6,788 um2 of cells
+and SRAMs, 53.3% of a core of 12,740 um2 (run bank-6). We aim at about 51%,
+which leaves room under 52% for the spread between runs, so the core needs
+about 13,300 um2. The frozen outline is 96.12 x 144.18 um (1,780 sites by
+534 rows, 13,859 um2), with a core of 93.96 x 142.02 um.
 
 Die
 ~~~
 
 Two banks and the spine give a width of about 84 + 90 + 84, and two banks and
 a channel of 11 to 12 um a height of about 127 + 12 + 127. The die is about
-260 x 265 um on paper. With the measured bank outline, a spine of 90.4 um,
-a channel of 11.51 um and 5.18 um at each side for the intake port buffers,
-the die is 288.684 x 297.54 um (aspect 0.97).
+260 x 265 um on paper. With the frozen bank outline, a spine of 90.4 um,
+a channel of 11.53 um and 5.18 um at each side for the intake port buffers,
+the frozen die is 293.004 x 304.29 um (89,159 um2, aspect 0.96).
 
 Timing
 ~~~~~~
