@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
+RECORD ?=
 
 include tools/tools.mk
 -include mk/sim.mk
@@ -26,13 +27,14 @@ help:
 # Both levels from the sources to GDS, then the whole sign-off of the bank
 # and of the top, which finds the bank's run under $(BUILD)/signoff, then
 # the project's own checks. Every step runs, and any failure fails the target.
+# RECORD=--record writes the runs' figures into runs/signoff.csv.
 .PHONY: signoff checks check-cases
 signoff:
 	$(MAKE) --no-print-directory final-scu_bank
 	$(MAKE) --no-print-directory views-scu_bank final-scu
 	status=0; \
-	signoff run signoff/scu_bank.toml --out $(BUILD)/signoff/scu_bank || status=1; \
-	signoff run signoff/scu.toml --out $(BUILD)/signoff/scu || status=1; \
+	signoff run signoff/scu_bank.toml $(RECORD) --out $(BUILD)/signoff/scu_bank || status=1; \
+	signoff run signoff/scu.toml $(RECORD) --out $(BUILD)/signoff/scu || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
 	exit $$status
