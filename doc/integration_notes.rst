@@ -109,17 +109,23 @@ Power
 -----
 
 The unit is fed from a bump array on M9, over its own M8 and M9 grid. Each rail
-has 16 um bumps on a 43.2 um pitch, with the VSS bumps between the VDD ones
-in a checkerboard, over M9 straps of 1.6 um on a 21.6 um pitch (M8 straps of
-0.6 um on 10.8 um). The bump centres are those of the sign-off power sources,
-generated from the routed top by ``make bumps-scu``. With this array the top's
-drop is still 7.8% on VDD and 11.2% on VSS at the drain SRAMs, so the array or
-the straps over the north end of the spine will change. Of the 2% static IR drop,
-1.5% is the top's from the bumps to the bank pins and top cells, and 0.5% is
-inside each bank. The top's check counts each bank at the power of the bank's
-own sign-off run, drawn at its M6 supply pins, and every SRAM at 1.2 mW. The
-chip's drop up to the bumps is not part of this budget.
+has 16 um bumps on a 40.5 um pitch. The VDD array is centred on the spine and
+starts 10 um below the north edge, and the VSS bumps sit half a pitch to the
+right of and below the VDD ones, in a checkerboard (56 VDD and 42 VSS bumps).
+That puts bumps of both rails within 25 um of the drain's SRAMs at the north
+end of the spine, the densest load. The M9 straps are 2.0 um on a 6.0 um
+pitch, so every pad lands on two or three straps of its rail, and the M8
+straps are 0.6 um on 5.4 um. The sign-off power sources are the points on
+the M9 straps under each pad, generated from the routed top by
+``make bumps-scu``.
 
+Of the 2% static IR drop, 1.5% is the top's from the bumps to the bank pins
+and top cells, and 0.5% is inside each bank. The chip's drop up to the bumps
+is not part of this budget. The top's check counts each bank at the power of
+the bank's own sign-off run, drawn at its M6 supply pins. It counts each SRAM
+at its Liberty power (about 6.0 mW in the workload) plus 1.2 mW, not at the
+1.2 mW of the specification, so the drop that it reports is that of SRAMs
+about six times as hungry as specified.
 
 Hand-off views
 --------------
