@@ -109,15 +109,16 @@ Power
 -----
 
 The unit is fed from a bump array on M9, over its own M8 and M9 grid. Each rail
-has 16 um bumps on a 40.5 um pitch. The VDD array is centred on the spine and
+has 16 um bumps on a 32.4 um pitch. The VDD array is centred on the spine and
 starts 10 um below the north edge, and the VSS bumps sit half a pitch to the
-right of and below the VDD ones, in a checkerboard (56 VDD and 42 VSS bumps).
-That puts bumps of both rails within 25 um of the drain's SRAMs at the north
-end of the spine, the densest load. The M9 straps are 2.0 um on a 6.0 um
-pitch, so every pad lands on two or three straps of its rail, and the M8
-straps are 0.6 um on 5.4 um. The sign-off power sources are the points on
-the M9 straps under each pad, generated from the routed top by
-``make bumps-scu``.
+right of and below the VDD ones, in a checkerboard (81 VDD and 72 VSS bumps,
+6.9 um apart at the closest). That puts bumps of both rails within 20 um of
+every drain SRAM at the north end of the spine, the densest load. On a
+40.5 um pitch the top's drop was 2.17% (VDD) and 1.73% (VSS) at the drain.
+The M9 straps are 2.0 um on a 6.0 um pitch, so every pad lands on two or three
+straps of its rail, and the M8 straps are 0.6 um on 5.4 um. The sign-off
+power sources are the points on the M9 straps under each pad, generated from
+the routed top by ``make bumps-scu``.
 
 Of the 2% static IR drop, 1.5% is the top's from the bumps to the bank pins
 and top cells, and 0.5% is inside each bank. The chip's drop up to the bumps

@@ -83,7 +83,33 @@ edge, so both rails have bumps within 25 um of the drain. Its global route
 ended with 281 tracks of overflow (261 on M6, near the L2 write pins at the
 north edge), and detailed routing with no violation.
 
-The sign-off figure of run top-9 is in runs/README.rst and the README. The
-top's limit of 1.5% is judged at 7.2 mW per SRAM where the specification
-states 1.2 mW, which signoff/pending lists. The analysis at 1.2 mW per SRAM
-was not repeated on the top-9 layout.
+Bump pitch
+----------
+
+The sign-off of run top-9 (commit 393eaba) read::
+
+    fail drop/VDD: 2.1663 % (at most 1.5), 15.2 mV at u_drain.u_fifo.g_data[0].u_sram.u_macro (124.438, 288.24)
+    fail drop/VSS: 1.7284 % (at most 1.5), 12.1 mV at rebuffer17147 (154.548, 300.24)
+
+Both peaks sit at the north end of the spine, 20 to 25 um from the nearest
+bump of their rail. The same analysis on the top-9 layout with other bump
+arrays (the pitch is that of each rail, and the points under each pad are
+generated as ``flow/scu/bump_sources.py`` does):
+
+======================================  ========  ========
+bump array                              VDD       VSS
+======================================  ========  ========
+40.5 um, VDD centred on the spine       2.17%     1.73%
+40.5 um, VSS centred on the spine       1.54%     1.85%
+36.0 um, VDD centred                    1.76%     1.08%
+32.4 um, VDD centred                    1.34%     1.34%
+======================================  ========  ========
+
+The first row equals the sign-off's figures. The array is now 32.4 um a rail
+(81 VDD and 72 VSS bumps), which leaves 6.9 um between the closest pads of
+the two rails. The figures of the run that followed are in runs/README.rst
+and the README.
+
+The top's limit of 1.5% is judged at 7.2 mW per SRAM where the specification
+states 1.2 mW, which the integration notes state. The analysis at 1.2 mW per
+SRAM was not repeated on the top-9 layout.

@@ -2,7 +2,7 @@
 import re
 import sys
 
-BUMP_PITCH = 40.5      # um, each rail
+BUMP_PITCH = 32.4      # um, each rail
 PAD_WIDTH = 16.0       # um
 EDGE = 2.0             # um from a pad to the die edge, at least
 POINT_STEP = 2.0       # um along a strap
@@ -28,7 +28,7 @@ for block in re.split(r'\n *- ', special)[1:]:
 # The VDD array is centred on the spine and starts at the north edge, and
 # the VSS bumps sit half a pitch to the right of and below the VDD ones, so
 # the two rails form a checkerboard and the drain's SRAMs, the densest load,
-# have bumps of both rails within 25 um. A bump feeds every strap of its
+# have bumps of both rails within 20 um. A bump feeds every strap of its
 # rail that lies under its pad, at points one strap width apart along each.
 half = PAD_WIDTH / 2
 
