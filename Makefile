@@ -48,7 +48,7 @@ checks:
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.out 2>&1 || status=1; \
-	    verdict=$$(grep -E '^[A-Z][A-Z -]* (PASS|FAIL)' $(BUILD)/checks/$$check.out | tail -1); \
+	    verdict=$$(grep -E '^[A-Z][A-Za-z_ -]* (PASS|FAIL)' $(BUILD)/checks/$$check.out | tail -1); \
 	    echo "$$check: $${verdict:-no verdict, see $(BUILD)/checks/$$check.out}" | tee -a $(BUILD)/checks/summary.txt; \
 	done; \
 	exit $$status

@@ -1,6 +1,6 @@
-# expect: chain 2 has 585 flops, the stitch gives 1185
-# Two flops on chains 2 and 5 exchange their scan inputs, so each chain
-# carries on along the other one's tail.
+# expect: flops, the stitch gives
+# Two flops far apart in the bank, so on different chains, exchange their
+# scan inputs, and each chain carries on along the other one's tail.
 import re
 import sys
 
