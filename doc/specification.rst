@@ -303,11 +303,14 @@ ENTRIES   bank cells   registers  cell and SRAM area (um2)
 15        22,042       9,961      5,653
 ========= ============ ========== ============================
 
-The counts include the eight SRAMs. With ``ENTRIES`` = 12 the top has 34,804
-standard cells of its own, far above the 19,000 estimate and below the 38,000
-ceiling. Most of the excess is in the intake, whose 120 address comparators
-of the two skid entries (about 5,500 cells) keep the compare out of the
-grouper's one-cycle loop, and in the drain's 64-entry address FIFO.
+The counts include the eight SRAMs. With ``ENTRIES`` = 12 the frozen top
+synthesizes to 34,295 cells with the banks and SRAMs as macros, far above the
+19,000 estimate and below the 38,000 ceiling. Most of the excess is in the
+intake, whose 120 address comparators of the two skid entries keep the
+compare out of the grouper's one-cycle loop, and in the drain's 64-entry
+address FIFO. Each comparator is registered in three parts of at most 12 bits
+and joined after the skid register, because the address arrives late through
+the west banks' feedthrough.
 
 Other limits
 ~~~~~~~~~~~~

@@ -144,13 +144,98 @@ on the placed bank's views are estimates.
      - 0 (router)
      - 62,467
 
+   * - bank-7
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +56.4 (flow extraction; +78.2 placed, +44.9 after the tree)
+     - +10.0 (FF)
+     - not kept
+     - 0 (router)
+     - 6,754 (51%)
+   * - bank-8
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +53.3 (flow extraction; +72.3 placed, +53.5 after the tree)
+     - +10.0 (FF)
+     - not kept
+     - 0 (router)
+     - not kept
+   * - bank-9
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +67.1 (flow extraction; +57.2 placed, +68.0 after the tree)
+     - +10.0 (FF)
+     - not kept
+     - 0 (router)
+     - not kept
+   * - bank-10
+     - scu_bank
+     - routed, GDS, whole sign-off
+     - 0
+     - 0
+     - +70.2 (flow extraction; +114.7 placed, +37.3 after the tree; sign-off +70.2)
+     - +10.0 (FF; sign-off +9.3)
+     - 0
+     - 0 (router, sign-off)
+     - 6,800 (51%)
+   * - top-7
+     - scu
+     - global placement, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-8
+     - scu
+     - global route, stopped
+     - 0
+     - 0
+     - +56.2 after the tree (+53.3 placed)
+     - +10.0 (FF)
+     - 1,652 (891 on M6)
+     - not run
+     - not kept
+   * - top-9
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +35.4 (flow extraction; +54.6 placed, +37.8 after the tree)
+     - +10.8 (FF)
+     - 281 (261 on M6)
+     - 0 (router)
+     - 65,439
+
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
 :doc:`intake_compare_split`, :doc:`scan_enable_tree`, :doc:`top_routing`
-and :doc:`bank_signoff`.
-The pictures ``scu_bank_placed.png`` and ``scu_placed.png`` are of bank-4
-and top-4, ``scu_bank_routed.png`` is of bank-5 and ``scu_routed.png`` of
-top-6. Top-6 is route-7 of :doc:`top_routing`.
+and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
+:doc:`stage_margins`, :doc:`top_power_grid` and :doc:`signoff_run` for runs
+bank-7 to bank-10 and top-7 to top-9. The pictures ``scu_bank_placed.png`` and
+``scu_placed.png`` are of bank-4 and top-4, ``scu_bank_routed.png`` is of
+bank-10 and ``scu_routed.png`` of top-9. Top-6 is route-7 of
+:doc:`top_routing`.
+
+Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
+build folder, each stage redone when its inputs changed. Bank-7 took the
+96.12 x 144.18 um outline and synthesis against 98 ps of setup uncertainty.
+Bank-8 took the fitted wire estimates, bank-9 the scan output buffers and
+bank-10 the late grant and take of :doc:`stage_margins`. Top-7 stopped in
+global placement, where the scan-enable tree could not remove a held port
+buffer on ``scan_en``. Top-8 had the return-select copies and the grid with
+M8 on 2.7 um, and stopped in global routing. Top-9 has the intake compare in
+three parts, the summed counter events and M8 on 5.4 um. ``make signoff``
+at commit 73edfb7 rebuilt top-9 byte for byte and signed off bank-10 and
+top-9 with SIGNOFF PASS (:doc:`signoff_run`).
 
 Cell counts at synthesis
 ------------------------
