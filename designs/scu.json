@@ -70,7 +70,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=flush +seed=1",
-      "+test=flush +seed=2"
+      "+test=flush +seed=2",
+      "+test=near_lines +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,7 +2,7 @@
 # The same runs as the design description, named TEST:SEED
 SIM_BUILD ?= $(BUILD)/sim
 SIM_PERIOD ?= 0.937
-SIM_RUNS ?= workload:1 random:1 random:2 random:3 zero_enable:1 registers:1 resets:1 resets:2 flush:1 flush:2
+SIM_RUNS ?= workload:1 random:1 random:2 random:3 zero_enable:1 registers:1 resets:1 resets:2 flush:1 flush:2 near_lines:1
 SIM_LOGS = $(addprefix $(SIM_BUILD)/run.,$(addsuffix .log,$(subst :,.,$(SIM_RUNS))))
 
 .PHONY: sim sim-latency FORCE

@@ -975,6 +975,32 @@ module scu_tb;
     traffic_stop = 1'b0;
   endtask
 
+  // NEAR LINES
+  // The lanes above the leader write the half-line one address bit away from
+  // the leader's, and the lanes below it write the complement of the leader's
+  // half-line. The leader's compare with each higher lane then differs in that
+  // bit alone. Each lane writes its own word, so a lane put in the wrong group
+  // shows as a wrong mask.
+  function automatic half_warp_t near_store(int leader, int flip);
+    half_warp_t  store;
+    logic [63:0] bits;
+    logic [33:0] base;
+    store = noise_store();
+    store.active = 16'hFFFF;
+    store.enable = '1;
+    bits = next_random(TRAFFIC);
+    base = bits[33:0];
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [33:0] half_line;
+      if (lane < leader) half_line = ~base;
+      else if (lane == leader) half_line = base;
+      else half_line = base ^ (34'd1 << flip);
+      store.address[38*lane +: 38] = {half_line, 4'(lane)};
+      store.data[32*lane +: 32] = random_word(TRAFFIC);
+    end
+    return store;
+  endfunction
+
   // TESTS
   task automatic test_workload();
     logic [32:0] line;
@@ -1067,6 +1093,29 @@ module scu_tb;
     drain_out();
     check_counters();
     expect_register(REG_STATUS, 32'h0, "STATUS after the flush");
+  endtask
+
+  // Every leader lane against every higher lane, one half-line address bit
+  // apart, for each of the 34 bits. The half-warps of two or three groups
+  // come back to back, so every one after the first waits in the second skid
+  // entry while the grouper works on the one ahead. The extra half-warp at
+  // the start fills the head entry.
+  task automatic test_near_lines();
+    longint start;
+    measure_entries();
+    stop_mode = STOP_FIXED;
+    stop_delay = 24;
+    start = core_edge;
+    send(near_store(1, 0));
+    for (int flip = 0; flip < 34; flip++) begin
+      for (int leader = 0; leader < 15; leader++) send(near_store(leader, flip));
+    end
+    drive_idle();
+    $display("near_lines: 511 half-warps accepted in %0d cycles", core_edge - start);
+    idle(40);
+    flush_sequence();
+    drain_out();
+    check_counters();
   endtask
 
   task automatic test_registers();
@@ -1450,6 +1499,7 @@ module scu_tb;
       "workload": limit = 40_000.0;
       "resets": limit = 80_000.0;
       "zero_enable", "flush": limit = 40_000.0;
+      "near_lines": limit = 10_000.0;
       default: limit = 60_000.0;
     endcase
     #(limit);
@@ -1485,6 +1535,7 @@ module scu_tb;
       "workload": test_workload();
       "random": test_random();
       "zero_enable": test_zero_enable();
+      "near_lines": test_near_lines();
       "registers": test_registers();
       "flush": test_flush();
       "resets": test_resets();
