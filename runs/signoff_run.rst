@@ -74,7 +74,9 @@ Not judged
 - The two surviving top mutants: the free-slot pick of a bank, hidden by the
   spare slot behind ``grp_ready``, and a stuck compare part of the intake's
   second skid entry, which needs lanes that differ in one part of their
-  half-line address only.
+  half-line address only. The near_lines run was added for the second, and
+  ``signoff run signoff/scu.toml --only design,bench,coverage,mutants`` then
+  read ``mutants all 96.667 % (at least 85), 29 of 30 caught``.
 - Lines 47, 48 and 72 of the bank's slot pool are not covered. They handle an
   evicted entry with an empty mask, which no legal store makes.
 - The SRAM's timing and power are the kit's typical-only model, so the
