@@ -184,6 +184,16 @@ on the placed bank's views are estimates.
      - 0
      - 0 (router, sign-off)
      - 6,800 (51%)
+   * - bank-11
+     - scu_bank
+     - routed, GDS, withdrawn
+     - 0
+     - 0
+     - +5.5 (flow extraction; +46.2 placed, +4.7 after the tree)
+     - +10.0 (FF)
+     - not kept
+     - 0 (router)
+     - not kept
    * - top-7
      - scu
      - global placement, stopped
@@ -235,7 +245,9 @@ buffer on ``scan_en``. Top-8 had the return-select copies and the grid with
 M8 on 2.7 um, and stopped in global routing. Top-9 has the intake compare in
 three parts, the summed counter events and M8 on 5.4 um. ``make signoff``
 at commit 73edfb7 rebuilt top-9 byte for byte and signed off bank-10 and
-top-9 with SIGNOFF PASS (:doc:`signoff_run`).
+top-9 with SIGNOFF PASS (:doc:`signoff_run`). Bank-11 tried a feedthrough
+budget of 380 ps after ``ft_out`` (:doc:`stage_margins`) and was withdrawn,
+and bank-10 was built again from the restored constraints.
 
 Cell counts at synthesis
 ------------------------

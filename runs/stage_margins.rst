@@ -35,7 +35,7 @@ the root of the tree.
 After placement, at the top
 ---------------------------
 
-Three attempts have not brought the top to 70 ps after placement.
+Four attempts have not brought the top to 70 ps after placement.
 
 1. The 34-bit half-line compare of each lane pair was registered as two
    halves (runs top-4 and top-5, :doc:`intake_compare_split`): +32.1 ps to
@@ -61,6 +61,14 @@ extraction, so its +65.9 ps was optimistic. The worst path of top-9::
      21.0  810.5 ^ u_intake.head_equal_part[1][55]$_DFF_P_/D
            810.5   data arrival time
             54.6   slack (MET)
+
+A fourth attempt moved the feedthrough's budget: 380 ps after ``ft_out``
+for the compare in the spine, in place of 200 ps, which left the bank 129 ps
+for its 96 um of buffered wire instead of 309 ps. The bank's flow then met it
+by only +46.2 ps after placement and +4.7 ps after the tree, on the
+feedthrough itself (``ft_in[1]`` to ``ft_out[1]``), so both levels together
+have less margin on this path than the two stage margins ask. The budget went
+back to 200 ps, and the bank was rebuilt as bank-10.
 
 The store address has 607 ps of the period once its 330 ps input budget is
 spent. The west bank's feedthrough takes about 150 ps of it, the fanout of
