@@ -107,8 +107,7 @@ bump array                              VDD       VSS
 
 The first row equals the sign-off's figures. The array is now 32.4 um a rail
 (81 VDD and 72 VSS bumps), which leaves 6.9 um between the closest pads of
-the two rails. The figures of the run that followed are in runs/README.rst
-and the README.
+the two rails. The figures of the run that followed are in :doc:`signoff_run`.
 
 The top's limit of 1.5% is judged at 7.2 mW per SRAM where the specification
 states 1.2 mW, which the integration notes state. The analysis at 1.2 mW per
