@@ -68,6 +68,22 @@ SS and 0.6 ps less hold slack at FF than the top's own sign-off on the bank's
 views. The bad cases of the simulation, timing and layout checks all failed
 as they should (6, 4 and 9 cases).
 
+From a fresh clone
+------------------
+
+``make signoff`` in a fresh clone of commit 97e5158 with an empty build folder
+took 46 minutes. Its final DEFs of both levels had the same hashes as those
+above (bank ``e7732246``, top ``ab21deac``), and the record check compared
+every figure with runs/signoff.csv::
+
+    SIGNOFF PASS scu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    mutants all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    STAGE MARGINS FAIL: scu after placement +54.6 ps against 70 ps
+
+The other 15 own checks and all bad cases passed, and ``make signoff`` ended
+with exit status 2 because of the stage margins.
+
 Not judged
 ----------
 
