@@ -324,6 +324,36 @@ on the placed bank's views are estimates.
      - 1 (vertical)
      - 0 (router)
      - 64,922
+   * - top-21
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +54.9 (flow extraction; +140.0 placed, +65.6 after the tree)
+     - +8.9 (FF)
+     - 1 (vertical)
+     - 0 (router)
+     - 65,026
+   * - bank-15
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +51.2 (flow extraction; +109.7 placed, +63.2 after the tree; estimate from extraction rules)
+     - +9.0 (FF)
+     - 1
+     - 0 (router)
+     - 6,801 (51%)
+   * - top-22
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +68.1 (flow extraction; +120.6 placed, +53.0 after the tree; estimate from extraction rules)
+     - +9.2 (FF)
+     - 7
+     - 0 (router)
+     - 64,391
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -360,7 +390,10 @@ compares of :doc:`top_intake_change`. Top-14 to top-20 carry the floorplan
 and grid steps of :doc:`top_global_route` one at a time. Router markers
 were read only where the run's logs were kept. Bank-14 and top-20 are the
 layouts of the fresh-clone ``make signoff`` of :doc:`signoff_run`, and
-top-21 adds the held port buffer.
+top-21 adds the held port buffer. Bank-15 and top-22 were built from the
+sources of top-21 in a scratch build folder, with every stage on the wire
+estimate from the kit's extraction rules (:doc:`rc_correlation`), and were
+not kept.
 
 Cell counts at synthesis
 ------------------------

@@ -106,17 +106,66 @@ Results
      - -7.8 ps
      - -0.76%
      - -21.6 ps
+   * - bank-14, top-21
+     - kit extraction rules, checked only
+     - -7.43%
+     - -4.3 ps
+     - -7.06%
+     - -41.4 ps
+   * - bank-15, top-22
+     - kit extraction rules, used in every stage
+     - -12.46%
+     - -3.7 ps
+     - -14.50%
+     - -24.2 ps
 
-The totals agree within 2.5% once the flow builds on the estimate. The top's
-worst slack is the weak figure. In top-16 and top-18 the estimate's worst
-path ran over long M7 wires (a drain return select into an SRAM's write
-data, 44 to 63 um a net), which the extraction gives about 0.16 fF/um
-against the estimate's 0.200, so the estimate was 30 ps pessimistic there.
-Taking the kit's capacitance by direction fits that path but leaves the
-totals 14 to 17% short, so no single value per direction serves both of the
-specification's figures. Top-20 passed by 1.9 ps, because its worst path
-ran on shorter wires, and top-21, which differs from it by one held port
-buffer, misses again by 6.6 ps. The miss stands in signoff/pending.
+The totals agree within 2.5% once the flow builds on the derived estimate.
+The top's worst slack is the weak figure. In top-16 and top-18 the
+estimate's worst path ran over long M7 wires (a drain return select into an
+SRAM's write data, 44 to 63 um a net), which the extraction gives about
+0.16 fF/um against the estimate's 0.200, so the estimate was 30 ps
+pessimistic there. Taking the kit's capacitance by direction fits that path
+but leaves the totals 14 to 17% short, so no single value per direction
+serves both of the specification's figures. Top-20 passed by 1.9 ps, because
+its worst path ran on shorter wires, and top-21, which differs from it by
+one held port buffer, misses again by 6.6 ps.
+
+Estimate from the extraction rules
+----------------------------------
+
+A third kind of estimate takes no value per length at all. The router can
+estimate each Steiner wire from the kit's extraction rules, the same rules
+file that the extraction reads, so that each wire gets the capacitance and
+resistance that the rules give its layer and width. Checked on bank-14 and
+top-21, it kept the bank within both limits but moved the top's worst path
+to 41.4 ps pessimistic. Bank-15 and top-22 were then built with it in every
+stage, in a scratch build folder. Both levels came out with their totals
+12 to 15% short, which suggests that the estimate prices each wire
+without the neighbours that the routed wires have, and the top's worst path
+was still 24.2 ps pessimistic. Top-22 also ended global routing with 7 tracks of overflow.
+These runs were not kept.
+
+Where the top's slack differs
+-----------------------------
+
+Every estimate so far has put the top's worst path 20 to 40 ps below the
+extracted, while the totals moved between -15% and +3%. The difference
+comes from the scatter between nets, not from the mean. On top-21 the
+estimate's worst path runs from ``st_be[35]`` through the south-west bank's
+feedthrough into the grouper's remaining mask::
+
+    estimated   st_be[35] -> u_intake.head_remaining[8]   slack  35.8 ps
+    extracted   same path                                  slack  58.9 ps
+    extracted   u_intake.head_addr[467] -> head_remaining[3]  57.4 ps (worst)
+
+Of the 23 ps on that path, 20 ps lie in the data path, spread over its nets
+(13.2 fF estimated against 11.3 fF extracted on one repair buffer's output,
+8.9 against 7.2 on the next), and 3 ps in the clock. The estimate's ratio to
+the extraction runs from 0.81 to 1.38 between the 10th and 90th percentile
+of the top's nets, and the worst estimated path is the one whose nets are
+most overestimated. No value per length removes that scatter, so the miss
+stands in signoff/pending with the derived estimate in use, whose totals
+meet the specification at both levels.
 
 Not checked: the fast corner (the flow uses one set of values for both) and
 nets under 20 um.

@@ -78,3 +78,39 @@ west side of the spine level with the channel between the west banks
 (103.2, 145.4). The repairs after global routing reroute incrementally and
 leave three edges one track over at the same place. Detailed routing ends
 without markers. The static drop of top-19 was 1.42% (VDD) and 1.33% (VSS).
+
+What limits the last track
+--------------------------
+
+Top-21 ends with one edge one track over at (103.2, 172.7), again on the
+west side of the spine, and the router reports that the edge still has
+free tracks below the 10% of each layer that the flow holds back. The
+edge is not a local hot spot. Across the spine at that height (x from 101.3
+to 191.7 um) every column of gcells uses its vertical tracks on M3, M5 and
+M7 to within one or two of the adjusted capacity. The global routes that
+cross the line y = 172.9 in the spine, each traced through its buffers to
+the cells it joins:
+
+=========================================== =======
+nets                                         count
+=========================================== =======
+group bus to the north banks                 589
+read-return pass-through between its stages  566
+drain                                        235
+west banks' feedthrough to the intake        181
+intake and grouper                           203
+clock                                        79
+victim buses                                 16
+other logic                                  1,641
+total                                        3,510
+=========================================== =======
+
+The group bus and the pass-through must cross the spine at every height
+between their ends, and M7 over the banks cannot take them, because over a
+bank there is no horizontal layer to reach it from the spine. The spine's
+width is fixed by the frozen outline. Run top-22, built on another wire
+estimate (:doc:`rc_correlation`), placed the same logic a little
+differently and ended with 7 tracks over, so the spine's vertical capacity
+at this height has no margin left for the router. The overflow stays in
+signoff/pending. Top-21's detailed routing ended with no violation, and
+its GDS passed the sign-off DRC.
