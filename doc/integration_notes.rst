@@ -10,17 +10,17 @@ on. The port list, the handshakes and the register map are in "Interface of
 the store coalescing unit", and the floorplan and budgets in "Store
 coalescing unit".
 
-Every figure here comes from one ``make signoff`` in a fresh clone of commit
-3dead3b that built both levels from the sources (layouts bank-14 and
-top-20), judged them with the sign-off command and ran the project's own
-checks. The top was built again as top-21 with one fix (see Resets); its
-figures are in the README. Setup is timed at SS (0.63 V, 100 C) with 5% derates,
-10% on the SRAM arcs and 28 ps of uncertainty, and hold at FF with 8 ps.
+Every figure here comes from the release run of release 1.0: one ``make
+signoff`` in a fresh clone of commit 1578d3d with an empty build folder,
+which built both levels from the sources (layouts bank-14 and top-21),
+judged them with the sign-off command and ran the project's own checks.
+Setup is timed at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAM arcs
+and 28 ps of uncertainty, and hold at FF with 8 ps.
 
-The bank passed its whole sign-off. The top passed every sign-off check but
-one electrical item on top-20, because ``rst_core_n`` reached logic with no
-input buffer (see Resets). Every own check of the
-project passed on both levels.
+Both levels passed their whole sign-off (SIGNOFF PASS). Every own check
+passed except the top's correlation of estimated and extracted worst slack,
+which concerns the flow's wire estimate and not the layout. The design is
+not signed off on that account, and the README lists what is open.
 
 
 Pins and edges
@@ -72,44 +72,46 @@ the top's port registers (see Clocks). What is left inside is the period less
 the port group at SS in the top's sign-off. For an input it is the worst over
 the registers whose worst path starts at that input. An input that starts no
 such path is marked as not listed, and then only the top's worst path bounds
-it (+60.3 ps, from a drain register into a drain SRAM).
+it (+60.0 ps, from ``st_be[32]`` into the grouper's remaining mask).
 
 ==================================================== === ======= ======= =============================
 ports                                                dir outside inside  worst slack at SS
 ==================================================== === ======= ======= =============================
-``st_addr``                                          in  330 ps  579 ps  +130.6 ps
-``st_data``                                          in  330 ps  579 ps  +92.3 ps
-``st_be``                                            in  330 ps  579 ps  +67.3 ps, through a west bank
-``st_valid``                                         in  330 ps  579 ps  +224.6 ps
+``st_addr``                                          in  330 ps  579 ps  +116.9 ps
+``st_data``                                          in  330 ps  579 ps  +84.5 ps
+``st_be``                                            in  330 ps  579 ps  +60.0 ps, through a west bank
+``st_valid``                                         in  330 ps  579 ps  +214.4 ps
 ``st_active``                                        in  330 ps  579 ps  not listed
-``flush_req``                                        in  330 ps  579 ps  +321.8 ps
-``st_ready``                                         out 470 ps  439 ps  +182.9 ps
-``flush_ack``                                        out 470 ps  439 ps  +253.0 ps
-``l2w_valid``                                        out 470 ps  439 ps  +162.0 ps
-``l2w_addr``                                         out 470 ps  439 ps  +139.0 ps
-``l2w_data``                                         out 470 ps  439 ps  +200.7 ps
-``l2w_mask``                                         out 470 ps  439 ps  +193.4 ps
-``l2w_credit``                                       in  470 ps  439 ps  +109.4 ps
-``rret_in``                                          in  470 ps  439 ps  +76.0 ps
-``rret_out``                                         out 375 ps  534 ps  +243.0 ps
-``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,294.3 ps
-``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,289.4 ps
-``scan_in``, functional mode                         in  470 ps  439 ps  +103.6 ps
-``scan_out``, functional mode                        out 470 ps  439 ps  +146.0 ps
+``flush_req``                                        in  330 ps  579 ps  +343.2 ps
+``st_ready``                                         out 470 ps  439 ps  +141.2 ps
+``flush_ack``                                        out 470 ps  439 ps  +278.2 ps
+``l2w_valid``                                        out 470 ps  439 ps  +178.4 ps
+``l2w_addr``                                         out 470 ps  439 ps  +162.9 ps
+``l2w_data``                                         out 470 ps  439 ps  +221.6 ps
+``l2w_mask``                                         out 470 ps  439 ps  +194.5 ps
+``l2w_credit``                                       in  470 ps  439 ps  +171.4 ps
+``rret_in``                                          in  470 ps  439 ps  +102.9 ps
+``rret_out``                                         out 375 ps  534 ps  +225.0 ps
+``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,250.8 ps
+``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,289.7 ps
+``scan_in``, functional mode                         in  470 ps  439 ps  +106.6 ps
+``scan_out``, functional mode                        out 470 ps  439 ps  +147.6 ps
 ==================================================== === ======= ======= =============================
 
 The register port's budgets are 45% of the ``cfg_clk`` period. In the
 functional mode ``scan_in[39]`` and ``scan_out[39]`` are timed against
 ``cfg_clk`` and the other scan and test ports against ``clk_core``. In the
 shift mode every port has 2.0 ns outside. The worst output there has
-+2,645.2 ps at SS (``scan_out[39]``), and no path of the shift mode has less
-than +281.2 ps.
++2,608.7 ps at SS (``scan_out[39]``), and no path of the shift mode has less
+than +299.8 ps.
 
 Hold is timed with no delay outside (a minimum budget of 0). The worst hold
-path of the top at FF starts at an input, ``csr_addr[1]``, with +9.5 ps.
+path of the top at FF starts at an input, ``scan_in[36]``, into a drain
+register's scan input, with +9.2 ps. The worst output has +52.1 ps
+(``csr_rdata[5]``).
 
 The resets have no budget. Each is bounded at 937 ps from its pin to its
-synchronizers, and the run left +478.8 ps (``rst_core_n``) and +679.3 ps
+synchronizers, and the run left +465.1 ps (``rst_core_n``) and +647.0 ps
 (``rst_cfg_n``) on that bound at SS.
 
 
@@ -128,10 +130,10 @@ clock pin.
 ========== ====== ============== ======== ======== ========
 clock      corner port registers min      mean     max
 ========== ====== ============== ======== ======== ========
-clk_core   SS     4,115          376.2 ps 389.7 ps 401.9 ps
-clk_core   FF     4,115          227.3 ps 236.4 ps 248.7 ps
-cfg_clk    SS     60             180.7 ps 181.5 ps 182.6 ps
-cfg_clk    FF     60             113.3 ps 114.2 ps 117.0 ps
+clk_core   SS     4,115          362.4 ps 385.3 ps 415.1 ps
+clk_core   FF     4,115          219.0 ps 233.4 ps 247.5 ps
+cfg_clk    SS     60             210.5 ps 212.0 ps 212.8 ps
+cfg_clk    FF     60             133.0 ps 134.6 ps 135.5 ps
 ========== ====== ============== ======== ======== ========
 
 Each bank has its own tree behind its ``clk_core`` pin. The bank's Liberty
@@ -144,10 +146,10 @@ corner bank pin     slew at the bank tree, from   bank port        top port
        arrival      bank pin    its Liberty view  registers, mean  registers, mean
                                                   of each bank
 ====== ============ =========== ================= ================ ================
-SS     128.6 to     33.4 to     156.9 to 264.8 ps 380.9 to         389.7 ps
-       132.5 ps     43.4 ps                       384.8 ps
-FF     83.9 to      22.2 to     100.9 to 161.5 ps 237.1 to         236.4 ps
-       87.2 ps      31.8 ps                       240.4 ps
+SS     118.1 to     39.9 to     158.4 to 265.2 ps 370.4 to         385.3 ps
+       124.7 ps     45.6 ps                       377.0 ps
+FF     74.9 to      29.2 to     101.7 to 161.8 ps 228.1 to         233.4 ps
+       80.6 ps      34.0 ps                       233.8 ps
 ====== ============ =========== ================= ================ ================
 
 Measured from its own pin in the bank's layout, the bank's 1,283 port
@@ -188,11 +190,9 @@ not at all.
 
 ``test_mode`` at 1 holds both internal resets inactive, for scan.
 
-In top-20 ``rst_core_n`` drove the first flops of its two synchronizers
-(``u_reset.u_core_sync`` on ``clk_core`` and ``u_reset.u_core_cfg_sync`` on
-``cfg_clk``) directly, because the resizer removed its input buffer, and the
-top's sign-off failed its port-buffer item on this pin. In top-21 the flow
-holds that buffer. ``rst_cfg_n`` has an input buffer.
+Both resets enter through an input buffer. In an earlier layout (top-20)
+the resizer removed the buffer of ``rst_core_n``, so that the pin drove the
+first flops of its two synchronizers directly, and the flow now holds it.
 
 
 L2 credit link
@@ -321,8 +321,8 @@ bank  VDD  0.46% (3.2 mV) 0.5%  clock buffer of SRAM u_data.g_sram[1] SRAMs at a
 bank  VSS  0.43% (3.0 mV) 0.5%  SRAM u_data.g_sram[3]                 SRAMs at about 7.2 mW
 top   VDD  1.36% (9.5 mV) 1.5%  drain SRAM u_drain.u_fifo.g_data[4]   SRAMs at about 7.2 mW,
                                                                       banks at 62.45 mW each
-top   VSS  1.40% (9.8 mV) 1.5%  ``rret_in`` input buffer (126.2,      SRAMs at about 7.2 mW,
-                                263.0)                                banks at 62.45 mW each
+top   VSS  1.34% (9.4 mV) 1.5%  supply pins of ``u_bank0`` (53.2,     SRAMs at about 7.2 mW,
+                                229.2)                                banks at 62.45 mW each
 ===== ==== ============== ===== ===================================== ===========================
 
 The sign-off counts each SRAM at its Liberty power in the workload plus the
@@ -341,7 +341,7 @@ power is what that view and the limits file state.
 level                          power             of it, macros
 ============================== ================= ==========================
 bank                           62.45 mW          56.87 mW, eight SRAMs
-top with the four banks        350.5 mW          314.5 mW, four banks and
+top with the four banks        350.8 mW          314.5 mW, four banks and
                                                  nine SRAMs
 ============================== ================= ==========================
 
@@ -354,19 +354,24 @@ timing check times the top with each bank's own netlist and extraction in
 its place, in the same constraints. The table gives the top's worst slack by
 both.
 
-====== ============ ============ ====== ============ ============ ======
-mode   setup at SS, setup at SS, change hold at FF,  hold at FF,  change
-       sign-off     flat                sign-off     flat
-====== ============ ============ ====== ============ ============ ======
-func   +60.3 ps     +54.6 ps     -5.7   +9.5 ps      +10.2 ps     +0.7
-shift  +281.2 ps    +269.8 ps    -11.4  +9.5 ps      +10.2 ps     +0.7
-====== ============ ============ ====== ============ ============ ======
+====== ====== ============ ============ ====== ============ ============ ======
+mode   corner setup,       setup,       change hold,        hold,        change
+              sign-off     flat                sign-off     flat
+====== ====== ============ ============ ====== ============ ============ ======
+func   SS     +60.0 ps     +54.7 ps     -5.3   +15.0 ps     +13.7 ps     -1.3
+func   FF     +263.3 ps    +249.9 ps    -13.4  +9.2 ps      +8.7 ps      -0.6
+shift  SS     +299.8 ps    +290.1 ps    -9.6   +15.0 ps     +13.7 ps     -1.3
+shift  FF     +632.4 ps    +629.4 ps    -3.0   +9.2 ps      +8.7 ps      -0.6
+====== ====== ============ ============ ====== ============ ============ ======
 
-The bank's view is 5.7 ps optimistic for setup in the functional mode and
-0.7 ps pessimistic for hold. The worst flat path across a bank boundary at SS
-is ``st_be[7]`` through a west bank's feedthrough to the grouper, at
-+64.8 ps, against +67.3 ps for the same path in the sign-off. The top's own
-Liberty views are built on the bank's, so they rest on the bank's view too.
+The bank's view is optimistic in every mode and at both corners, by 5.3 ps
+for setup at SS in the functional mode (up to 13.4 ps on the fast corner's
+far larger slack) and by 0.6 to 1.3 ps for hold. Flat timing still meets
+hold by 8.7 ps at FF. The worst flat path across
+a bank boundary at SS is ``st_be[35]`` through a west bank's feedthrough to
+the grouper, at +54.7 ps, where the sign-off gives the same port group
++60.0 ps. The top's own Liberty views are built on the bank's, so they rest
+on the bank's view too.
 
 
 Abstract views and estimates
@@ -385,7 +390,8 @@ These figures rest on the bank's abstract views:
 These rest on the SRAM's typical-only model and are estimates:
 
 * every path that touches an SRAM, at both levels, with a 10% derate on the
-  SRAM arcs. The top's worst setup path (+60.3 ps) ends at a drain SRAM.
+  SRAM arcs. Neither level's worst setup path touches one (the bank's,
+  +56.1 ps, runs from ``vic_grant`` into the victim queue's pending count).
 * the power of both levels and every IR drop figure
 * the SRAMs' own layout, which the sign-off's DRC and LVS took as black boxes
   with their LEF pins, because they have none
@@ -399,7 +405,8 @@ Hand-off views
 --------------
 
 ``make handoff`` packs both levels from the final layouts in the build
-folder. It was run on bank-14 and top-21. The hand-off contains:
+folder. It was run in the release run, on bank-14 and top-21. The hand-off
+contains:
 
 * the database and GDS of each level, the top's GDS with the banks merged
   in and no layout for the SRAMs

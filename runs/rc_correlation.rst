@@ -167,5 +167,14 @@ most overestimated. No value per length removes that scatter, so the miss
 stands in signoff/pending with the derived estimate in use, whose totals
 meet the specification at both levels.
 
+The release run of release 1.0 (``make signoff`` in a fresh clone of commit
+1578d3d) rebuilt bank-14 and top-21 byte for byte, and its correlation
+check gave the figures of the bank-14, top-21 row::
+
+    RC CORRELATION scu_bank PASS: capacitance +0.74% (limit 8%), setup slack
+    -7.8 ps (limit 15 ps) on 4084 nets
+    RC CORRELATION scu FAIL: capacitance -0.76% (limit 8%), setup slack
+    -21.6 ps (limit 15 ps) on 18253 nets
+
 Not checked: the fast corner (the flow uses one set of values for both) and
 nets under 20 um.

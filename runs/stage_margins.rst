@@ -112,6 +112,10 @@ were placed:
      - +133.9
      - +58.0
      - drain return select into an SRAM
+   * - top-21, reset buffer held
+     - +140.0
+     - +65.6
+     -
    * - bank-12
      - +100.5
      - +29.2
@@ -126,3 +130,11 @@ were placed:
      - ``vic_grant`` into the pending count
 
 Top-20's worst placed path is a bank's scan output to ``scan_out[10]``.
+
+The release run of release 1.0 (``make signoff`` in a fresh clone of commit
+1578d3d) rebuilt bank-14 and top-21 byte for byte, and its stage-margin
+check read the same figures::
+
+    STAGE MARGINS PASS: scu_bank after placement +120.1 ps, scu_bank after
+    the clock tree +48.8 ps, scu after placement +140.0 ps, scu after the
+    clock tree +65.6 ps
