@@ -360,11 +360,14 @@ The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`intake_compare_split`, :doc:`scan_enable_tree`, :doc:`top_routing`
 and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 :doc:`stage_margins`, :doc:`top_power_grid` and :doc:`signoff_run` for runs
-bank-7 to bank-10 and top-7 to top-9. The pictures ``scu_bank_routed.png``
-and ``scu_routed.png`` are the routed bank-14 and top-20;
-``scu_bank_placed_14.png`` and ``scu_placed_20.png`` show their placed cells
-over the placement density, and ``scu_congestion_20.png`` top-20's
-global-route congestion marker over its placement. Top-6 is route-7 of :doc:`top_routing`.
+bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
+:doc:`top_global_route` and :doc:`release_run` for the later runs. The
+pictures were drawn in the release run. ``scu_bank_routed.png`` and
+``scu_routed.png`` are the routed bank-14 and top-21,
+``scu_bank_placed_14.png`` and ``scu_placed_21.png`` show their placed cells
+over the placement density, and ``scu_congestion_21.png`` top-21's
+global-route congestion marker over its placement. Top-6 is route-7 of
+:doc:`top_routing`.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
 build folder, each stage redone when its inputs changed. Bank-7 took the
