@@ -354,6 +354,26 @@ on the placed bank's views are estimates.
      - 7
      - 0 (router)
      - 64,391
+   * - top-23
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - not kept (M5 straps centred in the spine)
+     - -
+     - 4
+     - not kept
+     - -
+   * - top-24
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +70.2 (flow extraction; M5 straps beside the spine edges left out)
+     - -
+     - 3
+     - not kept
+     - 64,781
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -396,7 +416,8 @@ layouts of the fresh-clone ``make signoff`` of :doc:`signoff_run`, and
 top-21 adds the held port buffer. Bank-15 and top-22 were built from the
 sources of top-21 in a scratch build folder, with every stage on the wire
 estimate from the kit's extraction rules (:doc:`rc_correlation`), and were
-not kept.
+not kept. Top-23 and top-24 moved the top's M5 straps in another scratch
+folder (:doc:`top_global_route`) and were not kept either.
 
 Cell counts at synthesis
 ------------------------

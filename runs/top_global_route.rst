@@ -111,6 +111,37 @@ bank there is no horizontal layer to reach it from the spine. The spine's
 width is fixed by the frozen outline. Run top-22, built on another wire
 estimate (:doc:`rc_correlation`), placed the same logic a little
 differently and ended with 7 tracks over, so the spine's vertical capacity
-at this height has no margin left for the router. The overflow stays in
-signoff/pending. Top-21's detailed routing ended with no violation, and
-its GDS passed the sign-off DRC.
+at this height has no margin left for the router.
+
+Both of top-20's and top-21's last edges lie in the gcell column of the M5
+strap pair that stands 2.4 um inside the spine's west edge, where that pair
+and its stacks take about 8 M5 and 9 M3 tracks. Two scratch runs from the
+sources of top-21 moved that pair, and were not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M5 straps of the standard-cell grid
+     - overflow at global route (tracks)
+     - where
+   * - top-21
+     - pairs every 5.4 um from the core edge, one 2.4 um inside the spine's
+       west edge
+     - 1
+     - (103.2, 172.7), beside that pair
+   * - top-23
+     - the same pitch, centred in the spine, so the nearest pair stands
+       4.4 to 4.7 um off each bank edge
+     - 4
+     - the mouth of the west channel, beside a pair that now stands there
+   * - top-24
+     - the pairs beside both spine edges left out (8 um gaps)
+     - 3
+     - the north corners of both channel mouths
+
+The first routes of the whole top fell from 19,605 tracks over to 15,354
+(top-23) and 14,744 (top-24), so the straps do take capacity there, but the
+last tracks only moved to the next place where the buses turn, at the
+channels' mouths. The overflow stays in signoff/pending. Top-21's detailed
+routing ended with no violation, and its GDS passed the sign-off DRC.
