@@ -45,8 +45,8 @@ The release bars judge the same layouts again and fail on any open item of
 the sign-off command's own.
 
 Both release runs passed, the bank's in 20 minutes and the top's in 23. The
-top's run found the bank's release-ready run beside it for the levels
-check, and the record check compared the figures with runs/signoff.csv::
+top's levels check passed against the bank's run in the same build folder,
+and the record checks compared each level's figures with runs/signoff.csv::
 
     SIGNOFF PASS scu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  levels       1 of 1 items passed, 0 s
