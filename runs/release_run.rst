@@ -6,14 +6,14 @@ with an empty build folder, in four steps run one after the other:
 ``make signoff RECORD=--record``, the sign-off command's release run of the
 bank and then of the top (``signoff run signoff/NAME.toml --release``, each
 into its own folder), and ``make handoff``. Later commits change only
-documents, run records and pictures.
+documents, run records, pictures and the wording of signoff/pending.
 
 Build and sign-off
 ------------------
 
 ``make signoff`` took 46 minutes. It built both levels from the sources and
 gave layouts byte for byte equal to bank-14 and top-21 of the working build
-(DEF checksums a6a47d43... for the bank and 749442e1... for the top), so the
+(DEF MD5 sums a6a47d43... for the bank and 749442e1... for the top), so the
 figures of those runs in the records stand for the release. Both levels
 passed their whole sign-off::
 
