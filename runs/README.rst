@@ -374,6 +374,16 @@ on the placed bank's views are estimates.
      - 3
      - not kept
      - 64,781
+   * - top-25
+     - scu
+     - global route, failed
+     - -
+     - -
+     - - (soft blockage in front of the banks' inner edges)
+     - -
+     - 1,361
+     - not run
+     - -
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -416,8 +426,9 @@ layouts of the fresh-clone ``make signoff`` of :doc:`signoff_run`, and
 top-21 adds the held port buffer. Bank-15 and top-22 were built from the
 sources of top-21 in a scratch build folder, with every stage on the wire
 estimate from the kit's extraction rules (:doc:`rc_correlation`), and were
-not kept. Top-23 and top-24 moved the top's M5 straps in another scratch
-folder (:doc:`top_global_route`) and were not kept either.
+not kept. Top-23 and top-24 moved the top's M5 straps and top-25 kept the
+placement off the banks' edges, in other scratch folders
+(:doc:`top_global_route`), and none was kept.
 
 Cell counts at synthesis
 ------------------------

@@ -116,7 +116,8 @@ at this height has no margin left for the router.
 Both of top-20's and top-21's last edges lie in the gcell column of the M5
 strap pair that stands 2.4 um inside the spine's west edge, where that pair
 and its stacks take about 8 M5 and 9 M3 tracks. Two scratch runs from the
-sources of top-21 moved that pair, and were not kept:
+sources of top-21 moved that pair, and a third kept the placed logic away
+from the banks' edges. None was kept:
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +140,16 @@ sources of top-21 moved that pair, and were not kept:
      - the pairs beside both spine edges left out (8 um gaps)
      - 3
      - the north corners of both channel mouths
+   * - top-25
+     - as top-21, with a soft placement blockage 4 um wide in front of each
+       bank's inner edge, as in front of the SRAMs' pin edges
+     - 1,361, global routing stopped
+     - across the west column of banks and along the spine's edges
 
 The first routes of the whole top fell from 19,605 tracks over to 15,354
 (top-23) and 14,744 (top-24), so the straps do take capacity there, but the
 last tracks only moved to the next place where the buses turn, at the
-channels' mouths. The overflow stays in signoff/pending. Top-21's detailed
+channels' mouths. Keeping the logic off the banks' edges pushed it into the
+rest of the spine and left 1,361 tracks over. The overflow stays in
+signoff/pending. Top-21's detailed
 routing ended with no violation, and its GDS passed the sign-off DRC.
