@@ -144,12 +144,12 @@ from the banks' edges. None was kept:
      - as top-21, with a soft placement blockage 4 um wide in front of each
        bank's inner edge, as in front of the SRAMs' pin edges
      - 1,361, global routing stopped
-     - across the west column of banks and along the spine's edges
+     - the west column of banks, which 777 nets cross on 800 tracks
 
 The first routes of the whole top fell from 19,605 tracks over to 15,354
 (top-23) and 14,744 (top-24), so the straps do take capacity there, but the
 last tracks only moved to the next place where the buses turn, at the
-channels' mouths. Keeping the logic off the banks' edges pushed it into the
-rest of the spine and left 1,361 tracks over. The overflow stays in
-signoff/pending. Top-21's detailed
-routing ended with no violation, and its GDS passed the sign-off DRC.
+channels' mouths. Keeping the logic off the banks' edges left 1,361 tracks
+over, most of them across the west column of banks. The overflow stays in
+signoff/pending. Top-21's detailed routing ended with no violation, and its
+GDS passed the sign-off DRC.
