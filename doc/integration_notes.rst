@@ -367,11 +367,10 @@ shift  FF     +632.4 ps    +629.4 ps    -3.0   +9.2 ps      +8.7 ps      -0.6
 The bank's view is optimistic in every mode and at both corners, by 5.3 ps
 for setup at SS in the functional mode (up to 13.4 ps on the fast corner's
 far larger slack) and by 0.6 to 1.3 ps for hold. Flat timing still meets
-hold by 8.7 ps at FF. The worst flat path across
-a bank boundary at SS is ``st_be[35]`` through a west bank's feedthrough to
-the grouper, at +54.7 ps, where the sign-off gives the same port group
-+60.0 ps. The top's own Liberty views are built on the bank's, so they rest
-on the bank's view too.
+hold by 8.7 ps at FF. The worst flat path across a bank boundary at SS is
+``st_be[35]`` through a west bank's feedthrough to the grouper, at +54.7 ps,
+where the sign-off gives the same port group +60.0 ps. The top's own Liberty
+views are built on the bank's, so they rest on the bank's view too.
 
 
 Abstract views and estimates

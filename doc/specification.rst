@@ -308,9 +308,10 @@ ENTRIES   bank cells   registers  cell and SRAM area (um2)
 ========= ============ ========== ============================
 
 The counts include the eight SRAMs. With ``ENTRIES`` = 12 the released bank
-synthesizes to 20,163 cells with its SRAMs, and the top to 33,348 cells of its
-own beside the four banks and nine SRAMs: far above the 19,000 estimate and
-below the 38,000 ceiling. We assign each logic cell to the unit whose registers it feeds:
+synthesizes to 20,163 cells with its SRAMs, and the top to 33,348 cells of
+its own beside the four banks and nine SRAMs, far above the 19,000 estimate
+and below the 38,000 ceiling. We assign each logic cell to the unit whose
+registers it feeds:
 
 =================== ======== ==========================================
 unit                cells    where they go

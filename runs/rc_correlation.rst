@@ -140,10 +140,10 @@ resistance that the rules give its layer and width. Checked on bank-14 and
 top-21, it kept the bank within both limits but moved the top's worst path
 to 41.4 ps pessimistic. Bank-15 and top-22 were then built with it in every
 stage, in a scratch build folder. Both levels came out with their totals
-12 to 15% short, which suggests that the estimate prices each wire
-without the neighbours that the routed wires have, and the top's worst path
-was still 24.2 ps pessimistic. Top-22 also ended global routing with 7 tracks of overflow.
-These runs were not kept.
+12 to 15% short, which suggests that the estimate prices each wire without
+the neighbours that the routed wires have, and the top's worst path was
+still 24.2 ps pessimistic. Top-22 also ended global routing with 7 tracks of
+overflow. These runs were not kept.
 
 Where the top's slack differs
 -----------------------------
