@@ -384,6 +384,26 @@ on the placed bank's views are estimates.
      - 1,361
      - not run
      - -
+   * - top-26
+     - scu
+     - global route, failed
+     - -
+     - -
+     - +126.3 placed (placement density 0.35)
+     - -
+     - 2,315
+     - not run
+     - -
+   * - top-27
+     - scu
+     - global route
+     - 0
+     - 0
+     - +133.8 placed, +48.7 after the tree (placement density 0.40)
+     - -
+     - 573
+     - not run
+     - -
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -427,8 +447,9 @@ top-21 adds the held port buffer. Bank-15 and top-22 were built from the
 sources of top-21 in a scratch build folder, with every stage on the wire
 estimate from the kit's extraction rules (:doc:`rc_correlation`), and were
 not kept. Top-23 and top-24 moved the top's M5 straps and top-25 kept the
-placement off the banks' edges, in other scratch folders
-(:doc:`top_global_route`), and none was kept.
+placement off the banks' edges, and top-26 and top-27 lowered the top's
+placement density, in other scratch folders (:doc:`top_global_route`), and
+none was kept.
 
 Cell counts at synthesis
 ------------------------

@@ -153,3 +153,40 @@ channels' mouths. Keeping the logic off the banks' edges left 1,361 tracks
 over, most of them across the west column of banks. The overflow stays in
 signoff/pending. Top-21's detailed routing ended with no violation, and its
 GDS passed the sign-off DRC.
+
+Two more scratch runs from the sources of top-21 tested the other side of
+the cut. At the hot height the spine's logic is placed at 0.39 of its area
+while the south third holds 0.03 to 0.07, so a lower target density should
+spread the logic south and take nets off the cut. It spread them west
+instead, into the channel between the west banks, whose horizontal tracks
+then overflowed at the spine's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement density
+     - spine at 160 to 180 um
+     - overflow at global route (tracks)
+     - where
+   * - top-21
+     - 0.45
+     - 0.39
+     - 1
+     - spine, vertical
+   * - top-26
+     - 0.35
+     - not measured
+     - 2,315, global routing stopped
+     - west channel, horizontal (2,219)
+   * - top-27
+     - 0.40
+     - 0.35
+     - 573
+     - west channel, horizontal (514); spine 38, of them 9 vertical
+
+The cells in the west channel went from 1,229 in top-21 to 1,463 (top-27)
+and 1,876 (top-26), most of them the intake's and the grouper's, and the
+spine's vertical overflow rose from 1 to 9 edges although its logic thinned.
+The density stays at 0.45. Top-27 ran with seven threads, the others with
+eight.
