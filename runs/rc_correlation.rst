@@ -167,6 +167,27 @@ most overestimated. No value per length removes that scatter, so the miss
 stands in signoff/pending with the derived estimate in use, whose totals
 meet the specification at both levels.
 
+A value per direction measured from the extraction was checked too, on
+bank-14 and top-21. Each net over 20 um but the clock nets was estimated
+once with capacitance on its horizontal Steiner wires only and once on its
+vertical ones, and the extracted capacitance was fitted to the two lengths
+by least squares:
+
+=========== ========= ============ ============ ============== ==============
+level       nets      horizontal   vertical     ratio, 10th    ratio, 90th
+                      (fF/um)      (fF/um)      percentile     percentile
+=========== ========= ============ ============ ============== ==============
+bank        3,357     0.216        0.166        0.864          1.234
+top         17,774    0.202        0.204        0.814          1.407
+=========== ========= ============ ============ ============== ==============
+
+At the top the two directions come out equal, so a value per direction
+cannot move its worst path. With the derived 0.200 fF/um the ratio scatters
+as widely within each band of length (10th to 90th percentile 0.77 to 1.33
+under 30 um, 0.81 to 1.36 from 50 to 100 um), so the spread lies between
+nets of one length, not between lengths. This fit was not built into the
+flow.
+
 The release run of release 1.0 (``make signoff`` in a fresh clone of commit
 1578d3d) rebuilt bank-14 and top-21 byte for byte, and its correlation
 check gave the figures of the bank-14, top-21 row::
