@@ -404,6 +404,16 @@ on the placed bank's views are estimates.
      - 573
      - not run
      - -
+   * - top-28
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +58.7 (flow extraction; +141.5 placed, +24.3 after the tree; east margin 3.46 um)
+     - +11.4 (FF)
+     - 3
+     - not kept
+     - -
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -447,9 +457,9 @@ top-21 adds the held port buffer. Bank-15 and top-22 were built from the
 sources of top-21 in a scratch build folder, with every stage on the wire
 estimate from the kit's extraction rules (:doc:`rc_correlation`), and were
 not kept. Top-23 and top-24 moved the top's M5 straps and top-25 kept the
-placement off the banks' edges, and top-26 and top-27 lowered the top's
-placement density, in other scratch folders (:doc:`top_global_route`), and
-none was kept.
+placement off the banks' edges, top-26 and top-27 lowered the top's
+placement density, and top-28 narrowed the east margin, in other scratch
+folders (:doc:`top_global_route`), and none was kept.
 
 Cell counts at synthesis
 ------------------------

@@ -190,3 +190,17 @@ and 1,876 (top-26), most of them the intake's and the grouper's, and the
 spine's vertical overflow rose from 1 to 9 edges although its logic thinned.
 The density stays at 0.45. Top-27 ran with seven threads, the others with
 eight.
+
+The spine can only grow inside the frozen outline by taking from the
+margins beside the banks. The west margin holds the intake's port buffers,
+but the east one holds only the tie cells of the east banks' unused
+feedthrough inputs. Top-28 left 3.46 um there (two steps of the 1.728 um
+grid, with one strip of rows for the tie cells) and gave the third step to
+the spine, which grew to 92.13 um. The first routes fell from 19,605 tracks
+over to 16,001, but global routing ended with 3 tracks over, all vertical
+and all at the mouth of the west channel, at (103.7, 144.8), (103.2, 145.4)
+and (100.9, 156.8). The nets there are the group bus's repair buffers in a
+column 2 to 3 um inside the spine's west edge, the west banks' scan ports
+and the intake registers that the feedthrough feeds, so the tracks that
+the east side gained did not reach them. The top also kept only +24.3 ps
+after the tree (35 ps required). Top-28 was not kept.
