@@ -157,7 +157,7 @@ GDS passed the sign-off DRC.
 Two more scratch runs from the sources of top-21 tested the other side of
 the cut. At the hot height the spine's logic is placed at 0.39 of its area
 while the south third holds 0.03 to 0.07, so a lower target density should
-spread the logic south and take nets off the cut. It spread them west
+spread the logic south and take nets off the cut. It spread the logic west
 instead, into the channel between the west banks, whose horizontal tracks
 then overflowed at the spine's edge:
 
@@ -178,18 +178,18 @@ then overflowed at the spine's edge:
      - 0.35
      - not measured
      - 2,315, global routing stopped
-     - west channel, horizontal (2,219)
+     - west channel, horizontal (2,219); spine 35, of them 22 vertical
    * - top-27
      - 0.40
      - 0.35
      - 573
      - west channel, horizontal (514); spine 38, of them 9 vertical
 
-The cells in the west channel went from 1,229 in top-21 to 1,463 (top-27)
-and 1,876 (top-26), most of them the intake's and the grouper's, and the
-spine's vertical overflow rose from 1 to 9 edges although its logic thinned.
-The density stays at 0.45. Top-27 ran with seven threads, the others with
-eight.
+The cells in the west channel went from 1,229 in top-21, of them 316 of the
+intake and 101 of the grouper, to 1,463 (top-27) and 1,876 (top-26), and the
+spine's vertical overflow rose from 1 track to 9 (top-27) and 22 (top-26)
+although its logic thinned. The density stays at 0.45. Top-27 ran with seven
+threads, the others with eight.
 
 The spine can only grow inside the frozen outline by taking from the
 margins beside the banks. The west margin holds the intake's port buffers,
