@@ -115,3 +115,13 @@ foreach name $srams {
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
     set_macro_halo -macro_name $name -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 }
+
+# WEST CHANNEL
+# The placer put about 1,200 cells into the channel between the west banks,
+# the intake's and the grouper's among them, whose nets leave by the
+# channel's mouth, and global routing overflowed there. A soft blockage
+# keeps the channel for the buffers of its own ports and of repair.
+set south_bank [[$block findInst u_bank2] getBBox]
+set north_bank [[$block findInst u_bank0] getBBox]
+set channel [odb::dbBlockage_create $block [$core xMin] [$south_bank yMax] [$south_bank xMax] [$north_bank yMin]]
+$channel setSoft
