@@ -2,19 +2,19 @@ name,figure,value
 scu,bench_cycles_per_warp,2
 scu,bench_measure_end_ns,8165
 scu,bench_measure_start_ns,670
-scu,cell_area_um2,7218.81
+scu,cell_area_um2,7036.92
 scu,core_area_um2,87872.7
 scu,die_area_um2,89158.2
 scu,excepted_endpoints,340
 scu,exceptions,16
-scu,hold_slack_ns,0.009225
+scu,hold_slack_ns,0.01016
 scu,max_delays_ns,0.937
 scu,period_ns,0.937
-scu,power_mw,350.778
-scu,setup_slack_ns,0.060002
+scu,power_mw,350.523
+scu,setup_slack_ns,0.086757
 scu,synth_cells,33348
 scu,timed_endpoints,41162
-scu,wire_length_um,1.09687e+06
+scu,wire_length_um,1.08918e+06
 scu_bank,bench_cycles_per_warp,2
 scu_bank,bench_measure_end_ns,8165
 scu_bank,bench_measure_start_ns,670
