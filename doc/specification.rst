@@ -181,7 +181,9 @@ banks reaches the spine without crossing a partition. Its horizontal tracks
 are about 311 on M2 (seven per 270 nm row), 250 on M4 (48 nm) and 187 on M6
 (64 nm), so about 750 in all, well short of the intake. We therefore carry
 eight lanes (592 bits) through each west bank on its feedthrough and route the
-other 18 bits in the channel.
+other 18 bits in the channel. The channel holds only wires and buffers. Logic
+placed there sent its nets out through the channel's mouth, where global
+routing overflowed, so a soft placement blockage keeps it out.
 
 The feedthrough crosses the bank's outer SRAM column on M6, because M1 to M4
 are blocked over the macros and M5 runs vertically. The column is 112 um tall,

@@ -118,6 +118,12 @@ Results
      - -3.7 ps
      - -14.50%
      - -24.2 ps
+   * - bank-14, top-29
+     - derived, used in every stage
+     - +0.74%
+     - -7.8 ps
+     - -1.21%
+     - -29.5 ps
 
 The totals agree within 2.5% once the flow builds on the derived estimate.
 The top's worst slack is the weak figure. In top-16 and top-18 the
@@ -128,7 +134,10 @@ pessimistic there. Taking the kit's capacitance by direction fits that path
 but leaves the totals 14 to 17% short, so no single value per direction
 serves both of the specification's figures. Top-20 passed by 1.9 ps, because
 its worst path ran on shorter wires, and top-21, which differs from it by
-one held port buffer, misses again by 6.6 ps.
+one held port buffer, misses again by 6.6 ps. Top-29, whose placement keeps
+the west channel free of logic (record "Top global route"), misses by
+14.5 ps. Its estimated worst path runs from the intake's head address into
+the head entry's clock gate, at +46.0 ps against +75.5 ps extracted.
 
 Estimate from the extraction rules
 ----------------------------------
@@ -196,6 +205,13 @@ check gave the figures of the bank-14, top-21 row::
     -7.8 ps (limit 15 ps) on 4084 nets
     RC CORRELATION scu FAIL: capacitance -0.76% (limit 8%), setup slack
     -21.6 ps (limit 15 ps) on 18253 nets
+
+The release run of release 1.1 (``make signoff`` in a fresh clone of commit
+5afda7c) built bank-14 again and top-29, and gave the figures of the
+bank-14, top-29 row::
+
+    RC CORRELATION scu FAIL: capacitance -1.21% (limit 8%), setup slack
+    -29.5 ps (limit 15 ps) on 18051 nets
 
 Not checked: the fast corner (the flow uses one set of values for both) and
 nets under 20 um.

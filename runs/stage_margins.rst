@@ -116,6 +116,10 @@ were placed:
      - +140.0
      - +65.6
      -
+   * - top-29, west channel kept for buffers
+     - +134.1
+     - +61.3
+     - ``scan_in[12]`` into a bank (after the tree)
    * - bank-12
      - +100.5
      - +29.2
@@ -138,3 +142,12 @@ check read the same figures::
     STAGE MARGINS PASS: scu_bank after placement +120.1 ps, scu_bank after
     the clock tree +48.8 ps, scu after placement +140.0 ps, scu after the
     clock tree +65.6 ps
+
+The release run of release 1.1 (``make signoff`` in a fresh clone of commit
+5afda7c) built bank-14 again and top-29::
+
+    STAGE MARGINS PASS: scu_bank after placement +120.1 ps, scu_bank after
+    the clock tree +48.8 ps, scu after placement +134.1 ps, scu after the
+    clock tree +61.3 ps
+
+Top-29's worst placed path is a bank's scan output to ``scan_out[10]``.

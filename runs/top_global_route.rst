@@ -29,6 +29,11 @@ Causes and fixes
   column sat on that edge. The straps now stand 0.29 um inside both edges.
   A strap pitch of 2.16 um also cleared the column, but the drop at the
   SRAMs rose to 1.67% against 1.5%, so it was not kept.
+- The placer filled the channel between the west banks with about 1,200
+  cells, among them intake and grouper registers fed from the west banks'
+  feedthrough pins and driving logic in the spine, so their nets left by
+  the channel's mouth and turned there along the spine's west edge. A soft
+  blockage now keeps the channel for buffers.
 
 Results
 -------
@@ -71,6 +76,10 @@ Results
    * - top-20
      - SRAM straps off the pin edges
      - 1
+     - 0
+   * - top-29
+     - west channel kept for buffers
+     - 0
      - 0
 
 Top-20 ends global routing with one edge one track over, vertical, at the
@@ -150,8 +159,8 @@ The first routes of the whole top fell from 19,605 tracks over to 15,354
 (top-23) and 14,744 (top-24), so the straps do take capacity there, but the
 last tracks only moved to the next place where the buses turn, at the
 channels' mouths. Keeping the logic off the banks' edges left 1,361 tracks
-over, most of them across the west column of banks. The overflow stays in
-signoff/pending. Top-21's detailed routing ended with no violation, and its
+over, most of them across the west column of banks. The overflow stayed in
+signoff/pending until top-29. Top-21's detailed routing ended with no violation, and its
 GDS passed the sign-off DRC.
 
 Two more scratch runs from the sources of top-21 tested the other side of
@@ -204,3 +213,51 @@ column 2 to 3 um inside the spine's west edge, the west banks' scan ports
 and the intake registers that the feedthrough feeds, so the tracks that
 the east side gained did not reach them. The top also kept only +24.3 ps
 after the tree (35 ps required). Top-28 was not kept.
+
+The west channel
+----------------
+
+Top-28's last tracks pointed at the channel's mouth rather than at the
+spine's width. In top-21 the channel between the west banks held 1,229
+placed cells, 316 of them the intake's and 101 the grouper's, and in top-28
+the intake's registers for the south-west bank's lanes sat 5 to 16 um inside
+the channel, fed from feedthrough pins lower down on the spine's edge. Each
+such net enters and leaves by the channel's mouth, where the west banks'
+scan ports and the group bus's repair buffers also turn. The channel only
+needs the buffers of the ports that enter there, so top-29 puts a soft
+placement blockage over it, which keeps logic out and lets buffers in. The
+logic that left the channel went into the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells in the west channel
+     - first routes over (tracks)
+     - end of global routing
+     - after the repairs
+     - setup slack placed, after the tree, final (ps)
+   * - top-21
+     - 1,229
+     - 19,605
+     - 1
+     - 1
+     - +140.0, +65.6, +54.9
+   * - top-29
+     - 53
+     - 16,957
+     - 0
+     - 0
+     - +134.1, +61.3, +75.5
+
+Global routing of top-29 ended without overflow after 18 of its 30 extra
+iterations. The repairs reroute incrementally: after the repair of timing
+one edge in the drain was one track over (horizontal, at (126.5, 273.0)),
+and the reroute after power recovery left none. Detailed routing ended
+without violations. The tightest area is now the drain's, at (125.4, 281.6),
+at 119% of what detailed routing can fill. The spine kept its width, so the
+reading above that its vertical tracks had no margin left was wrong. The
+last tracks came from the channel's logic turning at the mouth. Top-29 was
+built again, with the same DEF, by the fresh-clone make signoff of release
+1.1 (record "Release 1.1").
+
