@@ -10,9 +10,9 @@ on. The port list, the handshakes and the register map are in "Interface of
 the store coalescing unit", and the floorplan and budgets in "Store
 coalescing unit".
 
-Every figure here comes from the release run of release 1.0: one ``make
-signoff`` in a fresh clone of commit 1578d3d with an empty build folder,
-which built both levels from the sources (layouts bank-14 and top-21),
+Every figure here comes from the release run of release 1.1: one ``make
+signoff`` in a fresh clone of commit 5afda7c with an empty build folder,
+which built both levels from the sources (layouts bank-14 and top-29),
 judged them with the sign-off command and ran the project's own checks.
 Setup is timed at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAM arcs
 and 28 ps of uncertainty, and hold at FF with 8 ps.
@@ -72,46 +72,48 @@ the top's port registers (see Clocks). What is left inside is the period less
 the port group at SS in the top's sign-off. For an input it is the worst over
 the registers whose worst path starts at that input. An input that starts no
 such path is marked as not listed, and then only the top's worst path bounds
-it (+60.0 ps, from ``st_be[32]`` into the grouper's remaining mask).
+it (+86.8 ps, from the intake's head address into the head entry's clock
+gate).
 
 ==================================================== === ======= ======= =============================
 ports                                                dir outside inside  worst slack at SS
 ==================================================== === ======= ======= =============================
-``st_addr``                                          in  330 ps  579 ps  +116.9 ps
-``st_data``                                          in  330 ps  579 ps  +84.5 ps
-``st_be``                                            in  330 ps  579 ps  +60.0 ps, through a west bank
-``st_valid``                                         in  330 ps  579 ps  +214.4 ps
+``st_addr``                                          in  330 ps  579 ps  +133.5 ps
+``st_data``                                          in  330 ps  579 ps  +123.4 ps
+``st_be``                                            in  330 ps  579 ps  +90.1 ps, through a west bank
+``st_valid``                                         in  330 ps  579 ps  +95.4 ps
 ``st_active``                                        in  330 ps  579 ps  not listed
-``flush_req``                                        in  330 ps  579 ps  +343.2 ps
-``st_ready``                                         out 470 ps  439 ps  +141.2 ps
-``flush_ack``                                        out 470 ps  439 ps  +278.2 ps
-``l2w_valid``                                        out 470 ps  439 ps  +178.4 ps
-``l2w_addr``                                         out 470 ps  439 ps  +162.9 ps
-``l2w_data``                                         out 470 ps  439 ps  +221.6 ps
-``l2w_mask``                                         out 470 ps  439 ps  +194.5 ps
-``l2w_credit``                                       in  470 ps  439 ps  +171.4 ps
-``rret_in``                                          in  470 ps  439 ps  +102.9 ps
-``rret_out``                                         out 375 ps  534 ps  +225.0 ps
-``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,250.8 ps
-``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,289.7 ps
-``scan_in``, functional mode                         in  470 ps  439 ps  +106.6 ps
-``scan_out``, functional mode                        out 470 ps  439 ps  +147.6 ps
+``flush_req``                                        in  330 ps  579 ps  +312.1 ps
+``st_ready``                                         out 470 ps  439 ps  +192.9 ps
+``flush_ack``                                        out 470 ps  439 ps  +254.4 ps
+``l2w_valid``                                        out 470 ps  439 ps  +185.0 ps
+``l2w_addr``                                         out 470 ps  439 ps  +170.6 ps
+``l2w_data``                                         out 470 ps  439 ps  +230.6 ps
+``l2w_mask``                                         out 470 ps  439 ps  +213.5 ps
+``l2w_credit``                                       in  470 ps  439 ps  +132.7 ps
+``rret_in``                                          in  470 ps  439 ps  +117.4 ps
+``rret_out``                                         out 375 ps  534 ps  +213.0 ps
+``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,257.5 ps
+``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,295.8 ps
+``scan_in``, functional mode                         in  470 ps  439 ps  +105.6 ps
+``scan_out``, functional mode                        out 470 ps  439 ps  +158.2 ps
 ==================================================== === ======= ======= =============================
 
 The register port's budgets are 45% of the ``cfg_clk`` period. In the
 functional mode ``scan_in[39]`` and ``scan_out[39]`` are timed against
 ``cfg_clk`` and the other scan and test ports against ``clk_core``. In the
 shift mode every port has 2.0 ns outside. The worst output there has
-+2,608.7 ps at SS (``scan_out[39]``), and no path of the shift mode has less
-than +299.8 ps.
++2,621.9 ps at SS (``scan_out[39]``), and no path of the shift mode has less
+than +278.2 ps.
 
 Hold is timed with no delay outside (a minimum budget of 0). The worst hold
-path of the top at FF starts at an input, ``scan_in[36]``, into a drain
-register's scan input, with +9.2 ps. The worst output has +52.1 ps
-(``csr_rdata[5]``).
+path of the top at FF runs along a scan chain from one register to the next
+(``u_placement.grp_data[221]`` into ``u_grouper.group_data[255]``), with
++10.2 ps. The worst input has +15.0 ps (``csr_wdata[2]``) and the worst
+output +52.4 ps (``csr_rdata[4]``).
 
 The resets have no budget. Each is bounded at 937 ps from its pin to its
-synchronizers, and the run left +465.1 ps (``rst_core_n``) and +647.0 ps
+synchronizers, and the run left +441.9 ps (``rst_core_n``) and +623.3 ps
 (``rst_cfg_n``) on that bound at SS.
 
 
@@ -130,10 +132,10 @@ clock pin.
 ========== ====== ============== ======== ======== ========
 clock      corner port registers min      mean     max
 ========== ====== ============== ======== ======== ========
-clk_core   SS     4,115          362.4 ps 385.3 ps 415.1 ps
-clk_core   FF     4,115          219.0 ps 233.4 ps 247.5 ps
-cfg_clk    SS     60             210.5 ps 212.0 ps 212.8 ps
-cfg_clk    FF     60             133.0 ps 134.6 ps 135.5 ps
+clk_core   SS     4,117          390.1 ps 403.2 ps 421.2 ps
+clk_core   FF     4,117          234.3 ps 242.3 ps 253.6 ps
+cfg_clk    SS     60             218.1 ps 233.7 ps 234.5 ps
+cfg_clk    FF     60             135.3 ps 149.4 ps 150.7 ps
 ========== ====== ============== ======== ======== ========
 
 Each bank has its own tree behind its ``clk_core`` pin. The bank's Liberty
@@ -146,10 +148,10 @@ corner bank pin     slew at the bank tree, from   bank port        top port
        arrival      bank pin    its Liberty view  registers, mean  registers, mean
                                                   of each bank
 ====== ============ =========== ================= ================ ================
-SS     118.1 to     39.9 to     158.4 to 265.2 ps 370.4 to         385.3 ps
-       124.7 ps     45.6 ps                       377.0 ps
-FF     74.9 to      29.2 to     101.7 to 161.8 ps 228.1 to         233.4 ps
-       80.6 ps      34.0 ps                       233.8 ps
+SS     139.6 to     34.3 to     157.1 to 263.9 ps 391.9 to         403.2 ps
+       143.1 ps     38.4 ps                       395.4 ps
+FF     90.0 to      23.3 to     101.0 to 160.8 ps 243.2 to         242.3 ps
+       92.4 ps      25.5 ps                       245.6 ps
 ====== ============ =========== ================= ================ ================
 
 Measured from its own pin in the bank's layout, the bank's 1,283 port
@@ -341,7 +343,7 @@ power is what that view and the limits file state.
 level                          power             of it, macros
 ============================== ================= ==========================
 bank                           62.45 mW          56.87 mW, eight SRAMs
-top with the four banks        350.8 mW          314.5 mW, four banks and
+top with the four banks        350.5 mW          314.5 mW, four banks and
                                                  nine SRAMs
 ============================== ================= ==========================
 
@@ -358,19 +360,23 @@ both.
 mode   corner setup,       setup,       change hold,        hold,        change
               sign-off     flat                sign-off     flat
 ====== ====== ============ ============ ====== ============ ============ ======
-func   SS     +60.0 ps     +54.7 ps     -5.3   +15.0 ps     +13.7 ps     -1.3
-func   FF     +263.3 ps    +249.9 ps    -13.4  +9.2 ps      +8.7 ps      -0.6
-shift  SS     +299.8 ps    +290.1 ps    -9.6   +15.0 ps     +13.7 ps     -1.3
-shift  FF     +632.4 ps    +629.4 ps    -3.0   +9.2 ps      +8.7 ps      -0.6
+func   SS     +86.8 ps     +75.5 ps     -11.3  +35.02 ps    +34.95 ps    -0.07
+func   FF     +233.1 ps    +232.8 ps    -0.3   +10.16 ps    +10.80 ps    +0.64
+shift  SS     +278.2 ps    +271.0 ps    -7.2   +35.02 ps    +34.95 ps    -0.07
+shift  FF     +619.5 ps    +616.9 ps    -2.6   +10.16 ps    +10.80 ps    +0.64
 ====== ====== ============ ============ ====== ============ ============ ======
 
-The bank's view is optimistic in every mode and at both corners, by 5.3 ps
-for setup at SS in the functional mode (up to 13.4 ps on the fast corner's
-far larger slack) and by 0.6 to 1.3 ps for hold. Flat timing still meets
-hold by 8.7 ps at FF. The worst flat path across a bank boundary at SS is
-``st_be[35]`` through a west bank's feedthrough to the grouper, at +54.7 ps,
-where the sign-off gives the same port group +60.0 ps. The top's own Liberty
-views are built on the bank's, so they rest on the bank's view too.
+The flat check reads the top's wires from the flow's extraction and the
+sign-off extracts them itself, so part of each change comes from the top's
+own wires. The worst path at SS in the functional mode lies inside the top,
+from the intake's head address into the head entry's clock gate, and the flat
+check gives it the +75.5 ps of the flow's extraction against the sign-off's
++86.8 ps. The worst flat path across a bank boundary at SS is ``st_be[27]``
+through a west bank's feedthrough to the grouper, at +86.0 ps, where the
+sign-off gives the same port group +90.1 ps, 4.1 ps more. Flat timing meets
+hold by 10.8 ps at FF, and by 35.6 ps across a bank boundary at SS. The top's
+own Liberty views are built on the bank's, so they rest on the bank's view
+too.
 
 
 Abstract views and estimates
@@ -404,7 +410,7 @@ Hand-off views
 --------------
 
 ``make handoff`` packs both levels from the final layouts in the build
-folder. It was run in the release run, on bank-14 and top-21. The hand-off
+folder. It was run in the release run, on bank-14 and top-29. The hand-off
 contains:
 
 * the database and GDS of each level, the top's GDS with the banks merged

@@ -414,6 +414,16 @@ on the placed bank's views are estimates.
      - 3
      - not kept
      - -
+   * - top-29
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +75.5 (flow extraction; +134.1 placed, +61.3 after the tree)
+     - +10.8 (FF)
+     - 0
+     - 0 (router)
+     - 64,844
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -421,12 +431,14 @@ The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 :doc:`stage_margins`, :doc:`top_power_grid` and :doc:`signoff_run` for runs
 bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
-:doc:`top_global_route` and :doc:`release_run` for the later runs. The
-pictures were drawn in the release run. ``scu_bank_routed.png`` and
-``scu_routed.png`` are the routed bank-14 and top-21,
-``scu_bank_placed_14.png`` and ``scu_placed_21.png`` show their placed cells
-over the placement density, and ``scu_congestion_21.png`` top-21's
-global-route congestion marker over its placement. Top-6 is route-7 of
+:doc:`top_global_route`, :doc:`release_run` and :doc:`release_1_1` for the
+later runs. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed
+bank-14 and top-29, ``scu_bank_placed_14.png`` and ``scu_placed_29.png``
+show their placed cells over the placement density, and
+``scu_congestion_29.png`` is top-29's placement under its global-route
+congestion report, which holds no marker. The bank's pictures were drawn in
+the release run of release 1.0 and the top's from top-29 in a scratch build
+folder, whose layout has the same DEF as the release run's. Top-6 is route-7 of
 :doc:`top_routing`.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -459,7 +471,10 @@ estimate from the kit's extraction rules (:doc:`rc_correlation`), and were
 not kept. Top-23 and top-24 moved the top's M5 straps and top-25 kept the
 placement off the banks' edges, top-26 and top-27 lowered the top's
 placement density, and top-28 narrowed the east margin, in other scratch
-folders (:doc:`top_global_route`), and none was kept.
+folders (:doc:`top_global_route`), and none was kept. Top-29 keeps the west
+channel free of logic. It was first built in a scratch folder and then by
+the fresh-clone ``make signoff`` of release 1.1 (:doc:`release_1_1`), with
+the same DEF.
 
 Cell counts at synthesis
 ------------------------
