@@ -1,11 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 1a14289. Its design differs from release 1.0's only
-in the top's floorplan, where a soft placement blockage keeps the channel
+Release 1.1 is commit 1a14289. Its design differs from release 1.0's only in
+the top's floorplan, where a soft placement blockage keeps the channel
 between the west banks free of logic, and the top's global route now ends
-without overflow (record "Top global route"). The RTL, the constraints and the bank
-are those of release 1.0.
+without overflow (record "Top global route"). The RTL, the constraints and
+the bank are those of release 1.0.
 
 It was built and judged in a fresh clone with an empty build folder, in
 steps run one after the other: ``make signoff RECORD=--record`` at commit
