@@ -136,8 +136,10 @@ serves both of the specification's figures. Top-20 passed by 1.9 ps, because
 its worst path ran on shorter wires, and top-21, which differs from it by
 one held port buffer, misses again by 6.6 ps. Top-29, whose placement keeps
 the west channel free of logic (record "Top global route"), misses by
-14.5 ps. Its estimated worst path runs from the intake's head address into
-the head entry's clock gate, at +46.0 ps against +75.5 ps extracted.
+14.5 ps. Its estimated worst path, at +46.0 ps, again runs into a drain
+SRAM's write data, from the south-west bank's victim data across the spine,
+while the extracted worst path is the intake's head address into the head
+entry's clock gate, at +75.5 ps.
 
 Estimate from the extraction rules
 ----------------------------------

@@ -30,9 +30,9 @@ Causes and fixes
   A strap pitch of 2.16 um also cleared the column, but the drop at the
   SRAMs rose to 1.67% against 1.5%, so it was not kept.
 - The placer filled the channel between the west banks with about 1,200
-  cells, among them intake and grouper registers fed from the west banks'
-  feedthrough pins and driving logic in the spine, so their nets left by
-  the channel's mouth and turned there along the spine's west edge. A soft
+  cells, among them the intake's and the grouper's, fed from the west
+  banks' feedthrough pins and driving logic in the spine, so their nets left
+  by the channel's mouth and turned there along the spine's west edge. A soft
   blockage now keeps the channel for buffers.
 
 Results
@@ -160,8 +160,8 @@ The first routes of the whole top fell from 19,605 tracks over to 15,354
 last tracks only moved to the next place where the buses turn, at the
 channels' mouths. Keeping the logic off the banks' edges left 1,361 tracks
 over, most of them across the west column of banks. The overflow stayed in
-signoff/pending until top-29. Top-21's detailed routing ended with no violation, and its
-GDS passed the sign-off DRC.
+signoff/pending until top-29. Top-21's detailed routing ended with no
+violation, and its GDS passed the sign-off DRC.
 
 Two more scratch runs from the sources of top-21 tested the other side of
 the cut. At the hot height the spine's logic is placed at 0.39 of its area
