@@ -190,27 +190,17 @@ report_worst_slack -max -digits 1 > $output/before_repair.rpt
 report_worst_slack -min -digits 1 >> $output/before_repair.rpt
 
 # REPAIR
-# Setup first, without the delay cells. They are freed for hold repair alone
-# and barred again for the later stages, which repair setup.
-repair_timing_helper -setup
-set barred [lsearch -all -inline -glob $::env(DONT_USE_CELLS) HB?*]
-set delay_cells {}
-foreach cell [get_lib_cells */HB*] {
-    set name [get_name $cell]
-    if {$name ni $barred} { lappend delay_cells $name }
-}
-set delay_cells [lsort -unique $delay_cells]
-unset_dont_use $delay_cells
-repair_timing_helper -hold
+source $::env(PROJECT_ROOT)/flow/common/hold_repair.tcl
+repair_timing_helper -setup {*}$::hold_repair_options
+repair_hold
 detailed_placement
 
 # Repair and legalizing move the leaves again, so they are checked once
 # more, and hold is repaired behind any that moved
 if {[hang_late_leaves $tree_nets] > 0} {
-    repair_timing_helper -hold
+    repair_hold
     detailed_placement
 }
-set_dont_use $delay_cells
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -222,12 +212,8 @@ report_clock_latency -digits 1 >> $output/summary.rpt
 report_clock_skew -digits 1 >> $output/summary.rpt
 report_clock_skew -hold -digits 1 >> $output/summary.rpt
 report_design_area >> $output/summary.rpt
-set hold_cells 0
-foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]]} { incr hold_cells }
-}
 set handle [open $output/summary.rpt a]
-puts $handle "delay cells $hold_cells"
+puts $handle "delay cells [count_delay_cells]"
 close $handle
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $output/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $output/hold_paths.rpt

@@ -25,3 +25,5 @@ export CAP_MARGIN = 20
 # placer reads it too and packed the logic differently with it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_global_route.tcl
+# Repair on global routes runs in that script, setup and hold apart
+export SKIP_INCREMENTAL_REPAIR = 1
