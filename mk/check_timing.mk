@@ -34,18 +34,25 @@ echo "$$verdict"; \
 endef
 
 # RC CORRELATION
-# Wire estimates as placed against the extraction of the routed level, at
-# the slow corner in functional mode. RC_SPEF picks another extraction and
-# RC_ESTIMATE a file of wire settings to try on the estimates.
+# The layer table's estimate on a global route of the final netlist against
+# the extraction of the routed level, at the slow corner in functional mode;
+# the single values' estimate on the placement is printed beside it. RC_SPEF
+# picks another extraction and RC_ESTIMATE a file of wire settings to try.
 RC_SPEF_scu_bank ?= $(FLOW_BUILD)/scu_bank/final/scu_bank.spef
 RC_SPEF_scu ?= $(FLOW_BUILD)/scu/final/scu.spef
 RC_ESTIMATE ?=
+
+# The global route of the check takes the level's routing layers
+# $(call route_layers,LEVEL)
+route_layers = MIN_CLK_ROUTING_LAYER=M4 \
+    MIN_ROUTING_LAYER=$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
+    MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk)
 
 # $(call rc_check,LEVEL,SPEF,ESTIMATE,SDC,LOG)
 define rc_check
 	@mkdir -p $(dir $(5))
 	@CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(2) CHECK_LAYER_RC=$(3) \
-	LEVEL_SDC=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" \
+	LEVEL_SDC=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" $(call route_layers,$(1)) \
 	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $(5) 2>&1; status=$$?; \
 	grep -E '^(nets|wire|clock nets|per-net|worst|unannotated|estimates)' $(5); \
 	$(call timing_verdict,$(5),$$status,RC CORRELATION $(1))
@@ -144,6 +151,27 @@ check-port-clock-scu_bank:
 check-port-clock-scu:
 	$(call port_check,scu,$(CHECK_TIMING_BUILD)/port_clock_scu)
 
+# LAYER RC FIT
+# The table of flow/common/layer_rc.tcl, fitted anew to the routed levels in
+# $(FLOW_BUILD); the values are copied into that file by hand.
+LAYER_RC_FIT := $(CHECK_TIMING_BUILD)/layer_rc_fit
+
+.PHONY: fit-layer-rc
+fit-layer-rc:
+	@mkdir -p $(LAYER_RC_FIT)
+	@for level in scu_bank scu; do \
+	    CHECK_DB=$(FLOW_BUILD)/$$level/final/$$level.odb LENGTHS_DIR=$(LAYER_RC_FIT)/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_LIBS="$$(sed -n 's/^TECH_LIBS_SLOW := //p' $(FLOW_BUILD)/$$level/technology/technology.mk) $$(sed -n 's/^TECH_SRAM_LIB := //p' $(FLOW_BUILD)/$$level/technology/technology.mk) $$([ $$level = scu ] && echo $(FLOW_BUILD)/scu_bank/views/scu_bank_slow.lib)" \
+	    MIN_CLK_ROUTING_LAYER=M4 MIN_ROUTING_LAYER=$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$$level/config.mk) \
+	    MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$$level/config.mk) \
+	    $(CHECK_TIMING_TOOL) scripts/global_route_lengths.tcl > $(LAYER_RC_FIT)/$$level.log 2>&1 \
+	    || { tail -20 $(LAYER_RC_FIT)/$$level.log; exit 1; }; \
+	done
+	python3 scripts/fit_layer_rc.py \
+	    --layout $(FLOW_BUILD)/scu_bank/final/scu_bank.def $(FLOW_BUILD)/scu_bank/final/scu_bank.spef $(LAYER_RC_FIT)/scu_bank \
+	    --layout $(FLOW_BUILD)/scu/final/scu.def $(FLOW_BUILD)/scu/final/scu.spef $(LAYER_RC_FIT)/scu \
+	    | tee $(LAYER_RC_FIT)/fit.txt
+
 # BAD INPUTS
 # Each case names on its first line the verdict that it must give. The RC
 # cases run with the proposed wire settings, which must pass on the real
@@ -166,7 +194,7 @@ check-cases-timing:
 	log=$(TIMING_CASES_BUILD)/rc_good.log; \
 	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(RC_SPEF_scu_bank) \
 	CHECK_LAYER_RC=$(RC_PROPOSAL) LEVEL_SDC=constraints/scu_bank_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" \
+	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" $(call route_layers,scu_bank) \
 	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^RC CORRELATION scu_bank PASS' $$log; then echo "pass the real extraction: $$(tail -1 $$log)"; \
 	else echo "FAIL the real extraction with $(RC_PROPOSAL): $$(tail -1 $$log)"; failed=1; fi; \
@@ -175,7 +203,7 @@ check-cases-timing:
 	tclsh $$case $(RC_SPEF_scu_bank) $(TIMING_CASES_BUILD)/heavy.spef; \
 	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(TIMING_CASES_BUILD)/heavy.spef \
 	CHECK_LAYER_RC=$(RC_PROPOSAL) LEVEL_SDC=constraints/scu_bank_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" \
+	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" $(call route_layers,scu_bank) \
 	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
 	$(call expect_failure,$$log,$$status,$$case); \
 	rm -f $(TIMING_CASES_BUILD)/heavy.spef; \

@@ -30,13 +30,12 @@ proc percentile {sorted fraction} {
     lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]
 }
 
-# DESIGN AND ESTIMATED WIRES
+# DESIGN
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_db $::env(CHECK_DB)
 source flow/common/tree_constraints.tcl
 if {[info exists ::env(CHECK_LAYER_RC)] && $::env(CHECK_LAYER_RC) ne ""} {
     source $::env(CHECK_LAYER_RC)
-    estimate_parasitics -placement
     puts "estimates with $::env(CHECK_LAYER_RC)"
 }
 set_propagated_clock [all_clocks]
@@ -58,8 +57,19 @@ foreach net [$block getNets] {
 }
 if {![llength $long_nets]} { fail "no routed net over $min_length um" }
 
-set estimated [wire_capacitances $long_nets]
-set estimated_slack [worst_setup]
+# ESTIMATES
+# The single values on placement, as the stages before global routing use
+# them, and the layer table on a global route of the final netlist, as
+# repair on global routes uses it. The target is judged on the second.
+estimate_parasitics -placement
+set estimated(placement) [wire_capacitances $long_nets]
+set estimated_slack(placement) [worst_setup]
+
+source flow/common/global_route_layers.tcl
+global_route
+estimate_parasitics -global_routing
+set estimated(global_route) [wire_capacitances $long_nets]
+set estimated_slack(global_route) [worst_setup]
 
 # EXTRACTED WIRES
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
@@ -86,43 +96,46 @@ set extracted [wire_capacitances $long_nets]
 set extracted_slack [worst_setup]
 
 # COMPARISON
-set total_estimated 0.0
-set total_extracted 0.0
-set ratios {}
-foreach name $long_nets {
-    set estimate [dict get $estimated $name]
-    set extract [dict get $extracted $name]
-    set total_estimated [expr {$total_estimated + $estimate}]
-    set total_extracted [expr {$total_extracted + $extract}]
-    if {$extract > 0} { lappend ratios [expr {$estimate / $extract}] }
-}
-if {$total_extracted <= 0} { fail "no extracted capacitance on the long nets" }
-set ratios [lsort -real $ratios]
-
-set clock_estimated 0.0
-set clock_extracted 0.0
-foreach name $clock_nets {
-    set clock_estimated [expr {$clock_estimated + [dict get $estimated $name]}]
-    set clock_extracted [expr {$clock_extracted + [dict get $extracted $name]}]
-}
-
-set cap_error [expr {100.0 * ($total_estimated / $total_extracted - 1.0)}]
-set slack_error [expr {$estimated_slack - $extracted_slack}]
 puts [format "nets over %.0f um: %d (%d clock)" $min_length [llength $long_nets] [llength $clock_nets]]
-puts [format "wire capacitance: estimated %.3f pF, extracted %.3f pF, %+.2f%%" \
-    [expr {$total_estimated * 1e12}] [expr {$total_extracted * 1e12}] $cap_error]
-if {$clock_extracted > 0} {
-    puts [format "clock nets: estimated %.3f pF, extracted %.3f pF, %+.2f%%" \
-        [expr {$clock_estimated * 1e12}] [expr {$clock_extracted * 1e12}] [expr {100.0 * ($clock_estimated / $clock_extracted - 1.0)}]]
+foreach estimate {placement global_route} {
+    set total_estimated 0.0
+    set total_extracted 0.0
+    set clock_estimated 0.0
+    set clock_extracted 0.0
+    set ratios {}
+    foreach name $long_nets {
+        set value [dict get $estimated($estimate) $name]
+        set extract [dict get $extracted $name]
+        set total_estimated [expr {$total_estimated + $value}]
+        set total_extracted [expr {$total_extracted + $extract}]
+        if {$extract > 0} { lappend ratios [expr {$value / $extract}] }
+        if {$name in $clock_nets} {
+            set clock_estimated [expr {$clock_estimated + $value}]
+            set clock_extracted [expr {$clock_extracted + $extract}]
+        }
+    }
+    if {$total_extracted <= 0} { fail "no extracted capacitance on the long nets" }
+    set ratios [lsort -real $ratios]
+    set cap_error($estimate) [expr {100.0 * ($total_estimated / $total_extracted - 1.0)}]
+    set slack_error($estimate) [expr {$estimated_slack($estimate) - $extracted_slack}]
+    set name [string map {_ " "} $estimate]
+    puts [format "wire capacitance, %s: estimated %.3f pF, extracted %.3f pF, %+.2f%%" \
+        $name [expr {$total_estimated * 1e12}] [expr {$total_extracted * 1e12}] $cap_error($estimate)]
+    if {$clock_extracted > 0} {
+        puts [format "clock nets, %s: estimated %.3f pF, extracted %.3f pF, %+.2f%%" $name \
+            [expr {$clock_estimated * 1e12}] [expr {$clock_extracted * 1e12}] [expr {100.0 * ($clock_estimated / $clock_extracted - 1.0)}]]
+    }
+    puts [format "per-net ratio estimated/extracted, %s: median %.3f, 10th percentile %.3f, 90th percentile %.3f" \
+        $name [percentile $ratios 0.5] [percentile $ratios 0.1] [percentile $ratios 0.9]]
+    puts [format "worst setup slack, %s: estimated %.1f ps, extracted %.1f ps, difference %+.1f ps" \
+        $name $estimated_slack($estimate) $extracted_slack $slack_error($estimate)]
 }
-puts [format "per-net ratio estimated/extracted: median %.3f, 10th percentile %.3f, 90th percentile %.3f" \
-    [percentile $ratios 0.5] [percentile $ratios 0.1] [percentile $ratios 0.9]]
-puts [format "worst setup slack: estimated %.1f ps, extracted %.1f ps, difference %+.1f ps" \
-    $estimated_slack $extracted_slack $slack_error]
 
-set figures [format "capacitance %+.2f%% (limit 8%%), setup slack %+.1f ps (limit 15 ps) on %d nets" \
-    $cap_error $slack_error [llength $long_nets]]
-if {abs($cap_error) > $cap_limit || abs($slack_error) > $slack_limit} {
+puts [format "estimates on placement (single values, not judged): capacitance %+.2f%%, setup slack %+.1f ps" \
+    $cap_error(placement) $slack_error(placement)]
+set figures [format "global routes with the layer table: capacitance %+.2f%% (limit 8%%), setup slack %+.1f ps (limit 15 ps) on %d nets" \
+    $cap_error(global_route) $slack_error(global_route) [llength $long_nets]]
+if {abs($cap_error(global_route)) > $cap_limit || abs($slack_error(global_route)) > $slack_limit} {
     fail $figures
 }
 puts "RC CORRELATION $level PASS: $figures"
