@@ -278,6 +278,27 @@ selects the grouper's stall, which reaches the skid buffer's clock-gate
 enables and ``st_ready``. It is timed with the rest of the top's logic and
 has no budget of its own.
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Before detailed routing the flow estimates wires in two ways. Placement, the
+clock tree and their repairs price each net's Steiner tree with single
+values per micron, a resistance for each direction and one capacitance.
+Global routing and the repair behind it price each net's global route layer
+by layer, with a resistance and capacitance for each layer and a resistance
+for each via. Both come from one fit to the extraction of the routed levels,
+and the single values are what the layer table gives on the global routes
+per micron of drawn wire.
+
+The specification's layer RC target (capacitance within 8% on nets over
+20 um, worst setup slack within 15 ps) is judged on the layer table, on a
+global route of the final netlist. That estimate is the one that the last
+repair before detailed routing trusts, and it is the only one that knows
+which layers a net runs on, so it is the one that a layer table can bring to
+the extraction. A single value per micron prices a long M7 wire like an M3
+wire of the same length. The check prints the single values' figures beside
+the judged ones.
+
 Throughput
 ~~~~~~~~~~
 

@@ -424,6 +424,76 @@ on the placed bank's views are estimates.
      - 0
      - 0 (router)
      - 64,844
+   * - bank-16
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +58.0 (flow extraction; +120.1 placed, +74.3 after the tree; hold repair apart, kit's layer values on global routes)
+     - +4.4 (FF)
+     - 0
+     - 0 (router)
+     - 6,720 (50%)
+   * - top-30
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +61.1 (flow extraction; +137.8 placed, +61.2 after the tree; as bank-16)
+     - +0.5 (FF)
+     - 3
+     - 0 (router)
+     - 64,568
+   * - bank-17
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +85.5 (flow extraction; +112.9 placed, +47.2 after the tree; layer table fitted to drawn wires)
+     - +4.8 (FF)
+     - 1
+     - 0 (router)
+     - 6,718 (50%)
+   * - top-31
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +91.5 (flow extraction; +40.2 placed, +39.0 after the tree; as bank-17)
+     - -0.9 (FF)
+     - 2
+     - 0 (router)
+     - 64,573
+   * - bank-18
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +66.8 (flow extraction; +106.6 placed, +41.0 after the tree; layer table fitted to global routes)
+     - +5.9 (FF)
+     - 0
+     - 0 (router)
+     - 6,747 (51%)
+   * - top-32
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +83.3 (flow extraction; +142.3 placed, +67.1 after the tree; as bank-18)
+     - +1.5 (FF)
+     - 0
+     - 3 (router)
+     - 64,580
+   * - top-33
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +83.3 (flow extraction; top-32 with the router's last markers mended)
+     - +1.5 (FF)
+     - 0
+     - 0 (router)
+     - 64,580
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -431,14 +501,14 @@ The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 :doc:`stage_margins`, :doc:`top_power_grid` and :doc:`signoff_run` for runs
 bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
-:doc:`top_global_route`, :doc:`release_run` and :doc:`release_1_1` for the
-later runs. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed
-bank-14 and top-29, ``scu_bank_placed_14.png`` and ``scu_placed_29.png``
-show their placed cells over the placement density, and
-``scu_congestion_29.png`` is top-29's placement under its global-route
-congestion report, which holds no marker. The bank's pictures were drawn in
-the release run of release 1.0 and the top's from top-29 in a scratch build
-folder, whose layout has the same DEF as the release run's. Top-6 is route-7 of
+:doc:`top_global_route`, :doc:`release_run`, :doc:`release_1_1`,
+:doc:`hold_repair` and :doc:`release_1_2` for the later runs.
+``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-18 and
+top-33, ``scu_bank_placed_18.png`` and ``scu_placed_33.png`` show their
+placed cells over the placement density, and ``scu_congestion_33.png`` is
+top-33's placement under its global-route congestion report, which holds no
+marker. All five were drawn from the build of the release run of release
+1.2. Top-6 is route-7 of
 :doc:`top_routing`.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -475,6 +545,16 @@ folders (:doc:`top_global_route`), and none was kept. Top-29 keeps the west
 channel free of logic. It was first built in a scratch folder and then by
 the fresh-clone ``make signoff`` of release 1.1 (:doc:`release_1_1`), with
 the same DEF.
+
+Bank-16 to bank-18 and top-30 to top-33 were built in scratch folders from
+the sources of release 1.1 with the hold repair of :doc:`hold_repair`.
+Bank-16 and top-30 kept the kit's layer values on global routes, and
+bank-17 and top-31 took a layer table fitted to the drawn wires; neither
+pair was kept. Bank-18 and top-32 took the table fitted to the global routes
+(:doc:`rc_correlation`). Top-32 ended detailed routing with 3 markers, and
+top-33 is the same layout with them mended after routing. Bank-16 and top-30
+were built with 6 threads, the others with 8. The overflow column of these
+runs is that of the first global route.
 
 Cell counts at synthesis
 ------------------------

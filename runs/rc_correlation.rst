@@ -1,14 +1,21 @@
 Layer RC correlation
 ====================
 
-The flow estimates wires from placement until the router has run, so every
-repair before routing trusts those estimates. The specification asks that the
-estimated wire capacitance be within 8% of the extracted on nets over 20 um,
-and the worst setup slack within 15 ps of the extracted, at both levels.
-``make check-rc-scu_bank`` and ``make check-rc-scu`` measure both on the final
-layout: the flow's estimate (``flow/common/layer_rc.tcl``, placement
-estimates, the constraints behind the tree) against the flow's extraction of
-the routed wires, at SS in the functional mode.
+The flow estimates wires from the placement up to global routing and from
+the global routes after it, and every repair before detailed routing trusts
+those estimates. The specification asks that the estimated wire capacitance
+be within 8% of the extracted on nets over 20 um, and the worst setup slack
+within 15 ps of the extracted, at both levels. ``make check-rc-scu_bank`` and
+``make check-rc-scu`` measure both on the final layout against the flow's
+extraction of the routed wires, at SS in the functional mode, with the
+constraints behind the tree.
+
+Since release 1.2 the check judges the layer table of
+``flow/common/layer_rc.tcl`` on a global route of the final netlist, made in
+the check's own session with the flow's routing settings, and prints the
+single values' figures on the placement beside it (specification, section
+"Wire estimates"). Up to release 1.1 it judged the single values, and the
+sections below up to "Layer table" are about those.
 
 Estimates in every stage
 ------------------------
@@ -217,3 +224,126 @@ bank-14, top-29 row::
 
 Not checked: the fast corner (the flow uses one set of values for both) and
 nets under 20 um.
+
+Layer table
+-----------
+
+Every attempt above examined capacitance per micron, with one resistance
+for each direction. The estimate on global routes, which the repair before
+detailed routing uses, took the kit's layer table unchanged. Release 1.2
+fits a table of its own for M2 to M7 and uses it there
+(``make fit-layer-rc``, ``scripts/fit_layer_rc.py``), from the routed
+layouts of bank-14 and top-29: 22,122 nets over 20 um, clock nets included.
+
+Fitted against the drawn length on each layer, the extraction's resistance
+is reproduced exactly (residual 0.0%), which gives the extractor's own
+values: 2.97e-2, 3.13e-2, 1.80e-2, 1.90e-2, 1.19e-2 and 1.25e-2 kohm/um for
+M2 to M7, and 17.2, 17.0, 17.0, 11.7, 11.7 and 8.1 ohm for the vias V1 to
+V6, which carry 28.2% of the resistance. Capacitance per net scatters by
+20.9% rms around that fit. The kit's resistance of M6 and M7 is the same,
+its M2 and M3 values are 56% and 16% higher, and its capacitance is 12 to
+27% lower than the fit on every layer but M4, where it is 4% higher.
+
+That table did not serve the estimate. On the same nets it read the
+capacitance 12.4% and the resistance 9.7% high, because the estimate prices
+each global route and these are not the drawn wires: 1.13 times their
+length in all, 1.9 times on M2, 1.8 times on M3 and 0.78 times on M5::
+
+    layer  drawn (um)  global routes (um)
+    M2        51,910        99,181
+    M3       167,421       304,651
+    M4       226,251       232,006
+    M5       296,882       232,669
+    M6       235,608       231,852
+    M7       175,575       200,501
+
+So the table is fitted to the lengths that the estimate reads. A global
+route of each final database is estimated once for each layer with that
+layer at 1 kohm and 1 fF per micron and the others near 0, and once for each
+via cut (``scripts/global_route_lengths.tcl``), which gives every net's
+length on each layer of its global route and its vias as the estimate counts
+them. The extraction is fitted to those lengths by least squares. The vias
+keep the values of the drawn fit, because fitted freely the upper cuts came
+out below 0 (their counts follow the upper layers' length).
+
+======== ============ =============== =================
+layer    fF/um        kohm/um         vias, ohm
+======== ============ =============== =================
+M2       0.1825       2.266e-2        V1 17.2
+M3       0.1701       2.076e-2        V2 17.0
+M4       0.1827       1.817e-2        V3 17.0
+M5       0.1724       1.729e-2        V4 11.7
+M6       0.1830       1.380e-2        V5 11.7
+M7       0.1709       1.568e-2        V6 8.1
+======== ============ =============== =================
+
+On the fitted nets the table's capacitance is 0.76% high in total with 15.0%
+rms per net, and its resistance 0.98% low with 21.2% rms, the vias 21.9% of
+it. Fitted to one level alone, the layers' capacitance moves by up to
+0.03 fF/um (M3 0.141 in the bank, 0.172 at the top), so one table serves
+both levels at that cost. The single values for the placement are what the
+table gives on the global routes per micron of drawn wire: 1.797e-2 kohm/um
+across and 2.030e-2 up (nets over 100 um), and 0.1986 fF/um.
+
+Bank-18 and top-32 were built on the table and the single values in every
+stage, with the hold repair of record "Hold repair". Top-33 is top-32 with
+the router's last three markers mended, and bank-18 and top-33 are the
+layouts of release 1.2. The figures below are those of its release run,
+and the check read the same on top-32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - estimate
+     - bank capacitance
+     - bank slack
+     - top capacitance
+     - top slack
+   * - bank-14, top-29
+     - layer table on global routes, checked only
+     - +5.34%
+     - -3.9 ps
+     - -0.26%
+     - -43.6 ps
+   * - bank-18, top-33
+     - layer table on global routes, judged
+     - +6.36%
+     - -13.0 ps
+     - -1.03%
+     - -36.4 ps
+   * - bank-18, top-33
+     - single values on the placement, printed beside
+     - -1.34%
+     - -4.4 ps
+     - -3.23%
+     - -20.9 ps
+
+The bank meets both figures on the table, and the top meets the
+capacitance. The top's worst slack misses by 21.4 ps. The table's worst
+path at top-32, read before the markers were mended, is the intake's head address into the head entry's clock
+gate, which the extraction gives 86.1 ps against the estimate's 46.9 ps
+(the extracted worst is 83.3 ps)::
+
+                        launch clock   data path   capture clock   slack
+    global routes          418.3 ps     618.7 ps     229.3 ps       46.9 ps
+    extracted              389.0 ps     590.6 ps     211.4 ps       86.1 ps
+
+Of the 39.2 ps, 28.1 ps lie in the data path, 9.4 ps in the clocks (the
+launch 29.3 ps late, the capture 17.9 ps late, 2.0 ps more pessimism
+removed) and 1.7 ps in the gate's setup time. Two things limit the table
+there:
+
+- Clock nets. The table reads the clock nets' capacitance 21% high at the
+  top and 19% in the bank, so both clock edges come late. The trunk nets of
+  the tree (223 of 684 at the top) are routed with double spacing
+  (``CTS_NDR_0`` in the DEF), which leaves them less coupling than the
+  signal nets that set the fit, and one table has no value for a rule.
+- Layer assignment. The estimate prices the global route's layers, and the
+  detailed router does not always keep them. On top-29 a repair buffer's
+  output on the drain's return select runs 66.2 um on M7 as drawn, while its
+  global route runs 21.7 um on M3, 9.7 um on M5 and 34.2 um on M7. A table
+  fitted over all nets cannot price that per net.
+
+The row stays in signoff/pending with this fourth attempt named beside the
+three before it.

@@ -9,6 +9,25 @@ The figures below up to bank-10 and top-9 were placed on the kit's wire
 values (see :doc:`rc_correlation`); from bank-12 and top-14 on, every stage
 uses the project's estimate.
 
+Estimates behind the figures
+----------------------------
+
+Both figures rest on the single values per micron (``layer_rc.tcl``). The
+placed figure is timed on ideal clocks with every wire estimated from the
+placement, and the figure after the tree on the propagated tree with the
+same estimate. Neither stage has global routes, so the layer table is not
+used for them. Against the extraction of the routed layout, the single
+values err on the pessimistic side for the worst path at both levels, while
+their total capacitance is a little low (make check-rc of the release 1.2
+run, estimate on the final netlist's placement)::
+
+    scu_bank   capacitance -1.34%, worst setup slack 4.4 ps below the extracted
+    scu        capacitance -3.23%, worst setup slack 20.9 ps below the extracted
+
+So the stage margins are read on an estimate whose worst paths come out
+slower than the routed ones, and a stage figure over its margin is not
+owed to the estimate.
+
 Earlier runs
 ------------
 
@@ -132,6 +151,14 @@ were placed:
      - +120.1
      - +48.8
      - ``vic_grant`` into the pending count
+   * - top-32, layer table, hold repair apart
+     - +142.3
+     - +67.1
+     - head address into the head entry's gate (after the tree)
+   * - bank-18, layer table, hold repair apart
+     - +106.6
+     - +41.0
+     - ``vic_grant`` into the pending count and the read pointer
 
 Top-20's worst placed path is a bank's scan output to ``scan_out[10]``.
 
@@ -151,3 +178,16 @@ The release run of release 1.1 (``make signoff`` in a fresh clone of commit
     clock tree +61.3 ps
 
 Top-29's worst placed path is a bank's scan output to ``scan_out[10]``.
+
+The release run of release 1.2 (``make signoff`` in a fresh clone of commit
+2defe58) built bank-18 and top-33 with the DEFs of their scratch builds.
+Top-33 has top-32's placement and tree::
+
+    STAGE MARGINS PASS: scu_bank after placement +106.6 ps, scu_bank after
+    the clock tree +41.0 ps, scu after placement +142.3 ps, scu after the
+    clock tree +67.1 ps
+
+Bank-18 places 13.5 ps lower than bank-14 and keeps 7.8 ps less after the
+tree, on the same ``vic_grant`` paths. Its placement was made on the new
+single values (horizontal resistance 1.797e-2 against 1.93e-2 kohm/um,
+capacitance 0.1986 against 0.200 fF/um). Both figures keep their margins.
