@@ -10,9 +10,9 @@ on. The port list, the handshakes and the register map are in "Interface of
 the store coalescing unit", and the floorplan and budgets in "Store
 coalescing unit".
 
-Every figure here comes from the release run of release 1.1: one ``make
-signoff`` in a fresh clone of commit 5afda7c with an empty build folder,
-which built both levels from the sources (layouts bank-14 and top-29),
+Every figure here comes from the release run of release 1.2: one ``make
+signoff`` in a fresh clone of commit 2defe58 with an empty build folder,
+which built both levels from the sources (layouts bank-18 and top-33),
 judged them with the sign-off command and ran the project's own checks.
 Setup is timed at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAM arcs
 and 28 ps of uncertainty, and hold at FF with 8 ps.
@@ -72,48 +72,49 @@ the top's port registers (see Clocks). What is left inside is the period less
 the port group at SS in the top's sign-off. For an input it is the worst over
 the registers whose worst path starts at that input. An input that starts no
 such path is marked as not listed, and then only the top's worst path bounds
-it (+86.8 ps, from the intake's head address into the head entry's clock
-gate).
+it (+92.7 ps, from the intake's head address into the second entry's
+clock gate).
 
 ==================================================== === ======= ======= =============================
 ports                                                dir outside inside  worst slack at SS
 ==================================================== === ======= ======= =============================
-``st_addr``                                          in  330 ps  579 ps  +133.5 ps
-``st_data``                                          in  330 ps  579 ps  +123.4 ps
-``st_be``                                            in  330 ps  579 ps  +90.1 ps, through a west bank
-``st_valid``                                         in  330 ps  579 ps  +95.4 ps
+``st_addr``                                          in  330 ps  579 ps  +155.9 ps
+``st_data``                                          in  330 ps  579 ps  +139.7 ps
+``st_be``                                            in  330 ps  579 ps  +124.3 ps, through a west bank
+``st_valid``                                         in  330 ps  579 ps  +185.4 ps
 ``st_active``                                        in  330 ps  579 ps  not listed
-``flush_req``                                        in  330 ps  579 ps  +312.1 ps
-``st_ready``                                         out 470 ps  439 ps  +192.9 ps
-``flush_ack``                                        out 470 ps  439 ps  +254.4 ps
-``l2w_valid``                                        out 470 ps  439 ps  +185.0 ps
-``l2w_addr``                                         out 470 ps  439 ps  +170.6 ps
-``l2w_data``                                         out 470 ps  439 ps  +230.6 ps
-``l2w_mask``                                         out 470 ps  439 ps  +213.5 ps
-``l2w_credit``                                       in  470 ps  439 ps  +132.7 ps
-``rret_in``                                          in  470 ps  439 ps  +117.4 ps
-``rret_out``                                         out 375 ps  534 ps  +213.0 ps
-``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,257.5 ps
-``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,295.8 ps
-``scan_in``, functional mode                         in  470 ps  439 ps  +105.6 ps
-``scan_out``, functional mode                        out 470 ps  439 ps  +158.2 ps
+``flush_req``                                        in  330 ps  579 ps  +329.2 ps
+``st_ready``                                         out 470 ps  439 ps  +209.7 ps
+``flush_ack``                                        out 470 ps  439 ps  +259.3 ps
+``l2w_valid``                                        out 470 ps  439 ps  +187.7 ps
+``l2w_addr``                                         out 470 ps  439 ps  +166.5 ps
+``l2w_data``                                         out 470 ps  439 ps  +186.7 ps
+``l2w_mask``                                         out 470 ps  439 ps  +189.2 ps
+``l2w_credit``                                       in  470 ps  439 ps  +142.1 ps
+``rret_in``                                          in  470 ps  439 ps  +130.4 ps
+``rret_out``                                         out 375 ps  534 ps  +218.5 ps
+``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,262.6 ps
+``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,283.1 ps
+``scan_in``, functional mode                         in  470 ps  439 ps  +120.6 ps
+``scan_out``, functional mode                        out 470 ps  439 ps  +150.0 ps
 ==================================================== === ======= ======= =============================
 
 The register port's budgets are 45% of the ``cfg_clk`` period. In the
 functional mode ``scan_in[39]`` and ``scan_out[39]`` are timed against
 ``cfg_clk`` and the other scan and test ports against ``clk_core``. In the
 shift mode every port has 2.0 ns outside. The worst output there has
-+2,621.9 ps at SS (``scan_out[39]``), and no path of the shift mode has less
-than +278.2 ps.
++2,643.8 ps at SS (``scan_out[39]``), and no path of the shift mode has less
+than +274.0 ps.
 
 Hold is timed with no delay outside (a minimum budget of 0). The worst hold
-path of the top at FF runs along a scan chain from one register to the next
-(``u_placement.grp_data[221]`` into ``u_grouper.group_data[255]``), with
-+10.2 ps. The worst input has +15.0 ps (``csr_wdata[2]``) and the worst
-output +52.4 ps (``csr_rdata[4]``).
+path of the top at FF runs along a scan chain from one register of the drain
+FIFO to the next (``u_drain.u_fifo.g_entry[2].stored[22]`` into
+``u_drain.u_fifo.g_entry[31].stored[10]``), with +7.1 ps. The worst input
+has +8.2 ps (``rret_in[5]``) and the worst output +52.5 ps
+(``csr_rdata[3]``).
 
 The resets have no budget. Each is bounded at 937 ps from its pin to its
-synchronizers, and the run left +441.9 ps (``rst_core_n``) and +623.3 ps
+synchronizers, and the run left +481.0 ps (``rst_core_n``) and +667.9 ps
 (``rst_cfg_n``) on that bound at SS.
 
 
@@ -132,10 +133,10 @@ clock pin.
 ========== ====== ============== ======== ======== ========
 clock      corner port registers min      mean     max
 ========== ====== ============== ======== ======== ========
-clk_core   SS     4,117          390.1 ps 403.2 ps 421.2 ps
-clk_core   FF     4,117          234.3 ps 242.3 ps 253.6 ps
-cfg_clk    SS     60             218.1 ps 233.7 ps 234.5 ps
-cfg_clk    FF     60             135.3 ps 149.4 ps 150.7 ps
+clk_core   SS     4,118          354.4 ps 365.2 ps 376.9 ps
+clk_core   FF     4,118          214.1 ps 222.6 ps 236.4 ps
+cfg_clk    SS     60             190.8 ps 192.1 ps 193.0 ps
+cfg_clk    FF     60             112.1 ps 114.1 ps 122.0 ps
 ========== ====== ============== ======== ======== ========
 
 Each bank has its own tree behind its ``clk_core`` pin. The bank's Liberty
@@ -148,15 +149,15 @@ corner bank pin     slew at the bank tree, from   bank port        top port
        arrival      bank pin    its Liberty view  registers, mean  registers, mean
                                                   of each bank
 ====== ============ =========== ================= ================ ================
-SS     139.6 to     34.3 to     157.1 to 263.9 ps 391.9 to         403.2 ps
-       143.1 ps     38.4 ps                       395.4 ps
-FF     90.0 to      23.3 to     101.0 to 160.8 ps 243.2 to         242.3 ps
-       92.4 ps      25.5 ps                       245.6 ps
+SS     116.2 to     33.2 to     166.4 to 257.4 ps 352.2 to         365.2 ps
+       126.2 ps     41.2 ps                       362.2 ps
+FF     73.9 to      24.8 to     107.2 to 159.3 ps 219.0 to         222.6 ps
+       83.0 ps      30.4 ps                       228.1 ps
 ====== ============ =========== ================= ================ ================
 
-Measured from its own pin in the bank's layout, the bank's 1,283 port
-registers sit at 243.7 to 265.9 ps at SS (mean 252.3 ps) and 143.8 to
-158.3 ps at FF (mean 153.2 ps).
+Measured from its own pin in the bank's layout, the bank's 1,281 port
+registers sit at 230.5 to 252.9 ps at SS (mean 236.0 ps) and 136.9 to
+153.4 ps at FF (mean 145.1 ps).
 
 
 Resets
@@ -319,12 +320,12 @@ is not part of this budget. The sign-off gives no current for either rail.
 ===== ==== ============== ===== ===================================== ===========================
 level rail static drop    limit worst point                           load judged
 ===== ==== ============== ===== ===================================== ===========================
-bank  VDD  0.46% (3.2 mV) 0.5%  clock buffer of SRAM u_data.g_sram[1] SRAMs at about 7.2 mW
+bank  VDD  0.47% (3.3 mV) 0.5%  clock buffer of SRAM u_data.g_sram[1] SRAMs at about 7.2 mW
 bank  VSS  0.43% (3.0 mV) 0.5%  SRAM u_data.g_sram[3]                 SRAMs at about 7.2 mW
 top   VDD  1.36% (9.5 mV) 1.5%  drain SRAM u_drain.u_fifo.g_data[4]   SRAMs at about 7.2 mW,
-                                                                      banks at 62.45 mW each
+                                                                      banks at 62.46 mW each
 top   VSS  1.34% (9.4 mV) 1.5%  supply pins of ``u_bank0`` (53.2,     SRAMs at about 7.2 mW,
-                                229.2)                                banks at 62.45 mW each
+                                229.2)                                banks at 62.46 mW each
 ===== ==== ============== ===== ===================================== ===========================
 
 The sign-off counts each SRAM at its Liberty power in the workload plus the
@@ -342,8 +343,8 @@ power is what that view and the limits file state.
 ============================== ================= ==========================
 level                          power             of it, macros
 ============================== ================= ==========================
-bank                           62.45 mW          56.87 mW, eight SRAMs
-top with the four banks        350.5 mW          314.5 mW, four banks and
+bank                           62.46 mW          56.88 mW, eight SRAMs
+top with the four banks        349.5 mW          314.5 mW, four banks and
                                                  nine SRAMs
 ============================== ================= ==========================
 
@@ -360,21 +361,24 @@ both.
 mode   corner setup,       setup,       change hold,        hold,        change
               sign-off     flat                sign-off     flat
 ====== ====== ============ ============ ====== ============ ============ ======
-func   SS     +86.8 ps     +75.5 ps     -11.3  +35.02 ps    +34.95 ps    -0.07
-func   FF     +233.1 ps    +232.8 ps    -0.3   +10.16 ps    +10.80 ps    +0.64
-shift  SS     +278.2 ps    +271.0 ps    -7.2   +35.02 ps    +34.95 ps    -0.07
-shift  FF     +619.5 ps    +616.9 ps    -2.6   +10.16 ps    +10.80 ps    +0.64
+func   SS     +92.7 ps     +83.3 ps     -9.4   +31.42 ps    +33.72 ps    +2.30
+func   FF     +262.1 ps    +251.7 ps    -10.4  +7.06 ps     +6.46 ps     -0.60
+shift  SS     +274.0 ps    +255.1 ps    -18.9  +31.42 ps    +33.72 ps    +2.30
+shift  FF     +618.9 ps    +611.2 ps    -7.7   +7.06 ps     +6.46 ps     -0.60
 ====== ====== ============ ============ ====== ============ ============ ======
 
 The flat check reads the top's wires from the flow's extraction and the
 sign-off extracts them itself, so part of each change comes from the top's
 own wires. The worst path at SS in the functional mode lies inside the top,
-from the intake's head address into the head entry's clock gate, and the flat
-check gives it the +75.5 ps of the flow's extraction against the sign-off's
-+86.8 ps. The worst flat path across a bank boundary at SS is ``st_be[27]``
-through a west bank's feedthrough to the grouper, at +86.0 ps, where the
-sign-off gives the same port group +90.1 ps, 4.1 ps more. Flat timing meets
-hold by 10.8 ps at FF, and by 35.6 ps across a bank boundary at SS. The top's
+from the intake's head address into the second entry's clock gate, and the
+flat check gives it the +83.3 ps of the flow's
+extraction against the sign-off's +92.7 ps. The worst flat path across a
+bank boundary at SS runs from a register of the south-west bank's victim
+queue along its scan chain to ``scan_out[19]``, at +107.9 ps, where the
+sign-off gives the ``scan_out`` ports +150.0 ps through the bank's view,
+42.1 ps more. That difference was not traced. Flat timing meets hold by
+6.5 ps at FF, and by 8.9 ps across a bank boundary at FF
+(``st_addr[291]`` into the intake's second entry). The top's
 own Liberty views are built on the bank's, so they rest on the bank's view
 too.
 
@@ -387,7 +391,7 @@ These figures rest on the bank's abstract views:
 * every slack of the top's sign-off, including the port table, which times
   the banks through the bank's Liberty view (see the previous section)
 * the bank tree in the clock table, read from the bank's Liberty view
-* the top's power and drop, which count each bank at the 62.45 mW of its own
+* the top's power and drop, which count each bank at the 62.46 mW of its own
   run, drawn at its M6 pins
 * the top's layout checks, which read the bank as its LEF abstract, and the
   top's LVS, which traced each bank to its pins and not inside
@@ -396,7 +400,7 @@ These rest on the SRAM's typical-only model and are estimates:
 
 * every path that touches an SRAM, at both levels, with a 10% derate on the
   SRAM arcs. Neither level's worst setup path touches one (the bank's,
-  +56.1 ps, runs from ``vic_grant`` into the victim queue's pending count).
+  +71.0 ps, runs from ``vic_grant`` into the victim queue's pending count).
 * the power of both levels and every IR drop figure
 * the SRAMs' own layout, which the sign-off's DRC and LVS took as black boxes
   with their LEF pins, because they have none
@@ -410,7 +414,7 @@ Hand-off views
 --------------
 
 ``make handoff`` packs both levels from the final layouts in the build
-folder. It was run in the release run, on bank-14 and top-29. The hand-off
+folder. It was run in the release run, on bank-18 and top-33. The hand-off
 contains:
 
 * the database and GDS of each level, the top's GDS with the banks merged
