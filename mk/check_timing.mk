@@ -156,17 +156,19 @@ check-port-clock-scu:
 # $(FLOW_BUILD); the values are copied into that file by hand.
 LAYER_RC_FIT := $(CHECK_TIMING_BUILD)/layer_rc_fit
 
+# $(call route_lengths,LEVEL)
+define route_lengths
+	CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb LENGTHS_DIR=$(LAYER_RC_FIT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" $(call route_layers,$(1)) \
+	$(CHECK_TIMING_TOOL) scripts/global_route_lengths.tcl > $(LAYER_RC_FIT)/$(1).log 2>&1 \
+	    || { tail -20 $(LAYER_RC_FIT)/$(1).log; exit 1; }
+endef
+
 .PHONY: fit-layer-rc
 fit-layer-rc:
 	@mkdir -p $(LAYER_RC_FIT)
-	@for level in scu_bank scu; do \
-	    CHECK_DB=$(FLOW_BUILD)/$$level/final/$$level.odb LENGTHS_DIR=$(LAYER_RC_FIT)/$$level PLATFORM_DIR=$(PLATFORM_DIR) \
-	    CHECK_LIBS="$$(sed -n 's/^TECH_LIBS_SLOW := //p' $(FLOW_BUILD)/$$level/technology/technology.mk) $$(sed -n 's/^TECH_SRAM_LIB := //p' $(FLOW_BUILD)/$$level/technology/technology.mk) $$([ $$level = scu ] && echo $(FLOW_BUILD)/scu_bank/views/scu_bank_slow.lib)" \
-	    MIN_CLK_ROUTING_LAYER=M4 MIN_ROUTING_LAYER=$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$$level/config.mk) \
-	    MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$$level/config.mk) \
-	    $(CHECK_TIMING_TOOL) scripts/global_route_lengths.tcl > $(LAYER_RC_FIT)/$$level.log 2>&1 \
-	    || { tail -20 $(LAYER_RC_FIT)/$$level.log; exit 1; }; \
-	done
+	@$(call route_lengths,scu_bank)
+	@$(call route_lengths,scu)
 	python3 scripts/fit_layer_rc.py \
 	    --layout $(FLOW_BUILD)/scu_bank/final/scu_bank.def $(FLOW_BUILD)/scu_bank/final/scu_bank.spef $(LAYER_RC_FIT)/scu_bank \
 	    --layout $(FLOW_BUILD)/scu/final/scu.def $(FLOW_BUILD)/scu/final/scu.spef $(LAYER_RC_FIT)/scu \

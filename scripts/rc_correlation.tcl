@@ -97,6 +97,8 @@ set extracted_slack [worst_setup]
 
 # COMPARISON
 puts [format "nets over %.0f um: %d (%d clock)" $min_length [llength $long_nets] [llength $clock_nets]]
+set clock_set [dict create]
+foreach name $clock_nets { dict set clock_set $name 1 }
 foreach estimate {placement global_route} {
     set total_estimated 0.0
     set total_extracted 0.0
@@ -109,7 +111,7 @@ foreach estimate {placement global_route} {
         set total_estimated [expr {$total_estimated + $value}]
         set total_extracted [expr {$total_extracted + $extract}]
         if {$extract > 0} { lappend ratios [expr {$value / $extract}] }
-        if {$name in $clock_nets} {
+        if {[dict exists $clock_set $name]} {
             set clock_estimated [expr {$clock_estimated + $value}]
             set clock_extracted [expr {$clock_extracted + $extract}]
         }
