@@ -177,8 +177,10 @@ def main():
 
     # DRAWN WIRES
     # What the extraction gives per micron of each drawn layer and per via
+    drawn_columns = numpy.hstack([drawn_lengths, drawn_vias])
+    route_columns = numpy.hstack([route_lengths, route_vias])
     drawn_cap = fit(drawn_lengths, capacitance)
-    drawn_res = fit(numpy.hstack([drawn_lengths, drawn_vias]), resistance)
+    drawn_res = fit(drawn_columns, resistance)
 
     # GLOBAL ROUTES
     # The table is fitted to the lengths and vias that the estimate reads on
@@ -201,17 +203,17 @@ def main():
               f"{1000 * drawn_res[len(LAYERS) + index]:.2f} ohm  {1000 * route_res[len(LAYERS) + index]:.2f} ohm")
 
     drawn_fit_cap = drawn_lengths @ drawn_cap
-    drawn_fit_res = numpy.hstack([drawn_lengths, drawn_vias]) @ drawn_res
+    drawn_fit_res = drawn_columns @ drawn_res
     route_fit_cap = route_lengths @ route_cap
-    route_fit_res = numpy.hstack([route_lengths, route_vias]) @ route_res
+    route_fit_res = route_columns @ route_res
     print(f"drawn capacitance: {residual(drawn_fit_cap, capacitance)}")
     print(f"drawn resistance: {residual(drawn_fit_res, resistance)}, "
-          f"vias {100 * (drawn_vias @ drawn_res[len(LAYERS):]).sum() / drawn_fit_res.sum():.1f}%")
+          f"vias {100 * (drawn_vias @ via_res).sum() / drawn_fit_res.sum():.1f}%")
     print(f"drawn-wire table on global routes: capacitance {100 * ((route_lengths @ drawn_cap).sum() / capacitance.sum() - 1):+.2f}%, "
-          f"resistance {100 * ((numpy.hstack([route_lengths, route_vias]) @ drawn_res).sum() / resistance.sum() - 1):+.2f}%")
+          f"resistance {100 * ((route_columns @ drawn_res).sum() / resistance.sum() - 1):+.2f}%")
     print(f"global route capacitance: {residual(route_fit_cap, capacitance)}")
     print(f"global route resistance: {residual(route_fit_res, resistance)}, "
-          f"vias {100 * (route_vias @ route_res[len(LAYERS):]).sum() / route_fit_res.sum():.1f}%")
+          f"vias {100 * (route_vias @ via_res).sum() / route_fit_res.sum():.1f}%")
 
     # SINGLE VALUES
     # For estimates without layers: what the table gives on the global
