@@ -9,7 +9,7 @@ PNR_EXE := $(shell command -v $(PNR))
 PNR_OPTIONS = -exit -no_init -threads $(PNR_THREADS)
 ORFS_OPTIONS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
     REPAIR_TOOL_SETTINGS=$(PROJECT_ROOT)/tools/repair_settings.tcl \
-    POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/finish_route.tcl
+    POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/route_markers.tcl
 
 # The layout tool's repair also buffers nets into and over hardened blocks
 # against crosstalk, which no limit asks for. At the top it put 11,800
