@@ -9,7 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # The flow's wire estimates, which the constraints behind the tree read
 export SET_RC_TCL = $(abspath flow/common/layer_rc.tcl)
 
-TIMING_CHECKS := check-rc-scu_bank check-rc-scu check-flat-timing check-port-clock-scu_bank check-port-clock-scu
+TIMING_CHECKS := check-extraction-scu_bank check-extraction-scu check-rc-scu_bank check-rc-scu check-flat-timing check-port-clock-scu_bank check-port-clock-scu
 SIGNOFF_CHECKS += $(TIMING_CHECKS)
 CHECK_CASES += check-cases-timing
 
@@ -32,6 +32,28 @@ if [ -z "$$verdict" ]; then tail -20 $(1); verdict="$(3) FAIL: no verdict, exit 
 echo "$$verdict"; \
 [ $(2) -eq 0 ] && echo "$$verdict" | grep -q '^$(3) PASS:'
 endef
+
+# EXTRACTION AGAINST THE SIGN-OFF'S
+# The flow's extraction, which the views, the project's checks and the
+# hand-off read, against the sign-off's extraction of the same layout, at the
+# slow corner in functional mode. The sign-off must have run at the level.
+SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/SS.spef
+
+# $(call extraction_check,LEVEL,SPEF,REFERENCE,LOG)
+define extraction_check
+	@mkdir -p $(dir $(4))
+	@CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(2) CHECK_REFERENCE_SPEF=$(3) \
+	LEVEL_SDC=constraints/$(1)_func.sdc CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" \
+	$(CHECK_TIMING_TOOL) scripts/compare_extraction.tcl > $(4) 2>&1; status=$$?; \
+	grep -E '^(flow|sign-off|wire|per-net)' $(4); \
+	$(call timing_verdict,$(4),$$status,EXTRACTION $(1))
+endef
+
+check-extraction-scu_bank:
+	$(call extraction_check,scu_bank,$(FLOW_BUILD)/scu_bank/final/scu_bank.spef,$(call SIGNOFF_SPEF,scu_bank),$(CHECK_TIMING_BUILD)/extraction_scu_bank.log)
+
+check-extraction-scu:
+	$(call extraction_check,scu,$(FLOW_BUILD)/scu/final/scu.spef,$(call SIGNOFF_SPEF,scu),$(CHECK_TIMING_BUILD)/extraction_scu.log)
 
 # RC CORRELATION
 # The layer table's estimate on a global route of the final netlist against
@@ -209,6 +231,16 @@ check-cases-timing:
 	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
 	$(call expect_failure,$$log,$$status,$$case); \
 	rm -f $(TIMING_CASES_BUILD)/heavy.spef; \
+	\
+	case=tests/cases/timing_extraction_layout_tool.tcl; log=$(TIMING_CASES_BUILD)/extraction_layout_tool.log; \
+	CASE_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CASE_SPEF=$(TIMING_CASES_BUILD)/layout_tool.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(CHECK_TIMING_TOOL) $$case > $(TIMING_CASES_BUILD)/layout_tool_extraction.log 2>&1 || tail -5 $(TIMING_CASES_BUILD)/layout_tool_extraction.log; \
+	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(TIMING_CASES_BUILD)/layout_tool.spef \
+	CHECK_REFERENCE_SPEF=$(call SIGNOFF_SPEF,scu_bank) LEVEL_SDC=constraints/scu_bank_func.sdc \
+	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" \
+	$(CHECK_TIMING_TOOL) scripts/compare_extraction.tcl > $$log 2>&1; status=$$?; \
+	$(call expect_failure,$$log,$$status,$$case); \
+	rm -f $(TIMING_CASES_BUILD)/layout_tool.spef; \
 	\
 	case=tests/cases/timing_flat_hold.sdc; log=$(TIMING_CASES_BUILD)/flat_hold.log; \
 	$(call flat_session,SS,SLOW,func,$$case,$$log,$(TIMING_CASES_BUILD)/flat_hold); status=$$?; \

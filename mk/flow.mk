@@ -16,7 +16,11 @@ RTL_FILES_scu = $(RTL_FILES)
 BANK_PARAMETERS ?=
 TREE_SCRIPTS := flow/common/pre_tree.tcl flow/common/post_tree.tcl flow/common/scan_reorder.tcl flow/common/tree_constraints.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(wildcard tools/repair_settings.tcl)
 ROUTE_SCRIPTS := flow/common/global_route_layers.tcl flow/common/post_global_route.tcl flow/common/tree_constraints.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(wildcard tools/route_settings.tcl tools/repair_settings.tcl tools/route_markers.tcl)
-FINAL_SCRIPTS := flow/common/export_final.tcl flow/common/tree_constraints.tcl
+FINAL_SCRIPTS := flow/common/export_final.tcl flow/common/extract.tcl flow/common/final_timing.tcl flow/common/tree_constraints.tcl
+# The layouts are extracted on OpenROAD with the kit's rules, as the sign-off
+# extracts them. The layout tool's own extraction read 7.6% more wire
+# capacitance on the same bank layout and rules.
+EXTRACTOR ?= openroad -exit -no_init -threads 1
 VIEW_SCRIPT := flow/common/views.tcl
 FLOW_COMMON := $(filter-out $(TREE_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(VIEW_SCRIPT),$(wildcard flow/common/*.tcl))
 
@@ -24,6 +28,9 @@ FLOW_COMMON := $(filter-out $(TREE_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(
 .PHONY: synth-scu place-scu cts-scu route-scu final-scu picture-scu FORCE
 .PRECIOUS: $(FLOW_BUILD)/%/technology/inputs.sha $(FLOW_BUILD)/%/technology/technology.mk
 FORCE:
+
+# A stage that fails must leave no database that the next call takes as built
+.DELETE_ON_ERROR:
 
 # $(call refresh_stamp,STAMP,FILES,SETTINGS)
 define refresh_stamp
@@ -162,6 +169,14 @@ $(FLOW_BUILD)/$(1)/final/$(1).odb: $(FLOW_BUILD)/$(1)/final/inputs.sha
 	$$(call orfs,$(1)) BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/final) \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/export_final.tcl run > $(FLOW_BUILD)/$(1)/final/export.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/$(1)/final/export.log; exit 1; }
+	EXTRACT_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def EXTRACT_SPEF=$(FLOW_BUILD)/$(1)/final/$(1).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    EXTRACT_LEFS="$$$$(sed -n -e 's/^TECH_LEF := //p' -e 's/^TECH_CELL_LEFS := //p' -e 's/^TECH_SRAM_LEF := //p' $(FLOW_BUILD)/$(1)/technology/technology.mk) $(filter %.lef,$(2))" \
+	    EXTRACT_LIBS="$$$$(sed -n 's/^TECH_LIBS_SLOW := //p' $(FLOW_BUILD)/$(1)/technology/technology.mk)" \
+	    $(EXTRACTOR) flow/common/extract.tcl > $(FLOW_BUILD)/$(1)/final/extract.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/$(1)/final/extract.log; exit 1; }
+	$$(call orfs,$(1)) BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(FLOW_BUILD)/$(1)/final) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/final_timing.tcl run > $(FLOW_BUILD)/$(1)/final/timing.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/$(1)/final/timing.log; exit 1; }
 	cp $(call layout_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final/$(1).gds
 	@cat $(FLOW_BUILD)/$(1)/final/summary.rpt
 endef
