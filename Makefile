@@ -12,6 +12,7 @@ include tools/tools.mk
 -include mk/check_sim.mk
 -include mk/check_timing.mk
 -include mk/check_layout.mk
+-include mk/check_views.mk
 -include mk/handoff.mk
 -include mk/pictures.mk
 
