@@ -56,10 +56,12 @@ check-extraction-scu:
 	$(call extraction_check,scu,$(FLOW_BUILD)/scu/final/scu.spef,$(call SIGNOFF_SPEF,scu),$(CHECK_TIMING_BUILD)/extraction_scu.log)
 
 # RC CORRELATION
-# The layer table's estimate on a global route of the final netlist against
-# the extraction of the routed level, at the slow corner in functional mode;
-# the single values' estimate on the placement is printed beside it. RC_SPEF
-# picks another extraction and RC_ESTIMATE a file of wire settings to try.
+# The route stage's estimate, which its repairs acted on, against the
+# extraction of the routed level, at the slow corner in functional mode. The
+# single values on the placement and the layer table on a global route of the
+# check's own are printed beside it, with what the clock nets' estimate
+# costs. RC_SPEF picks another extraction and RC_ESTIMATE a file of wire
+# settings to try on the placement and the check's own route.
 RC_SPEF_scu_bank ?= $(FLOW_BUILD)/scu_bank/final/scu_bank.spef
 RC_SPEF_scu ?= $(FLOW_BUILD)/scu/final/scu.spef
 RC_ESTIMATE ?=
@@ -70,21 +72,29 @@ route_layers = MIN_CLK_ROUTING_LAYER=M4 \
     MIN_ROUTING_LAYER=$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/$(1)/config.mk) \
     MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk)
 
-# $(call rc_check,LEVEL,SPEF,ESTIMATE,SDC,LOG)
+# The route stage's outputs, with its estimate at the slow corner
+# $(call route_stage,LEVEL,ROUTE_SPEF)
+route_stage = CHECK_ROUTE_SPEF=$(2) CHECK_ROUTE_NETS=$(FLOW_BUILD)/$(1)/route/global_route_nets.tsv \
+    CHECK_ROUTE_REPORT=$(FLOW_BUILD)/$(1)/route/global_route.rpt
+ROUTE_SPEF = $(FLOW_BUILD)/$(1)/route/global_route_slow.spef
+
+# $(call rc_check,LEVEL,SPEF,ESTIMATE,SDC,LOG,ROUTE_SPEF)
 define rc_check
 	@mkdir -p $(dir $(5))
-	@CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(2) CHECK_LAYER_RC=$(3) \
+	@python3 scripts/clock_spef.py $(FLOW_BUILD)/$(1)/final/$(1).def $(2) $(basename $(5))_clock.spef > $(5) 2>&1 \
+	&& CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(2) CHECK_LAYER_RC=$(3) \
+	CHECK_CLOCK_SPEF=$(basename $(5))_clock.spef $(call route_stage,$(1),$(6)) \
 	LEVEL_SDC=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" $(call route_layers,$(1)) \
-	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $(5) 2>&1; status=$$?; \
-	grep -E '^(nets|wire|clock nets|per-net|worst|unannotated|estimates)' $(5); \
+	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl >> $(5) 2>&1; status=$$?; \
+	grep -E '^(nets|wire|per-net|worst|not judged|estimates)' $(5); \
 	$(call timing_verdict,$(5),$$status,RC CORRELATION $(1))
 endef
 
 check-rc-scu_bank:
-	$(call rc_check,scu_bank,$(RC_SPEF_scu_bank),$(RC_ESTIMATE),constraints/scu_bank_func.sdc,$(CHECK_TIMING_BUILD)/rc_scu_bank.log)
+	$(call rc_check,scu_bank,$(RC_SPEF_scu_bank),$(RC_ESTIMATE),constraints/scu_bank_func.sdc,$(CHECK_TIMING_BUILD)/rc_scu_bank.log,$(call ROUTE_SPEF,scu_bank))
 
 check-rc-scu:
-	$(call rc_check,scu,$(RC_SPEF_scu),$(RC_ESTIMATE),constraints/scu_func.sdc,$(CHECK_TIMING_BUILD)/rc_scu.log)
+	$(call rc_check,scu,$(RC_SPEF_scu),$(RC_ESTIMATE),constraints/scu_func.sdc,$(CHECK_TIMING_BUILD)/rc_scu.log,$(call ROUTE_SPEF,scu))
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # The top's netlist and wires with the bank's in each of u_bank0..u_bank3,
@@ -174,13 +184,14 @@ check-port-clock-scu:
 	$(call port_check,scu,$(CHECK_TIMING_BUILD)/port_clock_scu)
 
 # LAYER RC FIT
-# The table of flow/common/layer_rc.tcl, fitted anew to the routed levels in
-# $(FLOW_BUILD); the values are copied into that file by hand.
+# The table of flow/common/layer_rc.tcl, fitted anew to the route stage's
+# global routes and the extraction of the routed levels in $(FLOW_BUILD);
+# the values are copied into that file by hand.
 LAYER_RC_FIT := $(CHECK_TIMING_BUILD)/layer_rc_fit
 
 # $(call route_lengths,LEVEL)
 define route_lengths
-	CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb LENGTHS_DIR=$(LAYER_RC_FIT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_DB=$(FLOW_BUILD)/$(1)/route/global_route.odb LENGTHS_DIR=$(LAYER_RC_FIT)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" $(call route_layers,$(1)) \
 	$(CHECK_TIMING_TOOL) scripts/global_route_lengths.tcl > $(LAYER_RC_FIT)/$(1).log 2>&1 \
 	    || { tail -20 $(LAYER_RC_FIT)/$(1).log; exit 1; }
@@ -216,21 +227,25 @@ check-cases-timing:
 	@mkdir -p $(TIMING_CASES_BUILD)
 	@failed=0; \
 	log=$(TIMING_CASES_BUILD)/rc_good.log; \
+	python3 scripts/clock_spef.py $(FLOW_BUILD)/scu_bank/final/scu_bank.def $(RC_SPEF_scu_bank) $(TIMING_CASES_BUILD)/good_clock.spef > $$log 2>&1; \
 	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(RC_SPEF_scu_bank) \
+	CHECK_CLOCK_SPEF=$(TIMING_CASES_BUILD)/good_clock.spef $(call route_stage,scu_bank,$(call ROUTE_SPEF,scu_bank)) \
 	CHECK_LAYER_RC=$(RC_PROPOSAL) LEVEL_SDC=constraints/scu_bank_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" $(call route_layers,scu_bank) \
-	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
+	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl >> $$log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^RC CORRELATION scu_bank PASS' $$log; then echo "pass the real extraction: $$(tail -1 $$log)"; \
 	else echo "FAIL the real extraction with $(RC_PROPOSAL): $$(tail -1 $$log)"; failed=1; fi; \
 	\
 	case=tests/cases/timing_rc_heavy_spef.tcl; log=$(TIMING_CASES_BUILD)/rc_heavy.log; \
 	tclsh $$case $(RC_SPEF_scu_bank) $(TIMING_CASES_BUILD)/heavy.spef; \
+	python3 scripts/clock_spef.py $(FLOW_BUILD)/scu_bank/final/scu_bank.def $(TIMING_CASES_BUILD)/heavy.spef $(TIMING_CASES_BUILD)/heavy_clock.spef > $$log 2>&1; \
 	CHECK_LEVEL=scu_bank CHECK_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CHECK_SPEF=$(TIMING_CASES_BUILD)/heavy.spef \
+	CHECK_CLOCK_SPEF=$(TIMING_CASES_BUILD)/heavy_clock.spef $(call route_stage,scu_bank,$(call ROUTE_SPEF,scu_bank)) \
 	CHECK_LAYER_RC=$(RC_PROPOSAL) LEVEL_SDC=constraints/scu_bank_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	CHECK_LIBS="$(call timing_libs_scu_bank,SLOW,slow)" $(call route_layers,scu_bank) \
-	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl > $$log 2>&1; status=$$?; \
+	$(CHECK_TIMING_TOOL) scripts/rc_correlation.tcl >> $$log 2>&1; status=$$?; \
 	$(call expect_failure,$$log,$$status,$$case); \
-	rm -f $(TIMING_CASES_BUILD)/heavy.spef; \
+	rm -f $(TIMING_CASES_BUILD)/heavy.spef $(TIMING_CASES_BUILD)/heavy_clock.spef; \
 	\
 	case=tests/cases/timing_extraction_layout_tool.tcl; log=$(TIMING_CASES_BUILD)/extraction_layout_tool.log; \
 	CASE_DB=$(FLOW_BUILD)/scu_bank/final/scu_bank.odb CASE_SPEF=$(TIMING_CASES_BUILD)/layout_tool.spef PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -153,6 +153,7 @@ $(FLOW_BUILD)/$(1)/route/route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
 	cp flow/common/tree_constraints.tcl $(call layout_results,$(1))/4_cts.sdc
 	$$(call layout_steps,$(1),route,do-5_1_grt)
 	@cat $(FLOW_BUILD)/$(1)/route/global_route.rpt
+	cp $(call layout_results,$(1))/5_1_grt.odb $(FLOW_BUILD)/$(1)/route/global_route.odb
 	cp flow/common/tree_constraints.tcl $(call layout_results,$(1))/5_1_grt.sdc
 	$$(call layout_steps,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(call layout_results,$(1))/5_route.odb $$@

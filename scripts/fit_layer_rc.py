@@ -47,6 +47,8 @@ def read_def(path):
                 name = plain(text.split()[1])
                 lengths = dict.fromkeys(LAYERS, 0.0)
                 vias = dict.fromkeys(CUTS, 0)
+                clock = False
+            clock = clock or bool(re.search(r"\+ USE CLOCK\b", text))
             for part in re.split(r"(?:\+ ROUTED|\+ FIXED|NEW)\s+", text)[1:]:
                 layer = part.split()[0]
                 last = None
@@ -61,7 +63,7 @@ def read_def(path):
                     vias[f"V{via.group(1)}"] += 1
             if text.endswith(";") and name is not None:
                 if sum(lengths.values()) > 0:
-                    nets[name] = ([lengths[layer] for layer in LAYERS], [vias[cut] for cut in CUTS])
+                    nets[name] = ([lengths[layer] for layer in LAYERS], [vias[cut] for cut in CUTS], clock)
                 name = None
     if units is None or not nets:
         fail(f"{path}: no units or no routed nets")
@@ -142,18 +144,18 @@ def residual(fitted, measured):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", nargs=3, action="append", metavar=("DEF", "SPEF", "ESTIMATES"), required=True,
-                        help="routed DEF, its extraction, and the folder of unit estimates on its global routes")
+                        help="routed DEF, its extraction, and the folder of unit estimates on the route stage's global routes")
     parser.add_argument("--min-length", type=float, default=20.0)
     parser.add_argument("--long-length", type=float, default=100.0)
     arguments = parser.parse_args()
 
-    drawn_lengths, drawn_vias, route_lengths, route_vias, capacitance, resistance = [], [], [], [], [], []
+    drawn_lengths, drawn_vias, route_lengths, route_vias, capacitance, resistance, clocks = [], [], [], [], [], [], []
     for def_path, spef_path, estimates in arguments.layout:
         drawn = read_def(def_path)
         extracted = read_spef(spef_path)
         routes = read_global_routes(estimates)
         used = 0
-        for name, (lengths, vias) in drawn.items():
+        for name, (lengths, vias, clock) in drawn.items():
             if sum(lengths) <= arguments.min_length:
                 continue
             if name not in extracted or name not in routes:
@@ -164,6 +166,7 @@ def main():
             route_vias.append(routes[name][1])
             capacitance.append(extracted[name][0])
             resistance.append(extracted[name][1])
+            clocks.append(clock)
             used += 1
         print(f"{def_path}: {used} nets over {arguments.min_length:.0f} um")
     if len(capacitance) < 100:
@@ -174,6 +177,23 @@ def main():
     route_vias = numpy.array(route_vias, dtype=float)
     capacitance = numpy.array(capacitance)
     resistance = numpy.array(resistance)
+
+    # CLOCK NETS
+    # The estimates price the clock trunks as signal wires by layer, and the
+    # trunks' double spacing would bias the table, so it is fitted to the
+    # signal nets alone. The clock nets' own values per micron of drawn wire
+    # are printed for the record.
+    clocks = numpy.array(clocks)
+    clock_lengths = drawn_lengths[clocks]
+    clock_cap = capacitance[clocks]
+    clock_res = resistance[clocks]
+    clock_route = route_lengths[clocks]
+    clock_route_vias = route_vias[clocks]
+    signals = ~clocks
+    drawn_lengths, drawn_vias = drawn_lengths[signals], drawn_vias[signals]
+    route_lengths, route_vias = route_lengths[signals], route_vias[signals]
+    capacitance, resistance = capacitance[signals], resistance[signals]
+    print(f"clock nets left out of the fit: {clocks.sum()}")
 
     # DRAWN WIRES
     # What the extraction gives per micron of each drawn layer and per via
@@ -227,6 +247,17 @@ def main():
         single[direction] = table / drawn_lengths[long_nets][:, columns].sum()
     single_cap = route_fit_cap.sum() / drawn_lengths.sum()
     print(f"single values from {long_nets.sum()} nets over {arguments.long_length:.0f} um")
+
+    if clocks.any():
+        clock_fit = clock_route @ route_cap
+        print(f"clock nets under the table on global routes: capacitance {residual(clock_fit, clock_cap)}, "
+              f"resistance {100 * (((numpy.hstack([clock_route, clock_route_vias]) @ route_res).sum() / clock_res.sum()) - 1):+.2f}%")
+        horizontal = [LAYERS.index(name) for name in HORIZONTAL]
+        vertical = [LAYERS.index(name) for name in VERTICAL]
+        print(f"clock nets' own values per micron of drawn wire: capacitance {clock_cap.sum() / clock_lengths.sum():.4f} fF, "
+              f"resistance {clock_res.sum() / clock_lengths.sum():.3e} kohm with vias; "
+              f"horizontal share {clock_lengths[:, horizontal].sum() / clock_lengths.sum():.2f}, "
+              f"vertical {clock_lengths[:, vertical].sum() / clock_lengths.sum():.2f}")
 
     for index, layer in enumerate(LAYERS):
         print(f"set_layer_rc -layer {layer} -resistance {route_res[index]:.4E} -capacitance {route_cap[index]:.4E}")

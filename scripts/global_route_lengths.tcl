@@ -1,11 +1,14 @@
 # Length on each layer and vias on each cut of every net's global route, as
-# the estimate reads them: one estimate for each layer and cut, with that
-# layer at 1 kohm and 1 fF per micron (or that cut at 1 kohm) and the rest
-# at nearly nothing, each written as a parasitics file
+# the route stage left them and its estimate reads them: one estimate for
+# each layer and cut, with that layer at 1 kohm and 1 fF per micron (or that
+# cut at 1 kohm) and the rest at nearly nothing, each written as a
+# parasitics file
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_db $::env(CHECK_DB)
-source flow/common/global_route_layers.tcl
-global_route
+if {![grt::have_routes]} {
+    puts "GLOBAL ROUTE LENGTHS FAIL: $::env(CHECK_DB) holds no global routes"
+    exit 1
+}
 file mkdir $::env(LENGTHS_DIR)
 
 set layers {M2 M3 M4 M5 M6 M7}

@@ -29,7 +29,16 @@ repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 
 # REPORTS
-estimate_parasitics -global_routing
+# The estimate that the repairs above acted on is kept, with each net's pin
+# count, so that the RC check can judge it against the extraction and leave
+# out the nets that later stages change.
+estimate_parasitics -global_routing -spef_file $output/global_route.spef
+set handle [open $output/global_route_nets.tsv w]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    puts $handle "[$net getName]\t[expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]"
+}
+close $handle
 report_worst_slack -max -digits 1 > $output/global_route.rpt
 report_worst_slack -min -digits 1 >> $output/global_route.rpt
 report_tns -digits 1 >> $output/global_route.rpt

@@ -1,4 +1,4 @@
-# expect: RC CORRELATION scu_bank FAIL: global routes with the layer table: capacitance
+# expect: RC CORRELATION scu_bank FAIL: route stage's estimate: capacitance
 lassign $argv source target
 set input [open $source]
 set output [open $target w]
