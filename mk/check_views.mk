@@ -30,10 +30,10 @@ SIGNOFF_CHECKS += check-view-boundary
 
 view_tech = $$(sed -n "s/^$(2) := //p" $(FLOW_BUILD)/$(1)/technology/technology.mk)
 
-# $(call view_session,CORNER,ROLE,LIBRARIES,SIDE,VIEW,VIEW_DIR,LOG)
+# $(call view_session,CORNER,ROLE,LIBRARIES,SIDE,VIEW,VIEW_DIR,LOG[,OUTPUT])
 define view_session
 CHECK_CORNER=$(1) CHECK_SIDE=$(4) CHECK_VIEW=$(5) CHECK_LIMIT=$(VIEW_BOUNDARY_LIMIT) CHECK_UNJUDGED="$(VIEW_UNJUDGED)" \
-CHECK_OUTPUT=$(VIEW_CHECK_BUILD) CHECK_SDC=$(VIEW_SDC) \
+CHECK_OUTPUT=$(or $(8),$(VIEW_CHECK_BUILD)) CHECK_SDC=$(VIEW_SDC) \
 CHECK_VIEW_LIB=$(6)/$(5)_$(2).lib CHECK_VIEW_LEF=$(6)/$(5).lef \
 CHECK_TOP_NETLIST=$(FLOW_BUILD)/scu/final/scu.v CHECK_TOP_SPEF=$(VIEW_SPEF_scu) \
 CHECK_BANK_NETLIST=$(FLOW_BUILD)/scu_bank/final/scu_bank.v CHECK_BANK_SPEF=$(VIEW_SPEF_scu_bank) \
@@ -66,3 +66,22 @@ check-view-boundary:
 	summary=$${summary#, }; \
 	if [ $$failed -eq 0 ]; then echo "VIEW BOUNDARY PASS: $$summary (most optimistic pin, bar $(VIEW_BOUNDARY_LIMIT) ps)"; \
 	else echo "VIEW BOUNDARY FAIL: $$summary (most optimistic pin, bar $(VIEW_BOUNDARY_LIMIT) ps)"; exit 1; fi
+
+# BAD INPUT
+# The bank's slow view with its delays cut by a tenth must fail against the
+# flat timing of the check's own run.
+VIEW_CASES_BUILD = $(VIEW_CHECK_BUILD)/cases
+CHECK_CASES += check-cases-views
+.PHONY: check-cases-views
+
+check-cases-views:
+	@mkdir -p $(VIEW_CASES_BUILD)
+	@failed=0; \
+	case=tests/cases/views_bank_fast_arcs.tcl; log=$(VIEW_CASES_BUILD)/bank_fast_arcs.log; \
+	$(call view_session,SS,slow,SLOW,max,,,$(VIEW_CASES_BUILD)/flat_SS.log,$(VIEW_CASES_BUILD)); \
+	tclsh $$case $(VIEWS_scu_bank)/scu_bank_slow.lib $(VIEW_CASES_BUILD)/scu_bank_slow.lib; \
+	cp $(VIEWS_scu_bank)/scu_bank.lef $(VIEW_CASES_BUILD)/; \
+	$(call view_session,SS,slow,SLOW,max,scu_bank,$(VIEW_CASES_BUILD),$$log,$(VIEW_CASES_BUILD)); status=$$?; \
+	$(call expect_failure,$$log,$$status,$$case); \
+	if [ $$failed -eq 0 ]; then echo "VIEW CASES PASS: every bad input failed as expected"; \
+	else echo "VIEW CASES FAIL"; exit 1; fi
