@@ -38,8 +38,9 @@ proc wire_capacitances {names} {
 }
 
 # Every routed driver must carry wires from the file, but for tie cells and
-# unused block outputs, which have none
-proc read_wires {file} {
+# unused block outputs, which have none. A file of some nets only, read over
+# an estimate, is held to those nets.
+proc read_wires {file {only {}}} {
     if {![file exists $file]} { fail "no parasitics file $file" }
     read_spef $file
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -51,7 +52,8 @@ proc read_wires {file} {
         if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
         set pin [sta::find_pin $pin_name]
         if {$pin eq "NULL" || [set net [$pin net]] eq "NULL"} continue
-        if {[dict exists $::routed [get_full_name $net]]} { lappend missing $pin_name }
+        set name [get_full_name $net]
+        if {[dict exists $::routed $name] && ($only eq "" || [dict exists $only $name])} { lappend missing $pin_name }
     }
     if {[llength $missing]} { fail "[llength $missing] routed nets without parasitics in $file ([lrange $missing 0 4])" }
 }
@@ -84,12 +86,14 @@ set long_nets {}
 set clock_nets {}
 set changed {}
 set routed [dict create]
+set routed_clocks [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set name [$net getName]
     dict set routed $name 1
+    if {[$net getSigType] eq "CLOCK"} { dict set routed_clocks $name 1 }
     if {[$wire getLength] <= $min_length * $per_micron} continue
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {![dict exists $route_pins $name] || [dict get $route_pins $name] != $pins} {
@@ -111,7 +115,7 @@ estimate_parasitics -placement
 constrain
 set estimated(placement) [wire_capacitances $long_nets]
 set estimated_slack(placement) [worst_setup]
-read_wires $::env(CHECK_CLOCK_SPEF)
+read_wires $::env(CHECK_CLOCK_SPEF) $routed_clocks
 constrain
 set clock_extracted_slack(placement) [worst_setup]
 
@@ -136,7 +140,7 @@ set estimated_slack(route_stage) [worst_setup]
 # CLOCK NETS
 # What the estimate's error on the clock nets costs: each estimate with the
 # clock nets' extracted wires in place of their estimate
-read_wires $::env(CHECK_CLOCK_SPEF)
+read_wires $::env(CHECK_CLOCK_SPEF) $routed_clocks
 constrain
 set clock_extracted_slack(route_stage) [worst_setup]
 
