@@ -2,31 +2,31 @@ name,figure,value
 scu,bench_cycles_per_warp,2
 scu,bench_measure_end_ns,8165
 scu,bench_measure_start_ns,670
-scu,cell_area_um2,6772.66
+scu,cell_area_um2,6713.96
 scu,core_area_um2,87872.7
 scu,die_area_um2,89158.2
 scu,excepted_endpoints,340
 scu,exceptions,16
-scu,hold_slack_ns,0.007061
+scu,hold_slack_ns,0.003004
 scu,max_delays_ns,0.937
 scu,period_ns,0.937
-scu,power_mw,349.549
-scu,setup_slack_ns,0.092726
-scu,synth_cells,33332
+scu,power_mw,349.362
+scu,setup_slack_ns,0.048048
+scu,synth_cells,33370
 scu,timed_endpoints,41162
-scu,wire_length_um,1.08725e+06
+scu,wire_length_um,1.08353e+06
 scu_bank,bench_cycles_per_warp,2
 scu_bank,bench_measure_end_ns,8165
 scu_bank,bench_measure_start_ns,670
-scu_bank,cell_area_um2,4811.4
+scu_bank,cell_area_um2,4795.35
 scu_bank,core_area_um2,13344.2
 scu_bank,die_area_um2,13858.6
 scu_bank,excepted_endpoints,0
 scu_bank,exceptions,4
-scu_bank,hold_slack_ns,0.004323
+scu_bank,hold_slack_ns,0.006045
 scu_bank,period_ns,0.937
-scu_bank,power_mw,62.4613
-scu_bank,setup_slack_ns,0.070973
+scu_bank,power_mw,62.5225
+scu_bank,setup_slack_ns,0.048836
 scu_bank,synth_cells,20155
 scu_bank,timed_endpoints,42726
-scu_bank,wire_length_um,305189
+scu_bank,wire_length_um,304087
