@@ -270,3 +270,70 @@ second compared a cycle model of the old and new logic on 9 traffic mixes of
      - low
      - Rewritten with the measured counts of the changed top.
      - cell count of the top's synthesis in runs/
+
+Wire estimates and views
+------------------------
+
+Reading the project's checks and integration notes after release 1.2 found
+four faults in how the layer RC target and the bank's view were measured.
+They were worked in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - R9
+     - The RC check, the flat check, the bank's views and the hand-off SPEF
+       read the flow's extraction, and the sign-off extracts the layout
+       itself. The flow's extractor read 5.1% (bank) and 5.9% (top) more
+       capacitance on nets over 20 um than the sign-off's from the same
+       layout and rules, and put the top's worst setup slack 9.5 ps lower
+       (83.3 against 92.7 ps on top-33).
+     - high
+     - The flow extracts with the sign-off's extractor, rules and via
+       resistance from its DEF, and its SPEF equals the sign-off's. The RC
+       target is judged against it.
+     - ``check-extraction-scu_bank`` and ``check-extraction-scu`` on every
+       ``make signoff``; the layout tool's own extraction is their bad
+       case
+   * - R10
+     - The RC check judged a global route that it made itself on the final
+       database, not the route stage's estimate that the last repair acted
+       on. On the final database the router in fact routed no net, because
+       every net had wires, and the estimate read the route stage's guides.
+     - medium
+     - The route stage writes its estimate and the check judges that,
+       leaving out nets changed after it. Its own route now removes the
+       wires first. The table is refitted to the route stage's routes and
+       the sign-off's extraction. Per-layer routing capacity set from the
+       drawn use (more of M3 held back, less of M5) brought the global
+       routes' layers near the drawn ones but made the correlation worse,
+       and was not kept.
+     - ``check-rc-scu_bank`` and ``check-rc-scu``, with the heavy
+       extraction as bad case; trials of the record "Layer RC correlation"
+   * - R11
+     - The clock trunks carry a double-spacing rule, and the layer table
+       priced them as signal wires, 21% high at the top.
+     - medium
+     - Neither estimate of the layout tool can price clock nets apart
+       without changing how every net is estimated. The table is fitted to
+       the signal nets, and the check gives the clock nets' error and what it
+       costs in slack at the placement and the route stage.
+     - ``check-rc-scu_bank`` and ``check-rc-scu``
+   * - R12
+     - Flat timing gave ``scan_out[19]`` +107.9 ps and the sign-off +150.0 ps
+       through the bank's view, so the view seemed 42.1 ps optimistic.
+     - medium
+     - Traced arc by arc. In one timer the view reads 3.5 ps pessimistic on
+       that path. The difference lies in the timers: at an output port the
+       sign-off's counts the budget from the reference register's late
+       clock arrival without reconvergence credit, the layout tool's from
+       its early arrival with it, 47.2 ps apart on that port. The views'
+       script was not changed.
+     - ``check-view-boundary``, each level's view against flat timing pin by
+       pin, with a bank view made 10% fast as its bad case

@@ -291,13 +291,38 @@ and the single values are what the layer table gives on the global routes
 per micron of drawn wire.
 
 The specification's layer RC target (capacitance within 8% on nets over
-20 um, worst setup slack within 15 ps) is judged on the layer table, on a
-global route of the final netlist. That estimate is the one that the last
-repair before detailed routing trusts, and it is the only one that knows
-which layers a net runs on, so it is the one that a layer table can bring to
-the extraction. A single value per micron prices a long M7 wire like an M3
-wire of the same length. The check prints the single values' figures beside
-the judged ones.
+20 um, worst setup slack within 15 ps) is judged on the estimate of the
+route stage, as its repairs left it after their last incremental route.
+That is the last estimate that the flow acts on before detailed routing,
+and the detailed router follows those global routes. The stage writes the
+estimate at the slow corner and each net's pin count, and the RC check
+reads it into the final netlist and times it against the extraction in one
+session. Nets whose pins changed after the route stage (antenna diodes of
+detailed routing) are left out and counted. The check prints the single
+values on the placement and a global route of its own beside the judged
+figures, and clock and signal nets apart.
+
+The target is judged against the sign-off's extraction. The flow writes its
+own SPEF with the same extractor, rules and via resistance from the
+exported DEF, so the two files are equal, and the project's check
+``check-extraction-LEVEL`` holds them within 1% of capacitance and 2 ps of
+worst setup slack. The layout tool's own extractor, which the flow used
+before, read 5.1% (bank) and 5.9% (top) more capacitance on nets over
+20 um from the same layout and rules, and put the top's worst setup slack
+9.5 ps below the sign-off's. The views, the flat check, the port clock
+check and the hand-off SPEF read the flow's file.
+
+The layer table is fitted to the signal nets alone. The clock tree's trunks
+carry a double-spacing rule, and neither estimate can price them apart. On
+global routes the layout tool prices every net by the layers of its route,
+and a clock value of the single values changed no clock net's estimate in
+either of its estimate modes, so the trunks get a signal wire's capacitance
+(28% high against the extraction, where the signal nets are within 2%). On
+the placement it prices the trunks by their routing layers too, and reads a
+clock value only when its whole estimate is switched to gcell centers,
+which changes every global-route estimate as well. The check therefore gives what the clock nets' error
+costs at each stage, as the slack with the clock nets' extracted wires in
+place of their estimate.
 
 Throughput
 ~~~~~~~~~~
