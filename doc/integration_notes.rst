@@ -10,17 +10,15 @@ on. The port list, the handshakes and the register map are in "Interface of
 the store coalescing unit", and the floorplan and budgets in "Store
 coalescing unit".
 
-Every figure here comes from the release run of release 1.2: one ``make
-signoff`` in a fresh clone of commit 2defe58 with an empty build folder,
-which built both levels from the sources (layouts bank-18 and top-33),
+Every figure here comes from the release run of release 1.3: one ``make
+signoff`` in a fresh clone of commit 5dec2f1 with an empty build folder,
+which built both levels from the sources (layouts bank-19 and top-34),
 judged them with the sign-off command and ran the project's own checks.
 Setup is timed at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAM arcs
 and 28 ps of uncertainty, and hold at FF with 8 ps.
 
-Both levels passed their whole sign-off (SIGNOFF PASS). Every own check
-passed except the top's correlation of estimated and extracted worst slack,
-which concerns the flow's wire estimate and not the layout. The design is
-not signed off on that account, and the README lists what is open.
+Both levels passed their whole sign-off (SIGNOFF PASS), and every own check
+passed.
 
 
 Pins and edges
@@ -72,49 +70,49 @@ the top's port registers (see Clocks). What is left inside is the period less
 the port group at SS in the top's sign-off. For an input it is the worst over
 the registers whose worst path starts at that input. An input that starts no
 such path is marked as not listed, and then only the top's worst path bounds
-it (+92.7 ps, from the intake's head address into the second entry's
-clock gate).
+it (+48.0 ps, from the south-west bank's victim request into the drain's
+free-entry count).
 
 ==================================================== === ======= ======= =============================
 ports                                                dir outside inside  worst slack at SS
 ==================================================== === ======= ======= =============================
-``st_addr``                                          in  330 ps  579 ps  +155.9 ps
-``st_data``                                          in  330 ps  579 ps  +139.7 ps
-``st_be``                                            in  330 ps  579 ps  +124.3 ps, through a west bank
-``st_valid``                                         in  330 ps  579 ps  +185.4 ps
+``st_addr``                                          in  330 ps  579 ps  +145.8 ps
+``st_data``                                          in  330 ps  579 ps  +123.6 ps
+``st_be``                                            in  330 ps  579 ps  +121.5 ps
+``st_valid``                                         in  330 ps  579 ps  +193.5 ps
 ``st_active``                                        in  330 ps  579 ps  not listed
-``flush_req``                                        in  330 ps  579 ps  +329.2 ps
-``st_ready``                                         out 470 ps  439 ps  +209.7 ps
-``flush_ack``                                        out 470 ps  439 ps  +259.3 ps
-``l2w_valid``                                        out 470 ps  439 ps  +187.7 ps
-``l2w_addr``                                         out 470 ps  439 ps  +166.5 ps
-``l2w_data``                                         out 470 ps  439 ps  +186.7 ps
-``l2w_mask``                                         out 470 ps  439 ps  +189.2 ps
-``l2w_credit``                                       in  470 ps  439 ps  +142.1 ps
-``rret_in``                                          in  470 ps  439 ps  +130.4 ps
-``rret_out``                                         out 375 ps  534 ps  +218.5 ps
-``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,262.6 ps
-``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,283.1 ps
-``scan_in``, functional mode                         in  470 ps  439 ps  +120.6 ps
-``scan_out``, functional mode                        out 470 ps  439 ps  +150.0 ps
+``flush_req``                                        in  330 ps  579 ps  +327.4 ps
+``st_ready``                                         out 470 ps  439 ps  +208.6 ps
+``flush_ack``                                        out 470 ps  439 ps  +266.8 ps
+``l2w_valid``                                        out 470 ps  439 ps  +175.3 ps
+``l2w_addr``                                         out 470 ps  439 ps  +144.7 ps
+``l2w_data``                                         out 470 ps  439 ps  +185.2 ps
+``l2w_mask``                                         out 470 ps  439 ps  +224.6 ps
+``l2w_credit``                                       in  470 ps  439 ps  +144.4 ps
+``rret_in``                                          in  470 ps  439 ps  +113.6 ps
+``rret_out``                                         out 375 ps  534 ps  +217.6 ps
+``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata`` in  4.5 ns  5.47 ns +5,268.3 ps
+``csr_ack``, ``csr_rdata``                           out 4.5 ns  5.47 ns +5,293.8 ps
+``scan_in``, functional mode                         in  470 ps  439 ps  +111.3 ps
+``scan_out``, functional mode                        out 470 ps  439 ps  +137.5 ps
 ==================================================== === ======= ======= =============================
 
 The register port's budgets are 45% of the ``cfg_clk`` period. In the
 functional mode ``scan_in[39]`` and ``scan_out[39]`` are timed against
 ``cfg_clk`` and the other scan and test ports against ``clk_core``. In the
 shift mode every port has 2.0 ns outside. The worst output there has
-+2,643.8 ps at SS (``scan_out[39]``), and no path of the shift mode has less
-than +274.0 ps.
++2,643.9 ps at SS (``scan_out[39]``), and no path of the shift mode has less
+than +271.2 ps.
 
 Hold is timed with no delay outside (a minimum budget of 0). The worst hold
-path of the top at FF runs along a scan chain from one register of the drain
-FIFO to the next (``u_drain.u_fifo.g_entry[2].stored[22]`` into
-``u_drain.u_fifo.g_entry[31].stored[10]``), with +7.1 ps. The worst input
-has +8.2 ps (``rret_in[5]``) and the worst output +52.5 ps
-(``csr_rdata[3]``).
+path of the top at FF runs from the drain FIFO's read pointer into the read
+address of one of its SRAMs (``u_drain.u_fifo.read_ptr[0]`` into
+``u_drain.u_fifo.g_data[7].u_sram``), with +3.0 ps, an estimate on the
+SRAM's typical-only view. The worst input has +7.5 ps (``st_addr[438]``)
+and the worst output +52.5 ps (``csr_rdata[23]``).
 
 The resets have no budget. Each is bounded at 937 ps from its pin to its
-synchronizers, and the run left +481.0 ps (``rst_core_n``) and +667.9 ps
+synchronizers, and the run left +392.6 ps (``rst_core_n``) and +674.6 ps
 (``rst_cfg_n``) on that bound at SS.
 
 
@@ -133,10 +131,10 @@ clock pin.
 ========== ====== ============== ======== ======== ========
 clock      corner port registers min      mean     max
 ========== ====== ============== ======== ======== ========
-clk_core   SS     4,118          354.4 ps 365.2 ps 376.9 ps
-clk_core   FF     4,118          214.1 ps 222.6 ps 236.4 ps
-cfg_clk    SS     60             190.8 ps 192.1 ps 193.0 ps
-cfg_clk    FF     60             112.1 ps 114.1 ps 122.0 ps
+clk_core   SS     4,113          431.8 ps 448.4 ps 467.3 ps
+clk_core   FF     4,113          258.0 ps 272.9 ps 285.9 ps
+cfg_clk    SS     60             183.1 ps 184.6 ps 185.4 ps
+cfg_clk    FF     60             118.9 ps 121.7 ps 122.8 ps
 ========== ====== ============== ======== ======== ========
 
 Each bank has its own tree behind its ``clk_core`` pin. The bank's Liberty
@@ -149,15 +147,15 @@ corner bank pin     slew at the bank tree, from   bank port        top port
        arrival      bank pin    its Liberty view  registers, mean  registers, mean
                                                   of each bank
 ====== ============ =========== ================= ================ ================
-SS     116.2 to     33.2 to     166.4 to 257.4 ps 352.2 to         365.2 ps
-       126.2 ps     41.2 ps                       362.2 ps
-FF     73.9 to      24.8 to     107.2 to 159.3 ps 219.0 to         222.6 ps
-       83.0 ps      30.4 ps                       228.1 ps
+SS     190.9 to     37.8 to     171.7 to 267.1 ps 443.9 to         448.4 ps
+       197.5 ps     50.0 ps                       450.5 ps
+FF     119.5 to     28.2 to     111.6 to 168.9 ps 274.1 to         272.9 ps
+       122.6 ps     32.7 ps                       277.2 ps
 ====== ============ =========== ================= ================ ================
 
-Measured from its own pin in the bank's layout, the bank's 1,281 port
-registers sit at 230.5 to 252.9 ps at SS (mean 236.0 ps) and 136.9 to
-153.4 ps at FF (mean 145.1 ps).
+Measured from its own pin in the bank's layout, the bank's 1,282 port
+registers sit at 239.6 to 263.5 ps at SS (mean 253.0 ps) and 144.8 to
+162.1 ps at FF (mean 154.6 ps).
 
 
 Resets
@@ -320,12 +318,12 @@ is not part of this budget. The sign-off gives no current for either rail.
 ===== ==== ============== ===== ===================================== ===========================
 level rail static drop    limit worst point                           load judged
 ===== ==== ============== ===== ===================================== ===========================
-bank  VDD  0.47% (3.3 mV) 0.5%  clock buffer of SRAM u_data.g_sram[1] SRAMs at about 7.2 mW
+bank  VDD  0.39% (2.7 mV) 0.5%  SRAM u_data.g_sram[6]                 SRAMs at about 7.2 mW
 bank  VSS  0.43% (3.0 mV) 0.5%  SRAM u_data.g_sram[3]                 SRAMs at about 7.2 mW
 top   VDD  1.36% (9.5 mV) 1.5%  drain SRAM u_drain.u_fifo.g_data[4]   SRAMs at about 7.2 mW,
-                                                                      banks at 62.46 mW each
+                                                                      banks at 62.52 mW each
 top   VSS  1.34% (9.4 mV) 1.5%  supply pins of ``u_bank0`` (53.2,     SRAMs at about 7.2 mW,
-                                229.2)                                banks at 62.46 mW each
+                                229.2)                                banks at 62.52 mW each
 ===== ==== ============== ===== ===================================== ===========================
 
 The sign-off counts each SRAM at its Liberty power in the workload plus the
@@ -343,8 +341,8 @@ power is what that view and the limits file state.
 ============================== ================= ==========================
 level                          power             of it, macros
 ============================== ================= ==========================
-bank                           62.46 mW          56.88 mW, eight SRAMs
-top with the four banks        349.5 mW          314.5 mW, four banks and
+bank                           62.52 mW          56.88 mW, eight SRAMs
+top with the four banks        349.4 mW          314.8 mW, four banks and
                                                  nine SRAMs
 ============================== ================= ==========================
 
@@ -354,33 +352,73 @@ Bank timing view and flat timing
 
 The top's sign-off times each bank through the bank's Liberty view. The flat
 timing check times the top with each bank's own netlist and extraction in
-its place, in the same constraints. The table gives the top's worst slack by
-both.
+its place, in the same constraints. Both read the same extraction, because
+the flow extracts with the sign-off's extractor. The table gives the top's
+worst slack by both, from the release run of release 1.3.
 
 ====== ====== ============ ============ ====== ============ ============ ======
 mode   corner setup,       setup,       change hold,        hold,        change
               sign-off     flat                sign-off     flat
 ====== ====== ============ ============ ====== ============ ============ ======
-func   SS     +92.7 ps     +83.3 ps     -9.4   +31.42 ps    +33.72 ps    +2.30
-func   FF     +262.1 ps    +251.7 ps    -10.4  +7.06 ps     +6.46 ps     -0.60
-shift  SS     +274.0 ps    +255.1 ps    -18.9  +31.42 ps    +33.72 ps    +2.30
-shift  FF     +618.9 ps    +611.2 ps    -7.7   +7.06 ps     +6.46 ps     -0.60
+func   SS     +48.0 ps     +48.4 ps     +0.3   +9.4 ps      +9.6 ps      +0.2
+func   FF     +259.5 ps    +237.1 ps    -22.3  +3.0 ps      +3.0 ps      +0.0
+shift  SS     +271.2 ps    +271.3 ps    +0.0   +9.4 ps      +9.6 ps      +0.2
+shift  FF     +610.6 ps    +610.6 ps    -0.0   +3.0 ps      +3.0 ps      +0.0
 ====== ====== ============ ============ ====== ============ ============ ======
 
-The flat check reads the top's wires from the flow's extraction and the
-sign-off extracts them itself, so part of each change comes from the top's
-own wires. The worst path at SS in the functional mode lies inside the top,
-from the intake's head address into the second entry's clock gate, and the
-flat check gives it the +83.3 ps of the flow's
-extraction against the sign-off's +92.7 ps. The worst flat path across a
-bank boundary at SS runs from a register of the south-west bank's victim
-queue along its scan chain to ``scan_out[19]``, at +107.9 ps, where the
-sign-off gives the ``scan_out`` ports +150.0 ps through the bank's view,
-42.1 ps more. That difference was not traced. Flat timing meets hold by
-6.5 ps at FF, and by 8.9 ps across a bank boundary at FF
-(``st_addr[291]`` into the intake's second entry). The top's
-own Liberty views are built on the bank's, so they rest on the bank's view
-too.
+The worst path at SS in the functional mode crosses a bank boundary, from
+the south-west bank's victim request (``vic_req_multi``) into the drain's
+free-entry count, at +48.4 ps flat. The one large change, at FF, lies on a
+path from a bank's victim mask along its scan chain to ``scan_out[2]``, and
+is not the bank's view. At an output port the sign-off's timer counts the
+port budget from the reference register's late clock arrival, without
+reconvergence credit, and the layout tool's timer, which runs the flat check,
+from its early arrival with the credit. Release 1.2 showed the same on
+``scan_out[19]`` at SS (+107.9 ps flat against +150.0 ps at sign-off), which
+was traced arc by arc on top-33 with the sign-off's extraction:
+
+============================================= ============ ============
+step                                          slack        change
+============================================= ============ ============
+flat, the layout tool's timer                 +107.6 ps
+same, with the sign-off's reference register  +106.1 ps    -1.4
+through the bank's view, same timer           +102.7 ps    -3.5
+the sign-off's timer                          +150.0 ps    +47.3
+============================================= ============ ============
+
+So in one timer the view read 3.5 ps pessimistic there, 2.8 ps of it from
+the flow's extraction that the view was written from then. The reference
+register's late arrival was 29.6 ps after the mean clock arrival from which
+the specification counts port budgets, and the layout tool's reading
+17.6 ps before it, so the sign-off reads output ports easier and the flat
+check harder than stated. The flat check passes on every output port.
+
+How far each level's view reads from flat timing at its boundary is checked
+pin by pin (``check-view-boundary``): the bank's view against the banks'
+netlists at the top, and the top's view, in a wrapper of one instance,
+against the top with the banks. A positive figure is a view that reads the
+pin better than flat timing, and 5 ps is the bar. Worst difference by port
+group in the release run, functional mode:
+
+============ ================ ================ ============ ================ ================
+bank pins    setup, SS        hold, FF         top ports    setup, SS        hold, FF
+============ ================ ================ ============ ================ ================
+``grp_*``    +0.1 ps          +3.4 ps          ``st_*``     +0.1 ps          +0.2 ps
+``vic_*``    +0.1 ps          +0.6 ps          ``l2w_*``    +0.1 ps          +0.3 ps
+``ft_*``     +0.0 ps          +0.5 ps          ``rret_*``   +0.2 ps          +2.7 ps
+``scan_*``   +0.0 ps          +4.4 ps          ``scan_*``   +0.1 ps          +4.0 ps
+``evt_*``    -0.4 ps          -0.2 ps          ``csr_*``    +0.1 ps          +0.2 ps
+bank_empty   -0.2 ps          -0.9 ps          ``flush_*``  -0.7 ps          +0.5 ps
+flush_req    +0.0 ps          +0.0 ps
+rst_core_n   -0.0 ps          +0.0 ps
+============ ================ ================ ============ ================ ================
+
+The views read the scan inputs up to 4.4 ps better for hold, because a view
+lumps the pin's load, and the bank has a long resistive wire behind its
+``scan_in`` pins. The top's view holds the reset inputs as setup checks with
+the synchronizers' clock latency folded in, which their delay bound cannot
+remove, so it reads them about 160 ps better. They are reported and not
+judged. The top's own views are built on the bank's.
 
 
 Abstract views and estimates
@@ -391,7 +429,7 @@ These figures rest on the bank's abstract views:
 * every slack of the top's sign-off, including the port table, which times
   the banks through the bank's Liberty view (see the previous section)
 * the bank tree in the clock table, read from the bank's Liberty view
-* the top's power and drop, which count each bank at the 62.46 mW of its own
+* the top's power and drop, which count each bank at the 62.52 mW of its own
   run, drawn at its M6 pins
 * the top's layout checks, which read the bank as its LEF abstract, and the
   top's LVS, which traced each bank to its pins and not inside
@@ -400,7 +438,8 @@ These rest on the SRAM's typical-only model and are estimates:
 
 * every path that touches an SRAM, at both levels, with a 10% derate on the
   SRAM arcs. Neither level's worst setup path touches one (the bank's,
-  +71.0 ps, runs from ``vic_grant`` into the victim queue's pending count).
+  +48.8 ps, runs from its ``grp_data[149]`` input into the group register),
+  but the top's worst hold path does.
 * the power of both levels and every IR drop figure
 * the SRAMs' own layout, which the sign-off's DRC and LVS took as black boxes
   with their LEF pins, because they have none
@@ -414,7 +453,7 @@ Hand-off views
 --------------
 
 ``make handoff`` packs both levels from the final layouts in the build
-folder. It was run in the release run, on bank-18 and top-33. The hand-off
+folder. It was run in the release run, on bank-19 and top-34. The hand-off
 contains:
 
 * the database and GDS of each level, the top's GDS with the banks merged
