@@ -6,7 +6,8 @@ and nets, 10% on the SRAMs and 28 ps of setup uncertainty. Runs that stop
 after detailed placement are timed on placement parasitics and ideal clocks,
 so their hold is shown only for reference. Routed runs show hold at the fast
 corner (FF) on propagated clocks, and their final figures come from the
-flow's own extraction. Area is that of cells and macros, and at the top it
+flow's own extraction, which from bank-19 and top-34 on equals the
+sign-off's. Area is that of cells and macros, and at the top it
 includes the four banks. Figures that rest on the SRAM's typical-only view or
 on the placed bank's views are estimates.
 
@@ -494,6 +495,66 @@ on the placed bank's views are estimates.
      - 0
      - 0 (router)
      - 64,580
+   * - bank-19
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +48.8 (sign-off extraction; +142.5 placed, +42.0 after the tree; refitted table)
+     - +6.0 (FF)
+     - 0
+     - 0 (router)
+     - 6,731 (50%)
+   * - top-34
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +48.1 (sign-off extraction; +135.8 placed, +53.1 after the tree; as bank-19)
+     - +3.0 (FF)
+     - 0
+     - 0 (router)
+     - 64,521
+   * - bank-20
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +55.4 (sign-off extraction; +142.5 placed, +42.0 after the tree; M2 and M3 held back)
+     - +3.0 (FF)
+     - 2
+     - 0 (router)
+     - 6,737 (50%)
+   * - top-35
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +87.5 (sign-off extraction; +144.6 placed, +68.7 after the tree; as bank-20)
+     - +1.0 (FF)
+     - 115
+     - 0 (router)
+     - 64,499
+   * - bank-21
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +59.1 (sign-off extraction; +142.5 placed, +42.0 after the tree; M2 to M4 held back more)
+     - +2.1 (FF)
+     - 20
+     - 0 (router)
+     - 6,741 (51%)
+   * - top-36
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +59.8 (sign-off extraction; +131.1 placed, +65.2 after the tree; as bank-21)
+     - +7.1 (FF)
+     - 3,364
+     - 0 (router)
+     - 64,544
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -502,13 +563,13 @@ and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 :doc:`stage_margins`, :doc:`top_power_grid` and :doc:`signoff_run` for runs
 bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 :doc:`top_global_route`, :doc:`release_run`, :doc:`release_1_1`,
-:doc:`hold_repair` and :doc:`release_1_2` for the later runs.
-``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-18 and
-top-33, ``scu_bank_placed_18.png`` and ``scu_placed_33.png`` show their
-placed cells over the placement density, and ``scu_congestion_33.png`` is
-top-33's placement under its global-route congestion report, which holds no
+:doc:`hold_repair`, :doc:`release_1_2` and :doc:`release_1_3` for the later
+runs. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-19
+and top-34, ``scu_bank_placed_19.png`` and ``scu_placed_34.png`` show their
+placed cells over the placement density, and ``scu_congestion_34.png`` is
+top-34's placement under its global-route congestion report, which holds no
 marker. All five were drawn from the build of the release run of release
-1.2. Top-6 is route-7 of
+1.3. Top-6 is route-7 of
 :doc:`top_routing`.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -555,6 +616,15 @@ pair was kept. Bank-18 and top-32 took the table fitted to the global routes
 top-33 is the same layout with them mended after routing. Bank-16 and top-30
 were built with 6 threads, the others with 8. The overflow column of these
 runs is that of the first global route.
+
+Bank-19 to bank-21 and top-34 to top-36 were built in scratch folders from
+the sources of release 1.3, with 4 threads, on the layer table refitted to
+the route stage's global routes and the sign-off's extraction
+(:doc:`rc_correlation`), and their final figures come from that extraction.
+Bank-19 and top-34 hold back a tenth of every layer before global routing,
+as before, and the fresh-clone ``make signoff`` of release 1.3 rebuilt them
+with 8 threads with the same DEFs (:doc:`release_1_3`). Bank-20, top-35,
+bank-21 and top-36 held back more of the lower layers and were not kept.
 
 Cell counts at synthesis
 ------------------------

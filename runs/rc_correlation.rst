@@ -347,3 +347,155 @@ there:
 
 The row stays in signoff/pending with this fourth attempt named beside the
 three before it.
+
+Route stage estimate against the sign-off's extraction
+-------------------------------------------------------
+
+Release 1.3 changed what the target is measured on, in three ways, and made
+its fifth attempt on the estimate.
+
+- Extraction. The flow's extraction, which every check read, came from the
+  layout tool's own extractor, while the sign-off extracts the layout with
+  OpenROAD. On bank-18 and top-33, from the same layout and rules, the
+  layout tool read 5.1% and 5.9% more capacitance on nets over 20 um (per
+  net 0.97 to 1.18 and 1.01 to 1.12 times, 10th to 90th percentile) and
+  put the worst setup slack 2.9 ps and 9.5 ps lower. The flow now extracts
+  on OpenROAD from its DEF, and its SPEF equals the sign-off's line for
+  line (``check-extraction-LEVEL``).
+- Estimate. The check had made a global route of its own on the final
+  database. That route in fact routed no net, because every net had wires,
+  so the estimate read the route stage's guides that the database keeps.
+  The route stage now writes the estimate that its repairs acted on, and
+  the check judges that, timed in one session with the extraction. A route
+  of the check's own, on the final database with its wires removed, is
+  printed beside it.
+- Clock nets. Clock and signal nets are reported apart, with what the clock
+  nets' error costs in slack at each stage.
+
+Release 1.2's layouts, judged this way (the route stage's estimate from its
+saved global routes, against the sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer table
+     - bank capacitance
+     - bank slack
+     - top capacitance
+     - top slack
+     - clock nets, bank and top
+   * - release 1.2 (fitted to the layout tool's extraction)
+     - +11.79%
+     - -17.6 ps
+     - +4.81%
+     - -45.8 ps
+     - +34.6%, +36.7%
+   * - refitted (release 1.3)
+     - +5.71%
+     - -8.2 ps
+     - +1.68%
+     - -36.9 ps
+     - +28.0%, +31.1%
+
+The refit takes the route stage's global routes of bank-18 and top-33 and
+the sign-off's extraction, and leaves the clock nets out (21,035 signal nets
+over 20 um). The layers' capacitance falls to 0.158 to 0.173 fF/um. The
+clock nets' own values, per micron of drawn wire, are 0.144 fF and
+3.8e-2 kohm with their vias; the table prices them 29% high.
+
+On top-33 the clock nets' error cost the route stage's worst slack 11.0 ps,
+and the rest lies in the data path. The estimate reads short nets high and
+long nets low, by net capacitance on the refitted table:
+
+=================== ======= ================
+extracted per net   nets    estimated
+=================== ======= ================
+under 1 fF          34,210  +23.9%
+1 to 2 fF           4,047   +19.8%
+2 to 4 fF           4,280   +17.0%
+4 to 8 fF           6,849   +9.8%
+8 to 16 fF          8,204   +0.5%
+16 fF and more      2,204   -6.0%
+=================== ======= ================
+
+The global routes run 1.12 to 1.29 times the drawn length in every length
+band, most on the shortest nets, and put a third of the long nets' length
+on M2 and M3, where the drawn wires have 15%. The extraction gives
+0.167 fF per drawn micron on nets under 2 um and 0.193 on nets of 50 to
+100 um. A worst path through logic runs mostly on short nets, so it reads
+late: on top-33 the estimate's worst path, from the intake's head address
+to the head entry's clock gate, takes 41 ps more in its data path and
+12 ps more in its clocks than extracted. A table fitted with each net's
+relative error weighted alike met the slack on both levels (+2.0 and
++2.1 ps) but read the long nets 17% low, so one table per layer cannot meet
+both figures on these routes. That fit was checked only.
+
+The global routes' layers were tried next. Two scratch builds held back
+more of M2 and M3 and less of M5 before global routing, so that the global
+routes' layers come nearer the drawn ones, each with a table refitted to
+its own routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - routing capacity held back
+     - M3, global/drawn, both levels
+     - bank slack
+     - top slack
+   * - bank-19, top-34
+     - 0.10 on every layer
+     - 290/145 mm
+     - -9.1 ps
+     - -8.5 ps
+   * - bank-20, top-35
+     - M2 0.35, M3 0.45, M5 0, others 0.10
+     - 237/142 mm
+     - -18.3 ps
+     - -47.3 ps
+   * - bank-21, top-36
+     - M2 0.50, M3 0.60, M4 0.15, M5 0, M7 0
+     - 186/138 mm
+     - -18.1 ps
+     - -15.4 ps
+
+Nearer layers did not bring the slack nearer, and the incremental routes of
+the repairs left 449 and 764 tracks of overflow at the top before their
+reroutes, so the even capacity stays. The three builds differ only in that
+capacity (and, through the bank's views, in the top's placement), yet the
+top's extracted worst slack is +48.1, +87.5 and +59.8 ps: the route stage
+moves the worst path by tens of picoseconds, and the judged difference
+moves with it.
+
+Bank-19 and top-34 were built on the refitted table with the even capacity,
+first in a scratch folder with 4 threads and then by the fresh-clone
+``make signoff`` of release 1.3 with 8, with the same DEFs. The check of
+that run, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, layouts
+     - judged estimate and extraction
+     - bank
+     - top
+   * - 1.2, bank-18 and top-33
+     - layer table on the route stage's guides, layout tool's extraction
+     - +6.36%, -13.0 ps
+     - -1.03%, -36.4 ps
+   * - 1.2, bank-18 and top-33, judged again
+     - route stage's estimate, sign-off's extraction
+     - +11.79%, -17.6 ps
+     - +4.81%, -45.8 ps
+   * - 1.3, bank-19 and top-34
+     - route stage's estimate, sign-off's extraction
+     - +5.10%, -8.8 ps
+     - +1.00%, -7.5 ps
+
+Both levels meet both figures, and the row is gone from signoff/pending.
+The top's figure is not a measure of the data path alone. Its clock nets'
+estimate reads 28.2% high, and with their extracted wires in place the
+route stage's estimate reads the top's worst path 28.0 ps pessimistic (the
+bank's 4.5 ps), because the late capture clock there hides part of the data
+path's excess. The short-net excess above and the clock nets, which the
+layout tool cannot price apart, are what limit the estimate now.

@@ -16,13 +16,19 @@ Both figures rest on the single values per micron (``layer_rc.tcl``). The
 placed figure is timed on ideal clocks with every wire estimated from the
 placement, and the figure after the tree on the propagated tree with the
 same estimate. Neither stage has global routes, so the layer table is not
-used for them. Against the extraction of the routed layout, the single
-values err on the pessimistic side for the worst path at both levels, while
-their total capacitance is a little low (make check-rc of the release 1.2
-run, estimate on the final netlist's placement)::
+used for them. Against the sign-off's extraction of the routed layout, the
+single values err on the pessimistic side for the worst path at both levels
+(make check-rc of the release 1.3 run, estimate on the final netlist's
+placement)::
 
-    scu_bank   capacitance -1.34%, worst setup slack 4.4 ps below the extracted
-    scu        capacitance -3.23%, worst setup slack 20.9 ps below the extracted
+    scu_bank   capacitance +2.69%, worst setup slack 4.5 ps below the extracted
+    scu        capacitance -0.97%, worst setup slack 33.3 ps below the extracted
+
+The clock nets' part of it is small on the placement: their estimate reads
+21% high at both levels, and with their extracted wires in place the worst
+slack moves by 1.5 ps in the bank and 2.5 ps at the top. Release 1.3 (bank-19,
+top-34) placed the bank at +142.5 ps and kept +42.0 ps after the tree, and
+the top at +135.8 ps and +53.1 ps.
 
 So the stage margins are read on an estimate whose worst paths come out
 slower than the routed ones, and a stage figure over its margin is not
