@@ -125,6 +125,16 @@ not yet grouped, so the groups of a half-warp leave in the order of their
 lowest lanes. Each group is placed into a 512-bit half-line with a 64-bit byte
 mask and sent to the bank of its line.
 
+While ``CTRL.SINGLE_LANE`` is 1, each group holds its leader lane alone, so a
+half-warp makes one group for each lane that takes part, in ascending lane
+order. A lane that shares a byte with a lower lane is then in a later group,
+and its byte is still the one written. Every count below and in the register
+map counts these groups as any other: ``GROUPS`` rises by the lanes that take
+part, and each group counts once in ``HITS`` or ``MISSES``. A change of the
+bit between two groups of one half-warp leaves the lanes' order as it is, and
+every lane that takes part is in exactly one group. With the bit at 0 the
+unit groups exactly as described above.
+
 A bank holds ``ENTRIES`` write-combining entries (the parameter of
 ``scu_bank``). The testbench must read it from the design, not assume it. A
 group whose line is held by a valid entry hits, and its bytes are written over
@@ -149,6 +159,9 @@ edge stage
 4    match and allocate, SRAM write registered
 5    written into the bank SRAM
 ==== ========================================
+
+In this section ``k`` is the number of groups of a half-warp, which while
+``CTRL.SINGLE_LANE`` is 1 is the number of lanes that take part.
 
 A half-warp of ``k`` groups accepted into an empty skid buffer with an idle
 grouper has its group ``j`` (``j`` = 1 to ``k``, in leader order) written into
@@ -292,7 +305,8 @@ Register map
 ======= =============== ====== ===== ===================================================
 address name            access reset meaning
 ======= =============== ====== ===== ===================================================
-0x00    ``CTRL``        rw     0x1   [0] ENABLE, the intake accepts only while it is 1
+0x00    ``CTRL``        rw     0x1   [0] ENABLE, the intake accepts only while it is 1;
+                                     [1] SINGLE_LANE, each group is one lane while it is 1
 0x04    ``CREDIT_INIT`` rw     32    [6:0] credits of the NoC stop, written as below
 0x08    ``CREDIT_LIVE`` ro     32    [6:0] credits available now
 0x0C    ``STATUS``      ro     0     [0] BUSY, [1] FLUSHING
@@ -308,6 +322,11 @@ address name            access reset meaning
 After a write that clears ``CTRL.ENABLE``, no store is accepted later than
 the first edge after the write is performed. Stores already accepted complete
 as usual.
+
+A write of ``CTRL`` sets both bits. A change of ``CTRL.SINGLE_LANE`` takes
+effect from the first group that enters the group register at an edge after
+the write is performed, also within a half-warp that is being grouped (see
+Grouping and merging).
 
 A write to ``CREDIT_INIT`` takes effect at the edge at which it is performed,
 on ``CREDIT_INIT`` and on the live count together, only if no flit is

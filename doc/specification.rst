@@ -219,6 +219,49 @@ larger share. Each SRAM counts at 1.2 mW. In the top's IR check each bank is
 counted at the power of its own sign-off run, drawn at its M6 supply pins.
 
 
+Single-lane mode
+----------------
+
+Release 1.4 adds ``CTRL[1]``, ``SINGLE_LANE``, as a functional change made on
+the top's routed layout of release 1.3 (an ECO). The banks, the drain and the
+ports are unchanged.
+
+While ``SINGLE_LANE`` is 1, the grouper makes each group of its leader lane
+alone, where it otherwise takes every remaining lane on the leader's
+half-line. The leader is still the lowest remaining lane, so the lanes of a
+half-warp leave in ascending order, one group each. Where two lanes write one
+byte, the higher lane's group comes later, and the bank's merge (a hit ORs
+the mask and writes the data under it) leaves the higher lane's byte, as
+before. A half-warp then takes as many groups as it has participating lanes
+(active, with a byte enable set), and the bound of ``4 + k`` edges from
+accept to the last write holds with ``k`` that number. With the bit at 0 the
+unit behaves exactly as release 1.3.
+
+The grouper reads the bit every cycle. A write of ``CTRL`` is performed at a
+``clk_core`` edge, and the bit takes effect from the first group that enters
+the group register at a later edge, also within a half-warp that is being
+grouped. Either setting keeps the order of the
+lanes, and a lane is taken exactly once whichever setting made its group,
+so a change in mid half-warp neither loses nor repeats a lane. ``GROUPS``
+counts every group sent to the banks, ``HITS`` and ``MISSES`` each group by
+its outcome in the bank, and ``HALFWARPS`` the accepted half-warps, in either
+mode.
+
+The change sits in two places: the register bit in the core's register
+file, and one gate per lane in the grouper, which masks each lane's group
+bit with the leader bit of that lane while the mode is on. The remaining-lane
+update and the pop follow from the group mask. The mode costs throughput:
+a fully coalesced warp takes 32 groups instead of 2.
+
+The ECO is made on the routed top of release 1.3 by a script, with every
+other cell in place: the patched RTL is synthesized, the fan-in cones of the
+registers whose next state changed are copied into the database, the gates
+that no longer drive anything are removed, the new cells are placed with all
+others fixed, the new register is a scan flop stitched into the chain of the
+register file's other registers, and only the touched nets are routed
+again. The synthesized cones bound the cells added and removed.
+
+
 Sizes and margins
 -----------------
 
