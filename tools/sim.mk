@@ -4,12 +4,16 @@
 SIM_CACHE ?= $(BUILD)/sim/cache
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_OPTIONS = -nospecify --timescale 1ns/1ps --cache $(SIM_CACHE) -v $(SIM_CELLS)
-SIM_RTL = -f rtl/files.f models/fakeregfile_64x64.sv tb/scu_checks.sv
+# SIM_FILES and SIM_TB name the RTL's file list and the bench folder, which
+# the ECO's runs point at their patched copies
+SIM_FILES ?= rtl/files.f
+SIM_TB ?= tb
+SIM_RTL = -f $(SIM_FILES) models/fakeregfile_64x64.sv $(SIM_TB)/scu_checks.sv
 
 # $(SIM_MAIN), $(SIM_LATENCY) and $(SIM_BANK), each SEED PLUSARGS
-SIM_MAIN = $(SIM) sim $(SIM_RTL) tb/scu_ref_pkg.sv tb/scu_tb.sv --top scu_tb $(SIM_OPTIONS) --seed
-SIM_LATENCY = $(SIM) sim $(SIM_RTL) tb/scu_latency_tb.sv --top scu_latency_tb $(SIM_OPTIONS) --seed
-SIM_BANK = $(SIM) sim $(SIM_RTL) tb/scu_bank_tb.sv --top scu_bank_tb $(SIM_OPTIONS) --seed
+SIM_MAIN = $(SIM) sim $(SIM_RTL) $(SIM_TB)/scu_ref_pkg.sv $(SIM_TB)/scu_tb.sv --top scu_tb $(SIM_OPTIONS) --seed
+SIM_LATENCY = $(SIM) sim $(SIM_RTL) $(SIM_TB)/scu_latency_tb.sv --top scu_latency_tb $(SIM_OPTIONS) --seed
+SIM_BANK = $(SIM) sim $(SIM_RTL) $(SIM_TB)/scu_bank_tb.sv --top scu_bank_tb $(SIM_OPTIONS) --seed
 
 # GATE-LEVEL RUNS
 # $(call SIM_GATE,TOP,CELLS) FILES runs a routed netlist from unknown values,
