@@ -14,6 +14,7 @@ include tools/tools.mk
 -include mk/check_layout.mk
 -include mk/check_views.mk
 -include mk/handoff.mk
+-include mk/eco.mk
 -include mk/pictures.mk
 
 .PHONY: help

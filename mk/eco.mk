@@ -1,0 +1,26 @@
+# SINGLE-LANE ECO
+# The ECO's RTL and bench are the released ones with the patches of eco/
+# applied to copies under the build folder. The released sources stay as
+# they are, so make still rebuilds the release from them.
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIM_RUNS ?= $(SIM_RUNS) single_lane:1 single_lane:2
+
+.PHONY: eco-src eco-sim
+
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $(ECO_SRC)/rtl/files.f
+	touch $@
+
+eco-src: $(ECO_SRC)/stamp
+
+# The bench's runs on the patched RTL, those of the release and the
+# single-lane runs, and the latency bench
+eco-sim: $(ECO_SRC)/stamp
+	$(MAKE) --no-print-directory sim SIM_FILES=$(ECO_SRC)/rtl/files.f SIM_TB=$(ECO_SRC)/tb \
+	    SIM_BUILD=$(ECO_BUILD)/sim SIM_CACHE=$(ECO_BUILD)/sim/cache SIM_RUNS="$(ECO_SIM_RUNS)"
