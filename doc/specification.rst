@@ -261,6 +261,19 @@ others fixed, the new register is a scan flop stitched into the chain of the
 register file's other registers, and only the touched nets are routed
 again. The synthesized cones bound the cells added and removed.
 
+Synthesized on its own, the patched top has 33,343 cells and 8,052
+registers. The new bit reaches the next state of 83 registers: the new
+register itself, the 60 byte enables of lanes 1 to 15 in the group
+register, the 16 remaining-lane bits and the valid bits of the skid buffer's
+two entries, the clock gates of both entries, ``st_ready``'s flop and
+``read_data[1]`` of the register file. Lane 0 is always its own leader, so
+its byte enables keep their logic. The fan-in cones of these registers hold
+5,813 cells in the patched netlist, and those of the same 82 registers hold
+7,713 cells in the routed top of release 1.3, repair and hold cells
+included. So the ECO adds at most 5,814 cells before its repair, and
+removes at most 7,713, only those that drive nothing once the new cones are
+in.
+
 
 Sizes and margins
 -----------------

@@ -24,3 +24,17 @@ eco-src: $(ECO_SRC)/stamp
 eco-sim: $(ECO_SRC)/stamp
 	$(MAKE) --no-print-directory sim SIM_FILES=$(ECO_SRC)/rtl/files.f SIM_TB=$(ECO_SRC)/tb \
 	    SIM_BUILD=$(ECO_BUILD)/sim SIM_CACHE=$(ECO_BUILD)/sim/cache SIM_RUNS="$(ECO_SIM_RUNS)"
+
+# SYNTHESIS OF THE PATCHED TOP
+# As the release's top, against the bank's views of the release build
+$(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/stamp $(FLOW_BUILD)/scu/technology/technology.mk $(BANK_VIEW_LIBS)
+	mkdir -p $(ECO_BUILD)/synth
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=scu files=$(ECO_SRC)/rtl/files.f \
+	    sdc=constraints/scu_func.sdc technology=$(FLOW_BUILD)/scu/technology/technology.tcl \
+	    output=$(ECO_BUILD)/synth parameters= setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) \
+	    libs=$(subst $(eval) ,$(comma),$(strip $(BANK_VIEW_LIBS))) blackboxes=scu_bank \
+	    > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	@grep FLOW-040 $(ECO_BUILD)/synth/synth.log || true
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth/netlist.v
