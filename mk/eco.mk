@@ -38,3 +38,11 @@ $(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/stamp $(FLOW_BUILD)/scu/technology/tech
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/netlist.v
+
+# The registers whose next state the new bit reaches, and the cells of their
+# fan-in cones in the patched and the released netlists, which bound the
+# cells that the ECO adds and removes
+.PHONY: eco-cones
+eco-cones: $(ECO_BUILD)/synth/netlist.v
+	python3 scripts/eco_cones.py --patched $(ECO_BUILD)/synth/netlist.v --new 'single_lane' \
+	    --released $(FLOW_BUILD)/scu/synth/netlist.v --released $(FLOW_BUILD)/scu/final/scu.v
