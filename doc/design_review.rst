@@ -337,3 +337,70 @@ They were worked in release 1.3.
        script was not changed.
      - ``check-view-boundary``, each level's view against flat timing pin by
        pin, with a bank view made 10% fast as its bad case
+
+Review of the single-lane plan
+------------------------------
+
+The plan of ``CTRL.SINGLE_LANE`` for release 1.4 (specification, "Single-lane
+mode", and the interface specification) was reviewed by one reviewer who got
+only the requirements and the plan. The review worked the mode through the
+grouper (switches of the bit at every group of a half-warp, in both
+directions, empty and one-lane half-warps), the banks' merge order across an
+eviction, the counters, backpressure and the latency bounds, recomputed
+them, and found the grouping, the byte order and the bounds ``4 + k`` and
+``19 + k`` sound with ``k`` the lanes. It found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - E1
+     - With the bit at 1 a fully coalesced half-warp accepted into an idle
+       intake has its last lane written at edge 20 (35 behind a queued
+       half-warp), and any half-warp of five lanes misses the load path's
+       8-cycle assumption, which the plan did not say.
+     - high
+     - The specification and the integration notes state it, and tell the
+       store check's owner to set the bit only where loads to stored lines
+       wait by other means, such as ``STATUS.BUSY``.
+     - the latency bench on the patched RTL, with ``k`` the lanes
+   * - E2
+     - From the ports a bench could not tell which group was the first in
+       the new mode, because the write is performed somewhere between the
+       request and the acknowledge, up to about 85 ``clk_core`` edges.
+     - medium
+     - The interface gives the window in port terms and states that exactly
+       one switch lies in it, which the group bus at the banks' ports shows.
+     - the bench's single-lane test, with the bit written in mid-traffic in
+       both directions
+   * - E3
+     - The cone copy that the ECO uses takes in the grouper's compares and
+       its one-cycle loop, thousands of cells, where the RTL change is a gate
+       per lane, and the plan gave no cell budget, timing check or proof.
+     - medium
+     - The plan keeps the cone copy, which finds its cells by register name
+       and needs no net of the routed netlist to keep its meaning, and gives
+       the budget from the cones (at most 5,814 added and 7,713 removed). The
+       ECO's sign-off times the grouper again and proves the ECO's netlist
+       against the patched RTL.
+     - ``make eco-cones``; the ECO's sign-off, not yet run
+   * - E4
+     - While a flush evicts, a group of the same line may meet the entry
+       before or after its eviction, so ``HITS`` and ``MISSES`` are not
+       defined apart, and the mode makes that common.
+     - low
+     - The interface states that each group counts once in one of the two
+       and which is free.
+     - the bench's single-lane test checks their sum during a flush
+   * - E5
+     - The row of back-to-back halves of a coalesced warp and the workload's
+       2.00 cycles a warp assumed the bit at 0.
+     - low
+     - The row says what the mode changes, and the workload run keeps
+       ``CTRL`` at its reset value.
+     - the workload run of the patched bench

@@ -235,6 +235,12 @@ groups last write, intake empty     last write, worst queue ahead
 16     edge 20                      edge 35
 ====== ============================ ====================================
 
+While ``CTRL.SINGLE_LANE`` is 1 (from release 1.4), ``k`` is the number of
+lanes that take part, so a fully coalesced half-warp is 16 groups and is
+written by edge 20, not 5. The 8-cycle assumption then holds only for
+half-warps of at most four lanes, and the store check must wait by other
+means, such as ``STATUS.BUSY`` falling, while the bit is set.
+
 Edges are counted from the accept edge. The figures hold while every bank
 that the groups go to keeps ``grp_ready`` high and no flush is in progress.
 With a bank short of slots or credits withheld on the L2 link, there is no

@@ -326,7 +326,12 @@ as usual.
 A write of ``CTRL`` sets both bits. A change of ``CTRL.SINGLE_LANE`` takes
 effect from the first group that enters the group register at an edge after
 the write is performed, also within a half-warp that is being grouped (see
-Grouping and merging).
+Grouping and merging). Seen from the ports, the write is performed at a
+``clk_core`` edge no earlier than the third after the ``cfg_clk`` edge that
+first samples ``csr_req`` high, and before ``csr_ack`` rises. Exactly one
+switch lies in that window: every group sent to the banks before it is made
+in the old mode and every later one in the new, which a bench can tell from
+the group bus at the banks' ports.
 
 A write to ``CREDIT_INIT`` takes effect at the edge at which it is performed,
 on ``CREDIT_INIT`` and on the live count together, only if no flit is
@@ -364,7 +369,10 @@ two lanes of one half-warp write one byte    the highest lane's byte is written
 two groups write one line                    the later group's bytes win, and the second hits if
                                              the line's entry is still valid
 two half-warps to one line, back to back     the second hits the entry allocated by the first,
-(the halves of a coalesced warp)             one cycle later, and the line leaves as one eviction
+(the halves of a coalesced warp)             one cycle later, and the line leaves as one eviction.
+                                             While ``CTRL.SINGLE_LANE`` is 1 the first takes one
+                                             group a lane, so the second's first hit comes after
+                                             the first's last group
 a store to a line whose victim is still      it misses and allocates a new entry and slot. The
 draining                                     old victim's flits leave first, so a line evicted
                                              twice leaves in eviction order
@@ -378,6 +386,10 @@ register access during either reset          not acknowledged while the logic is
 outstanding or the drain not empty
 flits of lines in different banks            leave in any order
 store while ``CTRL.ENABLE`` is 0             not accepted, the cycle counts in ``STALLS``
+groups of one line while a flush evicts      each group counts once in ``HITS`` or ``MISSES``, and
+                                             which of the two is free, because a group may meet
+                                             the line's entry before or after its eviction. The
+                                             bytes written are as in any other order
 ============================================ ==========================================================
 
 

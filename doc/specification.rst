@@ -247,11 +247,21 @@ counts every group sent to the banks, ``HITS`` and ``MISSES`` each group by
 its outcome in the bank, and ``HALFWARPS`` the accepted half-warps, in either
 mode.
 
-The change sits in two places: the register bit in the core's register
+The RTL change sits in two places: the register bit in the core's register
 file, and one gate per lane in the grouper, which masks each lane's group
 bit with the leader bit of that lane while the mode is on. The remaining-lane
 update and the pop follow from the group mask. The mode costs throughput:
-a fully coalesced warp takes 32 groups instead of 2.
+a fully coalesced warp takes 32 groups instead of 2, and the workload run
+keeps ``CTRL`` at its reset value.
+
+The mode breaks the load path's assumption of a write within 8 cycles of
+accept for nearly every store. A fully coalesced half-warp, written at edge
+5 with the bit at 0, has its last lane written at edge 20 with the bit at 1,
+or at edge 35 behind a queued half-warp, and any half-warp of more than four
+lanes misses edge 8. The integration notes therefore tell the owner of the
+store check to set the bit only where loads to stored lines wait for
+``STATUS.BUSY`` to fall, or by other means. No pipeline at one group a cycle
+can write 16 groups within 8 edges.
 
 The ECO is made on the routed top of release 1.3 by a script, with every
 other cell in place: the patched RTL is synthesized, the fan-in cones of the
@@ -272,7 +282,12 @@ its byte enables keep their logic. The fan-in cones of these registers hold
 7,713 cells in the routed top of release 1.3, repair and hold cells
 included. So the ECO adds at most 5,814 cells before its repair, and
 removes at most 7,713, only those that drive nothing once the new cones are
-in.
+in. The cones hold all of the grouper's compares and its one-cycle loop, so
+the ECO's own sign-off times the grouper's stage again, and its equivalence
+check proves the ECO's netlist against the patched RTL. A hand-made patch of
+a gate per lane on the group-mask nets would touch far fewer cells, but it
+needs a net of the routed netlist that carries each lane's group bit, which
+the synthesized netlist need not keep, and a proof that it was found.
 
 
 Sizes and margins
