@@ -21,7 +21,16 @@ def parse(path):
         cell, name, body = match.groups()
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        pins = {}
+        for pin, value in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            value = value.strip()
+            if value.startswith("{"):
+                # A bus pin joined to single nets, most significant bit first
+                nets = [net.strip() for net in value.strip("{} ").split(",")]
+                for index, net in enumerate(nets):
+                    pins[f"{pin}[{len(nets) - 1 - index}]"] = net
+            else:
+                pins[pin] = value
         instances[name.lstrip("\\")] = (cell, pins)
     if not instances:
         fail(f"{path}: no instances")
