@@ -46,3 +46,25 @@ eco-synth: $(ECO_BUILD)/synth/netlist.v
 eco-cones: $(ECO_BUILD)/synth/netlist.v
 	python3 scripts/eco_cones.py --patched $(ECO_BUILD)/synth/netlist.v --new 'single_lane' \
 	    --released $(FLOW_BUILD)/scu/synth/netlist.v --released $(FLOW_BUILD)/scu/final/scu.v
+
+# LAYOUT STAGE ON THE RELEASE'S ROUTED TOP
+# The edits come from the patched netlist; the stage works on a copy of the
+# release build's final top. It is not yet part of make signoff: its new
+# cones still miss setup (record "Single-lane ECO trial").
+ECO_DENSITY ?= 0.2
+ECO_LAYOUT := $(ECO_BUILD)/layout
+
+$(ECO_LAYOUT)/edits.tcl: $(ECO_BUILD)/synth/netlist.v scripts/eco_patch.py scripts/eco_cones.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --patched $< --new single_lane --output $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_LAYOUT)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/eco.tcl
+	cp $(FLOW_BUILD)/scu/final/scu.odb $(ECO_LAYOUT)/start.odb
+	ECO_OUTPUT=$(abspath $(ECO_LAYOUT)) ECO_DB=$(abspath $(ECO_LAYOUT))/start.odb ECO_EDITS=$(abspath $<) \
+	    ECO_LIBS="$(call tech,scu,TECH_LIBS_SLOW) $(call tech,scu,TECH_SRAM_LIB) $(abspath $(BANK_VIEWS_DIR))/scu_bank_slow.lib" \
+	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R ECO_DENSITY=$(ECO_DENSITY) \
+	    FILL_CELLS="$$($(call orfs,scu) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	    $(PNR) $(PNR_OPTIONS) flow/eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep '^ECO ' $(ECO_LAYOUT)/eco.log
