@@ -44,6 +44,16 @@ setup by 977.4 ps at SS (total -47,062.7 ps on 81 endpoints), and at FF by
 11.9 ps. The worst path runs from the head entry's address
 (``u_intake.head_addr[362]``) into the group register's byte enables
 (``u_grouper.group_be[39]``), through the new compare cones spread over the
-spine with no repair. Hold at FF is +3.2 ps. The stage has no timing repair
-yet, and that, the ECO's sign-off configuration, its place in
-``make signoff`` and the hand-off of the revision are the next steps.
+spine with no repair. Hold at FF is +3.2 ps.
+
+Two repair rounds were tried in a scratch copy of the stage, after the new
+cells were legalized and before routing, on the placement estimate with
+every start cell marked don't-touch. Repair of slew and capacitance (388
+buffers, 197 cells resized) and setup repair kept to the failing paths'
+cells took the worst slack from -897.2 ps to -423.5 ps. The layout tool's
+setup repair over all cells reached +44.4 ps, but it resized 17,344 cells,
+far more than the 6,200 new ones, so start cells as well, and was not kept.
+The cones are spread thin at 0.2, so their wires are long; a placement that
+keeps them closer without the router's markers, and a repair kept to the
+new cells, are the next steps, with the ECO's sign-off configuration, its
+place in ``make signoff`` and the hand-off of the revision.
