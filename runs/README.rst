@@ -564,7 +564,7 @@ and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 :doc:`top_global_route`, :doc:`release_run`, :doc:`release_1_1`,
 :doc:`hold_repair`, :doc:`release_1_2` and :doc:`release_1_3` for the later
-runs. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-19
+runs, and :doc:`eco_trial` for the first runs of the single-lane ECO. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-19
 and top-34, ``scu_bank_placed_19.png`` and ``scu_placed_34.png`` show their
 placed cells over the placement density, and ``scu_congestion_34.png`` is
 top-34's placement under its global-route congestion report, which holds no
