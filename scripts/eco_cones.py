@@ -74,6 +74,31 @@ def fan_in(instances, registers):
     return cone
 
 
+# Registers and blocks whose inputs the outputs of the given registers reach
+# through combinational cells
+def reached(instances, registers):
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if not (standard(cell) and pin in OUTPUT_PINS):
+                loads[net].append(name)
+    found = set()
+    pending = [net for name in registers for pin, net in instances[name][1].items() if pin in OUTPUT_PINS]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name in loads[net]:
+            cell, pins = instances[name]
+            if sequential(cell) or not standard(cell):
+                found.add(name)
+            else:
+                pending += [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
@@ -86,26 +111,7 @@ def main():
     if not new:
         fail(f"no register matches {arguments.new}")
 
-    # REGISTERS THAT THE NEW ONES REACH
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in patched.items():
-        for pin, net in pins.items():
-            if not (standard(cell) and pin in OUTPUT_PINS):
-                loads[net].append(name)
-    changed = set()
-    pending = [net for name in new for pin, net in patched[name][1].items() if pin in OUTPUT_PINS]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name in loads[net]:
-            cell, pins = patched[name]
-            if sequential(cell) or not standard(cell):
-                changed.add(name)
-            else:
-                pending += [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+    changed = reached(patched, new)
     groups = collections.Counter(re.sub(r"\[\d+\]", "[]", name).split("$")[0] for name in changed)
     print(f"new registers: {' '.join(sorted(new))}")
     print(f"registers reached: {len(changed)}")

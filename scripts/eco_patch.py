@@ -3,9 +3,8 @@
 
 import argparse
 import re
-import sys
 
-from eco_cones import OUTPUT_PINS, fail, fan_in, parse, sequential, standard
+from eco_cones import OUTPUT_PINS, fail, fan_in, parse, reached, standard
 
 KEPT_PINS = {"CLK", "SE", "SI"}
 
@@ -27,28 +26,12 @@ def main():
         fail(f"no register matches {arguments.new}")
 
     # REGISTERS REACHED AND THEIR CONES
-    loads = {}
     driver = {}
     for name, (cell, pins) in patched.items():
         for pin, net in pins.items():
             if standard(cell) and pin in OUTPUT_PINS:
                 driver[net] = (name, pin)
-            else:
-                loads.setdefault(net, []).append(name)
-    changed = set(new)
-    pending = [net for name in new for pin, net in patched[name][1].items() if pin in OUTPUT_PINS]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name in loads.get(net, []):
-            cell, pins = patched[name]
-            if sequential(cell) or not standard(cell):
-                changed.add(name)
-            else:
-                pending += [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+    changed = reached(patched, new) | set(new)
     cone = fan_in(patched, changed)
 
     # NETS
