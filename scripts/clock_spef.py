@@ -4,30 +4,12 @@
 import re
 import sys
 
+from fit_layer_rc import read_def
 
+
+# Clock nets with drawn wires; a net that only joins abutted pins has none
 def clock_nets(def_path):
-    """Clock nets with wires; a net that only joins abutted pins has none."""
-    names = set()
-    in_nets = False
-    name = None
-    with open(def_path) as handle:
-        for line in handle:
-            if not in_nets:
-                in_nets = line.startswith("NETS ")
-                continue
-            if line.startswith("END NETS"):
-                break
-            text = line.strip()
-            if text.startswith("- "):
-                name = text.split()[1].replace("\\", "")
-                clock = routed = False
-            clock = clock or bool(re.search(r"\+ USE CLOCK\b", text))
-            routed = routed or bool(re.search(r"\+ (ROUTED|FIXED)\b", text))
-            if text.endswith(";"):
-                if name is not None and clock and routed:
-                    names.add(name)
-                name = None
-    return names
+    return {name for name, (lengths, vias, clock) in read_def(def_path).items() if clock}
 
 
 def main():
