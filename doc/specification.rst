@@ -155,7 +155,10 @@ Floorplan
   partitions is at most 12 um wide.
 * Store intake pins are on the west edge, the L2 write on the north, the
   register port and flush on the east. The read-return bus enters north and
-  leaves south. ``clk_core`` and the scan ports are on the south edge.
+  leaves south. ``clk_core`` and the scan ports are on the south edge, but
+  for the north banks' chains, whose ports face the channel on the bank's
+  own side (``scan_in[7:0]`` west, ``scan_in[15:8]`` east), because from the
+  south edge they crossed the die.
 * The east banks are the west design mirrored about the y axis, so every
   bank's inner edge, with the group and victim pins, faces the spine.
 * In each bank four SRAMs stand in one column along the outer edge. The other

@@ -7,7 +7,7 @@ CHECK_LAYOUT_BUILD ?= $(BUILD)/checks_layout
 CHECK_LAYOUT_TOOL = $(PNR) $(PNR_OPTIONS)
 
 LAYOUT_CHECKS := check-slvt-scu_bank check-slvt-scu check-utilization-scu_bank check-channels-scu \
-    check-passthrough-scu check-stage-margins check-latency-layout
+    check-passthrough-scu check-stage-margins check-latency-layout check-floorplan-scu
 SIGNOFF_CHECKS += $(LAYOUT_CHECKS)
 CHECK_CASES += check-cases-layout
 
@@ -34,6 +34,23 @@ define layout_check
 	echo "$$verdict"; \
 	[ $$status -eq 0 ] && echo "$$verdict" | grep -qE '^[A-Z]+ PASS '
 endef
+
+# FLOORPLAN AND SCAN OF THE ROUTED TOP
+# The floorplan check of the placed bank, on the top's final DEF, where only
+# cells can show a keep-out
+FLOORPLAN_DEF_scu ?= $(FLOW_BUILD)/scu/final/scu.def
+FLOORPLAN_LOG_scu ?= $(CHECK_LAYOUT_BUILD)/floorplan_scu.log
+
+check-floorplan-scu:
+	@mkdir -p $(dir $(FLOORPLAN_LOG_scu))
+	@CHECK_ROUTED=1 CHECK_DEF=$(FLOORPLAN_DEF_scu) CHECK_CONFIG=flow/scu/config.mk \
+	CHECK_TECHNOLOGY=$(FLOW_BUILD)/scu/technology/technology.mk CHECK_LEFS="$(LAYOUT_LEFS_scu)" \
+	$(CHECK_LAYOUT_TOOL) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG_scu) 2>&1; status=$$?; \
+	grep '^pass\|^FAIL' $(FLOORPLAN_LOG_scu); \
+	verdict=$$(grep '^FLOORPLAN \(PASS\|FAIL\)' $(FLOORPLAN_LOG_scu) | tail -1); \
+	if [ -z "$$verdict" ]; then tail -20 $(FLOORPLAN_LOG_scu); verdict="FLOORPLAN FAIL: no verdict, exit status $$status"; fi; \
+	echo "$$verdict"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "FLOORPLAN PASS" ]
 
 # SLVT SHARE
 check-slvt-scu_bank:

@@ -85,6 +85,9 @@ set edge_rules(scu) {
     rret_out* south
     clk_core south
     rst_core_n south
+    {scan_*\[[0-7]\]} west
+    {scan_*\[[89]\]} east
+    {scan_*\[1[0-5]\]} east
     scan_* south
     test_mode south
 }
@@ -195,6 +198,9 @@ if {$macro_faults == 0} {
     pass "macros: [llength $macros] fixed, in R0, R180, MX or MY"
 }
 
+# A routed DEF keeps neither halos nor placement blockages, so there the
+# keep-out is checked by the cells alone
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set keep_out_faults 0
 foreach name $srams {
     set inst [$block findInst $name]
@@ -218,7 +224,7 @@ foreach name $srams {
             set covered 1
         }
     }
-    if {!$covered} {
+    if {!$covered && !$routed} {
         fail "macro $name: no keep-out of [um $halo_x] x [um $halo_y] um"
         incr keep_out_faults
     }
