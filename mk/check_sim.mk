@@ -14,7 +14,11 @@ CHECK_CASES += check-cases-sim
 .PHONY: $(SIM_CHECKS) check-cases-sim
 
 GATE_BANK = $(FLOW_BUILD)/scu_bank/final/scu_bank.v
-GATE_TOP = $(FLOW_BUILD)/scu/final/scu.v
+GATE_TOP ?= $(FLOW_BUILD)/scu/final/scu.v
+SCAN_WORK_scu ?= $(CHECK_SIM_BUILD)/scan_scu
+# Flops that an ECO added to the top's chains
+SCAN_ADDED ?=
+XPROP_WORK_scu ?= $(CHECK_SIM_BUILD)/xprop_scu
 
 # CELL MODELS
 # The kit's models are RVT only, so the LVT and SLVT cells get copies under
@@ -56,6 +60,7 @@ level=$(1); netlist=$(2); bank=$(3); work=$(4); \
 	mkdir -p $$work; \
 	$(PYTHON) scripts/scan_chains.py --top $$level --netlist $$netlist --config flow/$$level/config.mk \
 	    $${bank:+--bank-netlist $$bank --bank-config flow/scu_bank/config.mk} --cells $(SIM_KIT_MODELS) \
+	    $(foreach pattern,$(SCAN_ADDED),--added '$(pattern)') \
 	    --header $$work/scan_chains.svh --report $$work/scan_chains.rpt > $$work/chains.log 2>&1; status=$$?; \
 	sed -n '/^chain/,/^CHAINS/p' $$work/chains.log; \
 	chains=$$(grep '^CHAINS ' $$work/chains.log | tail -1); \
@@ -79,7 +84,7 @@ check-scan-scu_bank: $(CHECK_SIM_CELLS)
 	@$(call scan_check,scu_bank,$(GATE_BANK),,$(CHECK_SIM_BUILD)/scan_scu_bank)
 
 check-scan-scu: $(CHECK_SIM_CELLS)
-	@$(call scan_check,scu,$(GATE_TOP),$(GATE_BANK),$(CHECK_SIM_BUILD)/scan_scu)
+	@$(call scan_check,scu,$(GATE_TOP),$(GATE_BANK),$(SCAN_WORK_scu))
 
 # CONTROL OUTPUTS AFTER RESET
 # $(call xprop_check,LEVEL,NETLIST,BANK NETLIST,WORK), in shell words
@@ -97,7 +102,7 @@ check-xprop-scu_bank: $(CHECK_SIM_CELLS)
 	@$(call xprop_check,scu_bank,$(GATE_BANK),,$(CHECK_SIM_BUILD)/xprop_scu_bank)
 
 check-xprop-scu: $(CHECK_SIM_CELLS)
-	@$(call xprop_check,scu,$(GATE_TOP),$(GATE_BANK),$(CHECK_SIM_BUILD)/xprop_scu)
+	@$(call xprop_check,scu,$(GATE_TOP),$(GATE_BANK),$(XPROP_WORK_scu))
 
 # BAD INPUTS
 # A case is a sed or Python script named CHECK_LEVEL_*.sed or .py (CHECK

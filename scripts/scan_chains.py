@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -305,7 +306,7 @@ def stitched_length(total, index, count):
     return (index + 1) * total // count - index * total // count
 
 
-def check_level(module, directions, config, bank_chains=None, bank_plan_lengths=None):
+def check_level(module, directions, config, bank_chains=None, bank_plan_lengths=None, added=()):
     level = Level(module, directions)
     bank_chains = bank_chains or {}
     plan = chain_plan(config)
@@ -313,10 +314,14 @@ def check_level(module, directions, config, bank_chains=None, bank_plan_lengths=
     errors = []
 
     # Flops of the level by clock port
+    # Flops that an ECO stitched in after the stitch are not in its split
     domains = {}
+    late = set()
     for name, (master, connections) in level.instances.items():
         if SCAN_FLOP.match(master):
             domains.setdefault(level.clock_port(connections["CLK"]), []).append(name)
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in added):
+                late.add(name)
 
     chains = {}
     for number in range(scan_ports):
@@ -346,7 +351,8 @@ def check_level(module, directions, config, bank_chains=None, bank_plan_lengths=
             errors.append(f"chain {number} has flops whose clock reaches no port")
         if number in plan:
             clock, index, count = plan[number]
-            expected = stitched_length(len(domains.get(clock, [])), index, count)
+            stitched = [flop for flop in domains.get(clock, []) if flop not in late]
+            expected = stitched_length(len(stitched), index, count) + len(late & set(chain["flops"]))
             if chain["clock"] not in (None, clock):
                 errors.append(f"chain {number} runs on {chain['clock']}, the stitch puts it on {clock}")
         else:
@@ -391,6 +397,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True)
     parser.add_argument("--header", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--added", action="append", default=[], help="pattern of flops that an ECO added to a chain")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.cells)
@@ -407,7 +414,7 @@ def main():
     if arguments.top not in modules:
         raise SystemExit(f"{arguments.netlist}: no module {arguments.top}")
     chains, level_errors = check_level(modules[arguments.top], directions, arguments.config,
-                                       bank_chains, bank_lengths)
+                                       bank_chains, bank_lengths, arguments.added)
     errors += level_errors
     for line in write_outputs(chains, arguments.header, arguments.report, arguments.top):
         print(line)
