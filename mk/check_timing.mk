@@ -15,6 +15,12 @@ CHECK_CASES += check-cases-timing
 
 .PHONY: $(TIMING_CHECKS) check-cases-timing
 
+# The final layouts that the checks read. The single-lane ECO's checks point
+# the top's at the ECO revision.
+FINAL_scu_bank ?= $(FLOW_BUILD)/scu_bank/final
+FINAL_scu ?= $(FLOW_BUILD)/scu/final
+PORT_LOG_scu ?= $(CHECK_TIMING_BUILD)/port_clock_scu
+
 # $(call tech,LEVEL,VARIABLE)
 tech = $$(sed -n "s/^$(2) := //p" $(FLOW_BUILD)/$(1)/technology/technology.mk)
 
@@ -104,11 +110,12 @@ FLAT_MODES := func shift
 FLAT_SDC_func ?= constraints/scu_func.sdc
 FLAT_SDC_shift ?= constraints/scu_shift.sdc
 FLAT_REFERENCE ?= $(BUILD)/signoff/scu/report.json
+FLAT_LOG ?= $(CHECK_TIMING_BUILD)/flat
 
 # $(call flat_session,CORNER,ROLE,MODE,SDC,LOG,REPORTS)
 define flat_session
 CHECK_MODE=$(3) CHECK_CORNER=$(1) CHECK_SDC=$(4) CHECK_OUTPUT=$(6) \
-CHECK_TOP_NETLIST=$(FLOW_BUILD)/scu/final/scu.v CHECK_TOP_SPEF=$(FLOW_BUILD)/scu/final/scu.spef \
+CHECK_TOP_NETLIST=$(FINAL_scu)/scu.v CHECK_TOP_SPEF=$(FINAL_scu)/scu.spef \
 CHECK_BANK_NETLIST=$(FLOW_BUILD)/scu_bank/final/scu_bank.v CHECK_BANK_SPEF=$(FLOW_BUILD)/scu_bank/final/scu_bank.spef \
 CHECK_TECH_LEF="$(call tech,scu,TECH_LEF)" CHECK_LEFS="$(call tech,scu,TECH_CELL_LEFS) $(call tech,scu,TECH_SRAM_LEF)" \
 CHECK_LIBS="$(call tech,scu,TECH_LIBS_$(2)) $(call tech,scu,TECH_SRAM_LIB)" \
@@ -121,9 +128,9 @@ check-flat-timing:
 	for pair in $(FLAT_CORNERS); do \
 	    corner=$${pair%%:*}; role=$${pair##*:}; \
 	    for mode in $(FLAT_MODES); do \
-	        log=$(CHECK_TIMING_BUILD)/flat_$${mode}_$$corner.log; \
+	        log=$(FLAT_LOG)_$${mode}_$$corner.log; \
 	        case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; esac; \
-	        $(call flat_session,$$corner,$${role^^},$$mode,$$sdc,$$log,$(CHECK_TIMING_BUILD)/flat_$${mode}_$$corner); status=$$?; \
+	        $(call flat_session,$$corner,$${role^^},$$mode,$$sdc,$$log,$(FLAT_LOG)_$${mode}_$$corner); status=$$?; \
 	        grep -E '^(port budgets|across|unannotated)' $$log; \
 	        verdict=$$(grep -E '^FLAT TIMING .* (PASS|FAIL)' $$log | tail -1); \
 	        if [ -z "$$verdict" ]; then tail -20 $$log; verdict="FLAT TIMING $$mode $$corner FAIL: no verdict, exit status $$status"; fi; \
@@ -161,8 +168,8 @@ define port_check
 	    corner=$${pair%%:*}; role=$${pair##*:}; \
 	    log=$(2)_$$corner.log; \
 	    bank_mean=$$(sed -n 's/^clk_core: [0-9]* port registers, .* mean \([0-9.]*\) ps.*/\1/p' $(CHECK_TIMING_BUILD)/port_clock_scu_bank_$$corner.log 2>/dev/null); \
-	    CHECK_LEVEL=$(1) CHECK_CORNER=$$corner CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb \
-	    CHECK_SPEF=$(FLOW_BUILD)/$(1)/final/$(1).spef CHECK_SDC=$(PORT_SDC_$(1)) \
+	    CHECK_LEVEL=$(1) CHECK_CORNER=$$corner CHECK_DB=$(FINAL_$(1))/$(1).odb \
+	    CHECK_SPEF=$(FINAL_$(1))/$(1).spef CHECK_SDC=$(PORT_SDC_$(1)) \
 	    CHECK_BANK_VIEW=$(PORT_VIEW_$(1)) CHECK_BANK_PORT_MEAN=$$bank_mean \
 	    CHECK_LIBS="$(call timing_libs_$(1),$${role^^},$$role)" \
 	    $(CHECK_TIMING_TOOL) scripts/port_clock.tcl > $$log 2>&1; status=$$?; \
@@ -181,7 +188,7 @@ check-port-clock-scu_bank:
 	$(call port_check,scu_bank,$(CHECK_TIMING_BUILD)/port_clock_scu_bank)
 
 check-port-clock-scu:
-	$(call port_check,scu,$(CHECK_TIMING_BUILD)/port_clock_scu)
+	$(call port_check,scu,$(PORT_LOG_scu))
 
 # LAYER RC FIT
 # The table of flow/common/layer_rc.tcl, fitted anew to the route stage's
