@@ -48,23 +48,99 @@ eco-cones: $(ECO_BUILD)/synth/netlist.v
 	    --released $(FLOW_BUILD)/scu/synth/netlist.v --released $(FLOW_BUILD)/scu/final/scu.v
 
 # LAYOUT STAGE ON THE RELEASE'S ROUTED TOP
-# The edits come from the patched netlist; the stage works on a copy of the
-# release build's final top. It is not yet part of make signoff: its new
-# cones still miss setup (record "Single-lane ECO trial").
+# The edits come from the patched netlist; the
+# stage works on a copy of the release build's final top.
+ECO_SETUP_MARGIN ?= 30
 ECO_DENSITY ?= 0.2
-ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_STAGE := $(FLOW_BUILD)/scu_eco/eco
+ECO_FINAL := $(FLOW_BUILD)/scu_eco/final
+ECO_RESULTS := $(FLOW_BUILD)/scu/orfs/results/asap7/scu/eco
 
-$(ECO_LAYOUT)/edits.tcl: $(ECO_BUILD)/synth/netlist.v scripts/eco_patch.py scripts/eco_cones.py
+$(ECO_STAGE)/edits.tcl: $(ECO_BUILD)/synth/netlist.v scripts/eco_patch.py scripts/eco_cones.py
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --patched $< --new single_lane --output $@
 
-.PHONY: eco-layout
-eco-layout: $(ECO_LAYOUT)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/eco.tcl
-	cp $(FLOW_BUILD)/scu/final/scu.odb $(ECO_LAYOUT)/start.odb
-	ECO_OUTPUT=$(abspath $(ECO_LAYOUT)) ECO_DB=$(abspath $(ECO_LAYOUT))/start.odb ECO_EDITS=$(abspath $<) \
+$(ECO_STAGE)/eco.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/eco.tcl flow/common/layer_rc.tcl \
+    flow/common/global_route_layers.tcl tools/route_settings.tcl constraints/scu_func.sdc
+	cp $(FLOW_BUILD)/scu/final/scu.odb $(ECO_STAGE)/start.odb
+	ECO_OUTPUT=$(abspath $(ECO_STAGE)) ECO_DB=$(abspath $(ECO_STAGE))/start.odb ECO_EDITS=$(abspath $<) \
 	    ECO_LIBS="$(call tech,scu,TECH_LIBS_SLOW) $(call tech,scu,TECH_SRAM_LIB) $(abspath $(BANK_VIEWS_DIR))/scu_bank_slow.lib" \
-	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R ECO_DENSITY=$(ECO_DENSITY) \
+	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SDC=$(abspath constraints/scu_func.sdc) \
+	    ECO_DONT_USE="$(call tech,scu,TECH_DONT_USE) $(PLACE_DONT_USE)" \
 	    FILL_CELLS="$$($(call orfs,scu) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	    $(PNR) $(PNR_OPTIONS) flow/eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
-	@grep '^ECO ' $(ECO_LAYOUT)/eco.log
+	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) GLOBAL_ROUTE_LAYERS_TCL=$(abspath flow/common/global_route_layers.tcl) \
+	    ROUTE_TOOL_SETTINGS=$(abspath tools/route_settings.tcl) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_DENSITY=$(ECO_DENSITY) \
+	    $(PNR) $(PNR_OPTIONS) flow/eco/eco.tcl > $(ECO_STAGE)/eco.log 2>&1 || { tail -20 $(ECO_STAGE)/eco.log; exit 1; }
+	@grep '^ECO ' $(ECO_STAGE)/eco.log
+
+# FINAL OUTPUTS OF THE ECO
+# The flow's last steps as a variant of the top: its report, the GDS merge,
+# the exports, the extraction and the timing on it, as for the release top.
+$(ECO_FINAL)/scu.odb: $(ECO_STAGE)/eco.odb $(FINAL_SCRIPTS) flow/scu/config.mk tools/flow.mk
+	rm -rf $(ECO_FINAL) $(ECO_RESULTS)
+	mkdir -p $(ECO_FINAL) $(ECO_RESULTS)
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	cp flow/common/tree_constraints.tcl $(ECO_RESULTS)/5_route.sdc
+	cp flow/common/tree_constraints.tcl $(ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,scu) FLOW_VARIANT=eco BOTH_CORNERS=1 do-6_final.sdc do-6_report do-gds > $(ECO_FINAL)/flow.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL)/flow.log; exit 1; }
+	$(call orfs,scu) FLOW_VARIANT=eco BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(ECO_FINAL)) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/export_final.tcl run > $(ECO_FINAL)/export.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL)/export.log; exit 1; }
+	EXTRACT_DEF=$(ECO_FINAL)/scu.def EXTRACT_SPEF=$(ECO_FINAL)/scu.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    EXTRACT_LEFS="$(call tech,scu,TECH_LEF) $(call tech,scu,TECH_CELL_LEFS) $(call tech,scu,TECH_SRAM_LEF) $(BANK_VIEWS_DIR)/scu_bank.lef" \
+	    EXTRACT_LIBS="$(call tech,scu,TECH_LIBS_SLOW)" \
+	    $(EXTRACTOR) flow/common/extract.tcl > $(ECO_FINAL)/extract.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL)/extract.log; exit 1; }
+	$(call orfs,scu) FLOW_VARIANT=eco BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(ECO_FINAL)) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/final_timing.tcl run > $(ECO_FINAL)/timing.log 2>&1 \
+	    || { tail -30 $(ECO_FINAL)/timing.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/scu.gds
+	@cat $(ECO_FINAL)/summary.rpt
+
+.PHONY: eco-layout final-scu_eco
+eco-layout: $(ECO_STAGE)/eco.odb
+final-scu_eco: $(ECO_FINAL)/scu.odb
+
+# SIGN-OFF OF THE ECO
+# signoff/scu_eco_frozen.toml lists the start cells that the ECO removes, for
+# the frozen placement. It is written from the stage's list by make
+# eco-frozen and committed; the sign-off target fails while it differs from
+# the list of this build.
+ECO_NEW_REGISTERS := u_csr_core.single_lane*
+
+.PHONY: eco-frozen check-eco-frozen signoff-eco checks-eco
+eco-frozen: $(ECO_STAGE)/eco.odb
+	python3 scripts/eco_frozen.py --removed $(ECO_STAGE)/removed.txt --new '$(ECO_NEW_REGISTERS)' \
+	    --output signoff/scu_eco_frozen.toml
+
+check-eco-frozen: $(ECO_STAGE)/eco.odb
+	python3 scripts/eco_frozen.py --removed $(ECO_STAGE)/removed.txt --new '$(ECO_NEW_REGISTERS)' \
+	    --output $(ECO_STAGE)/frozen.toml
+	@cmp -s $(ECO_STAGE)/frozen.toml signoff/scu_eco_frozen.toml \
+	    || { echo "signoff/scu_eco_frozen.toml differs from the cells that this build removed; make eco-frozen writes it"; exit 1; }
+
+signoff-eco: check-eco-frozen $(ECO_FINAL)/scu.odb
+	signoff run signoff/scu_eco.toml $(RECORD) --out $(BUILD)/signoff/scu_eco
+
+# The project's checks of the top, on the ECO revision: scan shift through
+# every chain, the four-state run, flat timing with the four banks in both
+# modes, the port clocks and the floorplan and scan check
+ECO_CHECK_SETTINGS = GATE_TOP=$(ECO_FINAL)/scu.v FINAL_scu=$(ECO_FINAL) SCAN_ADDED=$(ECO_NEW_REGISTERS) \
+    SCAN_WORK_scu=$(BUILD)/checks/sim/scan_scu_eco XPROP_WORK_scu=$(BUILD)/checks/sim/xprop_scu_eco \
+    FLAT_LOG=$(BUILD)/checks_timing/flat_eco FLAT_REFERENCE=$(BUILD)/signoff/scu_eco/report.json \
+    PORT_LOG_scu=$(BUILD)/checks_timing/port_clock_scu_eco \
+    FLOORPLAN_DEF_scu=$(ECO_FINAL)/scu.def FLOORPLAN_LOG_scu=$(BUILD)/checks_layout/floorplan_scu_eco.log
+ECO_CHECKS := check-scan-scu check-xprop-scu check-flat-timing check-port-clock-scu check-floorplan-scu
+
+checks-eco:
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/summary_eco.txt
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) > $(BUILD)/checks/$$check-eco.out 2>&1 || status=1; \
+	    verdict=$$(grep -E '^[A-Z][A-Za-z_ -]* (PASS|FAIL)' $(BUILD)/checks/$$check-eco.out | tail -1); \
+	    echo "$$check (ECO): $${verdict:-no verdict, see $(BUILD)/checks/$$check-eco.out}" | tee -a $(BUILD)/checks/summary_eco.txt; \
+	done; \
+	exit $$status

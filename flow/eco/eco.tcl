@@ -10,6 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SET_RC_TCL)
+set_dont_use $::env(ECO_DONT_USE)
 set start_cells [llength [$block getInsts]]
 
 proc master {name} {
@@ -99,6 +100,7 @@ proc eco_cell {name master connections} { lappend ::cells [list $name $master $c
 proc eco_register {kind name master connections} { lappend ::registers [list $kind $name $connections] }
 source $::env(ECO_EDITS)
 
+source $::env(GLOBAL_ROUTE_LAYERS_TCL)
 global_route -start_incremental
 remove_fillers
 
@@ -122,7 +124,7 @@ foreach register $registers {
 # DEAD CELLS
 # Cells whose outputs drive nothing any more are removed, round by round,
 # with their nets once these join nothing.
-set removed 0
+set removed {}
 set round 0
 while 1 {
     set dead {}
@@ -149,8 +151,8 @@ while 1 {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
         }
+        lappend removed [$inst getName]
         odb::dbInst_destroy $inst
-        incr removed
     }
 }
 foreach name [dict keys $touched] {
@@ -160,28 +162,134 @@ foreach name [dict keys $touched] {
         dict unset touched $name
     }
 }
-puts "ECO EDITS: [llength $added] cells added, $removed removed in $round rounds, [dict size $touched] nets touched"
+puts "ECO EDITS: [llength $added] cells added, [llength $removed] removed in $round rounds, [dict size $touched] nets touched"
 
 # PLACEMENT OF THE NEW CELLS
-# Every start cell is locked, and the new ones are spread among them. Packed
-# at 0.8 near their old places in the spine they left 21,783 router markers,
-# and at 0.2 none.
+# Each new cell starts at the mean place of the nets that it joins, found
+# over a few rounds since new cells also feed each other. The start cells
+# are locked while the new ones are legalized into the free sites.
 set placed [dict create]
+set start_places [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} { dict set placed $inst [$inst getPlacementStatus] }
+    if {[$inst isPlaced]} {
+        dict set placed $inst [$inst getPlacementStatus]
+        dict set start_places $inst [concat [$inst getLocation] [$inst getOrient]]
+    }
+}
+proc moved_start_cells {} {
+    set moved {}
+    dict for {inst place} $::start_places {
+        if {[concat [$inst getLocation] [$inst getOrient]] ne $place} { lappend moved [$inst getName] }
+    }
+    puts "ECO START CELLS: [llength $moved] moved [lrange $moved 0 4]"
+    return [llength $moved]
+}
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set position [dict create]
+foreach inst $added { dict set position $inst $centre }
+
+proc net_centre {net skip} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $skip} continue
+        if {[dict exists $::position $inst]} {
+            lassign [dict get $::position $inst] pin_x pin_y
+        } elseif {[$inst isPlaced]} {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} { lassign [[$inst getBBox] getBox] pin_x pin_y }
+        } else continue
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr count
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        if {!$found} continue
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr count
+    }
+    if {!$count} { return {} }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $added {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set found [net_centre $net $inst]
+            if {![llength $found]} continue
+            set x [expr {$x + [lindex $found 0]}]
+            set y [expr {$y + [lindex $found 1]}]
+            incr count
+        }
+        if {$count} { dict set position $inst [list [expr {$x / $count}] [expr {$y / $count}]] }
+    }
+}
+dict for {inst place} $position {
+    lassign $place x y
+    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
 }
 dict for {inst status} $placed { $inst setPlacementStatus LOCKED }
-global_placement -incremental -density $::env(ECO_DENSITY) -skip_io
+if {$::env(ECO_DENSITY) > 0} {
+    global_placement -incremental -density $::env(ECO_DENSITY) -skip_io
+}
 detailed_placement
 dict for {inst status} $placed { $inst setPlacementStatus $status }
 check_placement -verbose
+set moved 0
+dict for {inst place} $position {
+    lassign [$inst getLocation] x y
+    set moved [expr {max($moved, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
+}
+puts "ECO PLACEMENT: [dict size $position] new cells, largest move from the mean place [format %.1f [expr {$moved / 1000.0}]] um"
+
+# REPAIR OF THE NEW LOGIC
+# Only new cells may change, and new buffers join them. The start cells keep
+# their sizes and places.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+set_dont_touch [get_cells *]
+foreach inst $added { unset_dont_touch [get_cells [$inst getName]] }
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+report_worst_slack -max -digits 1
+dict for {inst status} $placed { $inst setPlacementStatus LOCKED }
+detailed_placement
+dict for {inst status} $placed { $inst setPlacementStatus $status }
+unset_dont_touch [get_cells *]
+
+# NAMES OF THE NEW CELLS
+# Repair names its buffers from a counter, which can give a new buffer the
+# name of a removed start cell. Every added cell but the new register is
+# named eco_*, so no name of the start means another cell.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[dict exists $placed $inst] || [lsearch -exact $added $inst] >= 0} continue
+    $inst rename eco_[$inst getName]
+    incr renamed
+}
+puts "ECO REPAIR: $renamed cells added by repair"
 
 # ROUTING OF THE TOUCHED NETS
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-foreach inst $added {
+foreach inst [$block getInsts] {
+    if {[dict exists $placed $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -191,23 +299,47 @@ foreach inst $added {
 }
 global_connect
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
+
+# REPAIR ON THE GLOBAL ROUTES
+# The placement estimate misses the long wires of the spread cones, so setup
+# is repaired once more on the routes, again on new cells only.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+set_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+    if {![dict exists $placed $inst]} { unset_dont_touch [get_cells [$inst getName]] }
+}
+# Repair on routes legalizes its buffers at once, so the start cells are
+# locked before it: unlocked, 22 of them moved by a site or two.
+dict for {inst status} $placed { $inst setPlacementStatus LOCKED }
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+detailed_placement
+global_route -end_incremental
+dict for {inst status} $placed { $inst setPlacementStatus $status }
+unset_dont_touch [get_cells *]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+set renamed_route 0
+foreach inst [$block getInsts] {
+    if {[dict exists $placed $inst] || [lsearch -exact $added $inst] >= 0 || [string match eco_* [$inst getName]]} continue
+    $inst rename eco_[$inst getName]
+    incr renamed_route
+}
+puts "ECO ROUTE REPAIR: $renamed_route cells added by repair"
+incr renamed $renamed_route
+
 detailed_route -output_drc $output/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+if {[moved_start_cells]} { error "start cells moved" }
 
 # OUTPUTS
-write_db $output/scu_eco.odb
-write_def $output/scu_eco.def
-set physical {}
-foreach lib [$db getLibs] {
-    foreach cell_master [$lib getMasters] {
-        set signals 0
-        foreach mterm [$cell_master getMTerms] { incr signals [expr {[$mterm getSigType] ni {POWER GROUND}}] }
-        if {!$signals} { lappend physical [$cell_master getName] }
-    }
-}
-write_verilog -remove_cells $physical $output/scu_eco.v
+write_db $output/eco.odb
+set file [open $output/removed.txt w]
+puts $file [join [lsort $removed] \n]
+close $file
 set end_cells [llength [$block getInsts]]
-puts "ECO DONE: [llength $added] cells added, $removed removed, [dict size $touched] nets touched, instances $start_cells to $end_cells"
+puts "ECO DONE: [llength $added] cells added for the patch, $renamed by repair, [llength $removed] removed, [dict size $touched] nets touched, instances $start_cells to $end_cells"
