@@ -9,33 +9,45 @@ HANDOFF_CORNERS := slow typical fast
 TOP_VIEWS_DIR := $(FLOW_BUILD)/scu/views
 TOP_TECH := $(FLOW_BUILD)/scu/technology/technology.mk
 
-.PHONY: handoff views-scu
+.PHONY: handoff views-scu views-scu_eco
 
 # TOP VIEWS
 # Written as the bank's are, with the bank's view of the same corner. The
 # bank's views must come from its final layout.
-views-scu:
-	@test -s $(FLOW_BUILD)/scu/final/scu.odb || { echo "no final layout in $(FLOW_BUILD)/scu/final"; exit 1; }
+# $(call top_views,FINAL,VIEWS)
+define top_views
+	@test -s $(1)/scu.odb || { echo "no final layout in $(1)"; exit 1; }
 	@for view in scu_bank.lef $(foreach corner,$(HANDOFF_CORNERS),scu_bank_$(corner).lib); do \
 	    [ $(BANK_VIEWS_DIR)/$$view -nt $(FLOW_BUILD)/scu_bank/final/scu_bank.odb ] \
 	    || { echo "$(BANK_VIEWS_DIR)/$$view is missing or older than the bank's final layout"; exit 1; }; \
 	done
-	mkdir -p $(TOP_VIEWS_DIR)
-	grep -v '^set_driving_cell' constraints/scu_func.sdc > $(TOP_VIEWS_DIR)/views.sdc
+	mkdir -p $(2)
+	grep -v '^set_driving_cell' constraints/scu_func.sdc > $(2)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_OUTPUT=$(abspath $(TOP_VIEWS_DIR)) VIEW_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) \
-	    VIEW_SPEF=$(abspath $(FLOW_BUILD)/scu/final/scu.spef) VIEW_SDC=$(abspath $(TOP_VIEWS_DIR)/views.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_CORNER=$$corner VIEW_OUTPUT=$(abspath $(2)) VIEW_DB=$(abspath $(1)/scu.odb) \
+	    VIEW_SPEF=$(abspath $(1)/scu.spef) VIEW_SDC=$(abspath $(2)/views.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    VIEW_LIBS="$$(sed -n "s/^TECH_LIBS_$${corner^^} := //p" $(TOP_TECH)) $$(sed -n 's/^TECH_SRAM_LIB := //p' $(TOP_TECH)) $(abspath $(BANK_VIEWS_DIR))/scu_bank_$$corner.lib" \
-	    $(PNR) $(PNR_OPTIONS) $(VIEW_SCRIPT) > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	    $(PNR) $(PNR_OPTIONS) $(VIEW_SCRIPT) > $(2)/$$corner.log 2>&1 \
+	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
+endef
+
+views-scu:
+	$(call top_views,$(FLOW_BUILD)/scu/final,$(TOP_VIEWS_DIR))
+
+# The single-lane ECO revision of the top, under the same cell name
+ECO_VIEWS_DIR := $(FLOW_BUILD)/scu_eco/views
+views-scu_eco:
+	$(call top_views,$(FLOW_BUILD)/scu_eco/final,$(ECO_VIEWS_DIR))
 
 # CONTENTS
 HANDOFF_TECHNOLOGY := technology.mk technology.tcl kit.txt dont_use.txt clock_cells.txt clock_buffers.txt \
     fill_cells.txt tie_cells.txt tap_cells.txt
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level).odb $(level).gds $(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) $(level).v $(level).spef $(level)_func.sdc $(level)_shift.sdc \
-    $(addprefix technology/,$(HANDOFF_TECHNOLOGY))))
+    $(addprefix technology/,$(HANDOFF_TECHNOLOGY)))) \
+    $(addprefix scu_eco/,scu_eco.odb scu_eco.gds scu_eco.lef $(foreach corner,$(HANDOFF_CORNERS),scu_eco_$(corner).lib) \
+    scu_eco.v scu_eco.spef scu_eco_func.sdc scu_eco_shift.sdc)
 
 # The fill, tie and tap cells are read from the flow's own settings, which
 # take the kit's defaults unless the level's config.mk sets them. Synthesis
@@ -43,9 +55,11 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level
 # netlist.
 HANDOFF_CELL_SETTINGS := print-FILL_CELLS print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT print-TAP_CELL_NAME
 
-handoff: views-scu
+handoff: views-scu views-scu_eco
 	@[ $(FLOW_BUILD)/scu/final/scu.gds -nt $(FLOW_BUILD)/scu_bank/final/scu_bank.gds ] \
 	    || { echo "the top's GDS is older than the bank's, so it may hold an earlier bank"; exit 1; }
+	@[ $(FLOW_BUILD)/scu_eco/final/scu.gds -nt $(FLOW_BUILD)/scu/final/scu.gds ] \
+	    || { echo "the ECO revision's GDS is older than the top's, so it may start from an earlier top"; exit 1; }
 	rm -rf $(HANDOFF)
 
 # Layouts, views and constraints
@@ -55,6 +69,15 @@ handoff: views-scu
 	    cp $(FLOW_BUILD)/$$level/views/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/$$level/views/$${level}_$(corner).lib) $(HANDOFF)/$$level/; \
 	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
+
+# The ECO revision of the top: its cell and module are still scu, and it
+# uses the top's technology set-up
+	mkdir -p $(HANDOFF)/scu_eco
+	for kind in odb gds v spef; do cp $(FLOW_BUILD)/scu_eco/final/scu.$$kind $(HANDOFF)/scu_eco/scu_eco.$$kind; done
+	cp $(ECO_VIEWS_DIR)/scu.lef $(HANDOFF)/scu_eco/scu_eco.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(ECO_VIEWS_DIR)/scu_$$corner.lib $(HANDOFF)/scu_eco/scu_eco_$$corner.lib; done
+	cp constraints/scu_func.sdc $(HANDOFF)/scu_eco/scu_eco_func.sdc
+	cp constraints/scu_shift.sdc $(HANDOFF)/scu_eco/scu_eco_shift.sdc
 
 # Technology set-up and cell lists
 	$(call orfs,scu_bank) $(HANDOFF_CELL_SETTINGS) > $(HANDOFF)/scu_bank/technology/settings.txt
