@@ -267,12 +267,15 @@ store check to set the bit only where loads to stored lines wait for
 can write 16 groups within 8 edges.
 
 The ECO is made on the routed top of release 1.3 by a script, with every
-other cell in place: the patched RTL is synthesized, the fan-in cones of the
-registers whose next state changed are copied into the database, the gates
-that no longer drive anything are removed, the new cells are placed with all
-others fixed, the new register is a scan flop stitched into the chain of the
-register file's other registers, and only the touched nets are routed
-again. The synthesized cones bound the cells added and removed.
+other cell in place. The patched RTL is synthesized, and the fan-in cones of
+the registers whose next state changed are copied into the database by name.
+The gates that no longer drive anything are removed, and the new register is
+a scan flop stitched into the chain after the register file's ``enable``.
+The new cells start at the mean place of the pins that they join and are
+spread at a placement density of 0.2 among the fixed start cells. Setup is
+repaired twice, on the placement estimate and on the global routes, with
+every start cell fixed in size and place, and only the touched nets are
+routed again.
 
 Synthesized on its own, the patched top has 33,343 cells and 8,052
 registers. The new bit reaches the next state of 83 registers: the new
@@ -281,16 +284,32 @@ register, the 16 remaining-lane bits and the valid bits of the skid buffer's
 two entries, the clock gates of both entries, ``st_ready``'s flop and
 ``read_data[1]`` of the register file. Lane 0 is always its own leader, so
 its byte enables keep their logic. The fan-in cones of these registers hold
-5,813 cells in the patched netlist, and those of the same 82 registers hold
-7,713 cells in the routed top of release 1.3, repair and hold cells
-included. So the ECO adds at most 5,814 cells before its repair, and
-removes at most 7,713, only those that drive nothing once the new cones are
-in. The cones hold all of the grouper's compares and its one-cycle loop, so
-the ECO's own sign-off times the grouper's stage again, and its equivalence
-check proves the ECO's netlist against the patched RTL. A hand-made patch of
-a gate per lane on the group-mask nets would touch far fewer cells, but it
-needs a net of the routed netlist that carries each lane's group bit, which
-the synthesized netlist need not keep, and a proof that it was found.
+5,813 cells in the patched netlist. The same 82 registers' cones hold 5,858
+cells in the synthesized netlist of release 1.3 and 7,713 in its routed top,
+so that layout grew them by a factor of 1.317 with buffers, resizing and hold
+cells. We bound the ECO the same way:
+
+=================== ======= ==============================================
+figure              bound   derivation
+=================== ======= ==============================================
+cells added         7,655   5,814 (the cones and the new register) x 1.317
+cells removed       7,713   the released cones in the routed top
+start cells moved   0
+=================== ======= ==============================================
+
+The cones hold all of the grouper's compares and its one-cycle loop, so the
+ECO's own sign-off times the grouper's stage again, and its equivalence check
+proves the ECO's netlist against the patched RTL.
+
+A smaller patch was tried in a scratch build and not kept. A patched net
+whose value with the new bit at 0 equals a routed net can take over that
+net's loads, with a multiplexer of the bit between the routed net and the
+net's value with the bit at 1. Found by simulation over random vectors, 15
+such points on the lanes' group bits and the cones of three registers made a
+patch of 1,455 cells that matched the patched netlist at every changed
+register. But it keeps the released cones and their wires, so its routes in
+the spine's middle overflowed and the router ended with thousands of markers.
+Copying the whole cones frees the wires of the 6,137 cells that they replace.
 
 
 Sizes and margins
