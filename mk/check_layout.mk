@@ -161,6 +161,7 @@ check-cases-layout: $(LATENCY_CELLS)
 	        [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
 	    else \
 	        CHECK_DEF=$$patched CHECK_TECHNOLOGY=$(FLOW_BUILD)/$$level/technology/technology.mk CHECK_LEFS="$$lefs" \
+	        CHECK_CONFIG=flow/$$level/config.mk CHECK_ROUTED=1 \
 	        $(CHECK_LAYOUT_TOOL) scripts/$$script > $$log 2>&1; status=$$?; \
 	    fi; \
 	    rm -f $$patched; \

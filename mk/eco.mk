@@ -144,3 +144,25 @@ checks-eco:
 	    echo "$$check (ECO): $${verdict:-no verdict, see $(BUILD)/checks/$$check-eco.out}" | tee -a $(BUILD)/checks/summary_eco.txt; \
 	done; \
 	exit $$status
+
+# BAD INPUT OF THE ECO'S SCAN CHECK
+# The ECO revision's netlist with its new register bypassed in the chain must
+# fail the scan check with the message on the case's first line
+ECO_SCAN_CASE := tests/cases/eco_scan_register_bypassed.py
+CHECK_CASES += check-cases-eco
+
+.PHONY: check-cases-eco
+check-cases-eco: SCAN_ADDED = $(ECO_NEW_REGISTERS)
+check-cases-eco: $(CHECK_SIM_CELLS)
+	@work=$(CHECK_SIM_BUILD)/cases/eco_scan_register_bypassed; mkdir -p $$work; \
+	expected=$$(head -1 $(ECO_SCAN_CASE) | sed -n 's/^# expect: //p'); \
+	if ! python3 $(ECO_SCAN_CASE) < $(ECO_FINAL)/scu.v > $$work/scu.v || cmp -s $(ECO_FINAL)/scu.v $$work/scu.v; then \
+	    echo "FAIL eco_scan_register_bypassed: the patch does not apply to $(ECO_FINAL)/scu.v"; exit 1; \
+	fi; \
+	( $(call scan_check,scu,$$work/scu.v,$(GATE_BANK),$$work) ) > $$work/check.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL eco_scan_register_bypassed: the check passed"; exit 1; fi; \
+	if grep -qF -- "$$expected" $$work/check.log && tail -1 $$work/check.log | grep -q ' FAIL '; then \
+	    echo "pass eco_scan_register_bypassed: $$(grep -m1 -F -- "$$expected" $$work/check.log)"; \
+	else \
+	    echo "FAIL eco_scan_register_bypassed: no failure matching '$$expected', see $$work/check.log"; exit 1; \
+	fi
