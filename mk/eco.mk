@@ -48,8 +48,8 @@ eco-cones: $(ECO_BUILD)/synth/netlist.v
 	    --released $(FLOW_BUILD)/scu/synth/netlist.v --released $(FLOW_BUILD)/scu/final/scu.v
 
 # LAYOUT STAGE ON THE RELEASE'S ROUTED TOP
-# The edits come from the patched netlist; the
-# stage works on a copy of the release build's final top.
+# The edits come from the patched netlist, and the stage works on a copy of
+# the build's final top.
 ECO_SETUP_MARGIN ?= 30
 ECO_DENSITY ?= 0.2
 ECO_STAGE := $(FLOW_BUILD)/scu_eco/eco
