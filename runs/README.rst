@@ -555,6 +555,56 @@ on the placed bank's views are estimates.
      - 3,364
      - 0 (router)
      - 64,544
+   * - eco-1
+     - scu, ECO on top-34
+     - routed, no repair
+     - -977.4
+     - -47,062.7
+     - -977.4 (flow extraction; cones spread at 0.2)
+     - +3.2 (FF)
+     - not read
+     - 0 (router)
+     - not read
+   * - eco-2
+     - scu, ECO on top-34
+     - routed, GDS
+     - -9.2
+     - -9.2
+     - -9.2 (flow extraction; repair on the placement only)
+     - +3.2 (FF)
+     - not read
+     - 0 (router)
+     - 64,591
+   * - eco-3
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +45.4 (flow extraction; repair on the placement and on global routes)
+     - +3.2 (FF)
+     - not read
+     - 0 (router)
+     - not read
+   * - eco-4
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +54.1 (sign-off extraction; as eco-3 without don't-use cells, start cells locked)
+     - +3.0 (FF)
+     - not read
+     - 0 (router)
+     - 64,625
+   * - eco-5
+     - scu, ECO on top-34
+     - routed
+     - not read
+     - not read
+     - not timed (patch points on the group bits, 1,455 cells)
+     - not read
+     - 5,451
+     - 29,729 (router)
+     - not read
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -564,7 +614,8 @@ and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 :doc:`top_global_route`, :doc:`release_run`, :doc:`release_1_1`,
 :doc:`hold_repair`, :doc:`release_1_2` and :doc:`release_1_3` for the later
-runs, and :doc:`eco_trial` for the first runs of the single-lane ECO. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-19
+runs, :doc:`eco_trial` for the first runs of the single-lane ECO, and
+:doc:`single_lane_eco` for its release run. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-19
 and top-34, ``scu_bank_placed_19.png`` and ``scu_placed_34.png`` show their
 placed cells over the placement density, and ``scu_congestion_34.png`` is
 top-34's placement under its global-route congestion report, which holds no
@@ -616,6 +667,13 @@ pair was kept. Bank-18 and top-32 took the table fitted to the global routes
 top-33 is the same layout with them mended after routing. Bank-16 and top-30
 were built with 6 threads, the others with 8. The overflow column of these
 runs is that of the first global route.
+
+Eco-1 to eco-5 are the single-lane ECO on top-34, the routed top of release
+1.3 (:doc:`eco_trial`). Eco-1 is the stage before it had repair. Eco-5 was
+built in a scratch folder, and eco-2 to eco-4 in the build folder with 8
+threads. Eco-4 is the revision of release 1.4, rebuilt with the same DEF by
+its fresh-clone ``make signoff`` (:doc:`single_lane_eco`). The ECO's
+overflow was not read, since its global routes are incremental.
 
 Bank-19 to bank-21 and top-34 to top-36 were built in scratch folders from
 the sources of release 1.3, with 4 threads, on the layer table refitted to
