@@ -385,10 +385,11 @@ them, and found the grouping, the byte order and the bounds ``4 + k`` and
      - medium
      - The plan keeps the cone copy, which finds its cells by register name
        and needs no net of the routed netlist to keep its meaning, and gives
-       the budget from the cones (at most 5,814 added and 7,713 removed). The
-       ECO's sign-off times the grouper again and proves the ECO's netlist
-       against the patched RTL.
-     - ``make eco-cones``; the ECO's sign-off, not yet run
+       the budget from the cones and the repair that follows (at most 7,655
+       added and 7,713 removed). The ECO's sign-off times the grouper again
+       and proves the ECO's netlist against the patched RTL.
+     - ``make eco-cones``; the ECO's sign-off in the release run of release
+       1.4, with its frozen check and goals
    * - E4
      - While a flush evicts, a group of the same line may meet the entry
        before or after its eviction, so ``HITS`` and ``MISSES`` are not

@@ -455,12 +455,32 @@ The sign-off ran the DRC deck on a sample of windows (186 of 930 at the top,
 to the cells' pins and no device was extracted.
 
 
+Single-lane ECO revision
+------------------------
+
+Release 1.4 adds ``CTRL[1]``, ``SINGLE_LANE`` ("Interface of the store
+coalescing unit", Registers), as an ECO on the routed top of release 1.3.
+The revision is still the cell and module ``scu``, with the same outline,
+pins, pin order, banks, SRAMs, supply grid and clock tree, so it drops into
+the same place in the SM. Every start cell that it keeps stays where it
+was. The patched cones of the grouper, the skid buffer and the register file
+replace 6,137 cells of the released ones, and the new register is a scan
+flop after the register file's ``enable`` flop in chain 38. That chain grows
+from 1,141 to 1,142 flops and then returns the shifted bit unchanged. With
+the bit at 0 the revision behaves exactly as release 1.3.
+
+The hand-off names the revision's files ``scu_eco.*``. Its port budgets,
+clocks, resets and scan ports are those above. Its own sign-off gives setup
++54.1 ps at SS and hold +3.0 ps at FF, a static drop of 1.36% (VDD) and
+1.34% (VSS), and 349.8 mW on the workload (record "Single-lane ECO" in
+runs/).
+
 Hand-off views
 --------------
 
-``make handoff`` packs both levels from the final layouts in the build
-folder. It was run in the release run, on bank-19 and top-34. The hand-off
-contains:
+``make handoff`` packs both levels and the ECO revision of the top from the
+final layouts in the build folder. It was run in the release run of release
+1.4, on bank-19, top-34 and the ECO revision eco-4. The hand-off contains:
 
 * the database and GDS of each level, the top's GDS with the banks merged
   in and no layout for the SRAMs
@@ -471,3 +491,5 @@ contains:
 * SPEF from extraction
 * SDC of the functional and shift modes
 * the technology set-up and the cell lists of each level
+* the ECO revision's database, GDS, LEF, Liberty, netlist, SPEF and SDC,
+  named ``scu_eco.*``, which use the top's technology set-up
