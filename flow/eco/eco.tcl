@@ -176,6 +176,35 @@ foreach inst [$block getInsts] {
         dict set start_places $inst [concat [$inst getLocation] [$inst getOrient]]
     }
 }
+proc lock_start_cells {} {
+    dict for {inst status} $::placed { $inst setPlacementStatus LOCKED }
+}
+proc unlock_start_cells {} {
+    dict for {inst status} $::placed { $inst setPlacementStatus $status }
+}
+
+# Only cells that the stage added may change
+proc touch_only_added_cells {} {
+    set_dont_touch [get_cells *]
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::placed $inst]} { unset_dont_touch [get_cells [$inst getName]] }
+    }
+}
+
+# Repair names its buffers from a counter, which can give a new buffer the
+# name of a removed start cell. Every added cell but the new register is
+# named eco_*, so no name of the start means another cell.
+proc name_repair_cells {} {
+    set renamed 0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::placed $inst] || [lsearch -exact $::added $inst] >= 0
+            || [string match eco_* [$inst getName]]} continue
+        $inst rename eco_[$inst getName]
+        incr renamed
+    }
+    return $renamed
+}
+
 proc moved_start_cells {} {
     set moved {}
     dict for {inst place} $::start_places {
@@ -239,12 +268,12 @@ dict for {inst place} $position {
     $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
     $inst setPlacementStatus PLACED
 }
-dict for {inst status} $placed { $inst setPlacementStatus LOCKED }
+lock_start_cells
 if {$::env(ECO_DENSITY) > 0} {
     global_placement -incremental -density $::env(ECO_DENSITY) -skip_io
 }
 detailed_placement
-dict for {inst status} $placed { $inst setPlacementStatus $status }
+unlock_start_cells
 check_placement -verbose
 set moved 0
 dict for {inst place} $position {
@@ -261,26 +290,15 @@ estimate_parasitics -placement
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
-set_dont_touch [get_cells *]
-foreach inst $added { unset_dont_touch [get_cells [$inst getName]] }
+touch_only_added_cells
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 report_worst_slack -max -digits 1
-dict for {inst status} $placed { $inst setPlacementStatus LOCKED }
+lock_start_cells
 detailed_placement
-dict for {inst status} $placed { $inst setPlacementStatus $status }
+unlock_start_cells
 unset_dont_touch [get_cells *]
-
-# NAMES OF THE NEW CELLS
-# Repair names its buffers from a counter, which can give a new buffer the
-# name of a removed start cell. Every added cell but the new register is
-# named eco_*, so no name of the start means another cell.
-set renamed 0
-foreach inst [$block getInsts] {
-    if {[dict exists $placed $inst] || [lsearch -exact $added $inst] >= 0} continue
-    $inst rename eco_[$inst getName]
-    incr renamed
-}
+set renamed [name_repair_cells]
 puts "ECO REPAIR: $renamed cells added by repair"
 
 # ROUTING OF THE TOUCHED NETS
@@ -305,27 +323,19 @@ global_route -end_incremental -congestion_report_file $output/congestion.rpt
 # is repaired once more on the routes, again on new cells only.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-set_dont_touch [get_cells *]
-foreach inst [$block getInsts] {
-    if {![dict exists $placed $inst]} { unset_dont_touch [get_cells [$inst getName]] }
-}
+touch_only_added_cells
 # Repair on routes legalizes its buffers at once, so the start cells are
 # locked before it: unlocked, 22 of them moved by a site or two.
-dict for {inst status} $placed { $inst setPlacementStatus LOCKED }
+lock_start_cells
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 global_route -end_incremental
-dict for {inst status} $placed { $inst setPlacementStatus $status }
+unlock_start_cells
 unset_dont_touch [get_cells *]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-set renamed_route 0
-foreach inst [$block getInsts] {
-    if {[dict exists $placed $inst] || [lsearch -exact $added $inst] >= 0 || [string match eco_* [$inst getName]]} continue
-    $inst rename eco_[$inst getName]
-    incr renamed_route
-}
+set renamed_route [name_repair_cells]
 puts "ECO ROUTE REPAIR: $renamed_route cells added by repair"
 incr renamed $renamed_route
 
