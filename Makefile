@@ -48,17 +48,22 @@ signoff:
 
 # PROJECT CHECKS
 # Each check prints its verdict as its last line, and the summary keeps
-# those lines
-checks:
+# those lines.
+# $(call run_checks,CHECKS,MAKE SETTINGS,SUFFIX OF THE LOGS AND SUMMARY)
+define run_checks
 	@mkdir -p $(BUILD)/checks
-	@rm -f $(BUILD)/checks/summary.txt
+	@rm -f $(BUILD)/checks/summary$(3).txt
 	@status=0; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.out 2>&1 || status=1; \
-	    verdict=$$(grep -E '^[A-Z][A-Za-z_ -]* (PASS|FAIL)' $(BUILD)/checks/$$check.out | tail -1); \
-	    echo "$$check: $${verdict:-no verdict, see $(BUILD)/checks/$$check.out}" | tee -a $(BUILD)/checks/summary.txt; \
+	for check in $(1); do \
+	    $(MAKE) --no-print-directory $$check $(2) > $(BUILD)/checks/$$check$(3).out 2>&1 || status=1; \
+	    verdict=$$(grep -E '^[A-Z][A-Za-z_ -]* (PASS|FAIL)' $(BUILD)/checks/$$check$(3).out | tail -1); \
+	    echo "$$check$(3): $${verdict:-no verdict, see $(BUILD)/checks/$$check$(3).out}" | tee -a $(BUILD)/checks/summary$(3).txt; \
 	done; \
 	exit $$status
+endef
+
+checks:
+	$(call run_checks,$(SIGNOFF_CHECKS),,)
 
 check-cases:
 	@status=0; \

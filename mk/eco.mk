@@ -127,7 +127,7 @@ signoff-eco: check-eco-frozen $(ECO_FINAL)/scu.odb
 # The project's checks of the top, on the ECO revision: scan shift through
 # every chain, the four-state run, flat timing with the four banks in both
 # modes, the port clocks and the floorplan and scan check
-ECO_CHECK_SETTINGS = GATE_TOP=$(ECO_FINAL)/scu.v FINAL_scu=$(ECO_FINAL) SCAN_ADDED=$(ECO_NEW_REGISTERS) \
+ECO_CHECK_SETTINGS = GATE_TOP=$(ECO_FINAL)/scu.v FINAL_scu=$(ECO_FINAL) SCAN_ADDED='$(ECO_NEW_REGISTERS)' \
     SCAN_WORK_scu=$(BUILD)/checks/sim/scan_scu_eco XPROP_WORK_scu=$(BUILD)/checks/sim/xprop_scu_eco \
     FLAT_LOG=$(BUILD)/checks_timing/flat_eco FLAT_REFERENCE=$(BUILD)/signoff/scu_eco/report.json \
     PORT_LOG_scu=$(BUILD)/checks_timing/port_clock_scu_eco \
@@ -135,15 +135,7 @@ ECO_CHECK_SETTINGS = GATE_TOP=$(ECO_FINAL)/scu.v FINAL_scu=$(ECO_FINAL) SCAN_ADD
 ECO_CHECKS := check-scan-scu check-xprop-scu check-flat-timing check-port-clock-scu check-floorplan-scu
 
 checks-eco:
-	@mkdir -p $(BUILD)/checks
-	@rm -f $(BUILD)/checks/summary_eco.txt
-	@status=0; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) > $(BUILD)/checks/$$check-eco.out 2>&1 || status=1; \
-	    verdict=$$(grep -E '^[A-Z][A-Za-z_ -]* (PASS|FAIL)' $(BUILD)/checks/$$check-eco.out | tail -1); \
-	    echo "$$check (ECO): $${verdict:-no verdict, see $(BUILD)/checks/$$check-eco.out}" | tee -a $(BUILD)/checks/summary_eco.txt; \
-	done; \
-	exit $$status
+	$(call run_checks,$(ECO_CHECKS),$(ECO_CHECK_SETTINGS),-eco)
 
 # BAD INPUT OF THE ECO'S SCAN CHECK
 # The ECO revision's netlist with its new register bypassed in the chain must
