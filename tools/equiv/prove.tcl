@@ -1,8 +1,8 @@
 # ARGUMENTS
 # key=value words: top, files (RTL file list), netlist, technology (the
 # generated technology.mk), work, clocks, reference_tool, checker, template,
-# and optionally remove_ports, constants (PORT:VALUE), parameters, budget, threads
-array set option {remove_ports "" constants "" parameters "" budget 1200 threads 4}
+# and optionally remove_ports, constants (PORT:VALUE), parameters, blackboxes, budget, threads
+array set option {remove_ports "" constants "" parameters "" blackboxes "" budget 1200 threads 4}
 foreach word $argv {
     set split [string first = $word]
     set option([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
@@ -45,6 +45,7 @@ set command [list {*}$option(reference_tool) ref --top $option(top) -o in/refere
 foreach lib $libraries { lappend command --lib $lib }
 foreach port [words $option(remove_ports)] { lappend command --remove-port $port }
 foreach assignment [words $option(parameters)] { lappend command -G $assignment }
+foreach module [words $option(blackboxes)] { lappend command --blackbox $module }
 if {[catch {exec {*}$command {*}$sources > reference.log 2>@1} message]} {
     puts [exec tail -20 reference.log]
     error "prove.tcl: the reference was not written"
