@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+"""Write the edits that turn the routed top into the single-lane revision at
+its patch points, and check them by simulation against the patched netlist."""
+
+import argparse
+import collections
+import gzip
+import random
+import re
+
+from eco_cones import OUTPUT_PINS, fail, fan_in, parse, reached, sequential, standard
+
+LANES = 16
+ADDRESS_BITS = 38
+VECTORS = 8192
+KEPT_PINS = {"CLK", "SE", "SI"}
+REMAINING = "u_intake.head_remaining[{}]$_DFFE_PP_"
+ADDRESS = "u_intake.head_addr[{}]$_DFF_P_"
+CSR_ADDRESS = "u_csr_cfg.address[{}]$_DFF_P_"
+CSR_REGISTERS = [0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C, 0x20, 0x24, 0x28]
+
+OFF_CELL = "NOR3xp33_ASAP7_75t_R"
+ON_CELL = "OR3x1_ASAP7_75t_R"
+SET_CELL = "OR2x2_ASAP7_75t_R"
+CLEAR_CELL = "AND2x2_ASAP7_75t_R"
+
+
+def liberty_functions(paths):
+    functions = {}
+    for path in paths:
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        cells = list(re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text))
+        for index, cell in enumerate(cells):
+            end = cells[index + 1].start() if index + 1 < len(cells) else len(text)
+            body = text[cell.end():end]
+            for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?function\s*:\s*\"([^\"]+)\"", body):
+                functions.setdefault(cell.group(1), {})[pin.group(1)] = pin.group(2)
+    if not functions:
+        fail("no cell functions in the Liberty files")
+    return functions
+
+
+# STIMULUS
+# Each vector gives every lane one of three half-lines, a density of
+# remaining lanes, and a register-port address that is mostly a real
+# register. Purely random values would almost never make two lanes share a
+# half-line or decode an address.
+class Stimulus:
+    def __init__(self, seed):
+        self.generator = random.Random(seed)
+        self.values = {}
+        self.mask = (1 << VECTORS) - 1
+        generator = self.generator
+        pools = [[generator.getrandbits(ADDRESS_BITS - 4) for _ in range(3)] for _ in range(VECTORS)]
+        picks = [[generator.randrange(3) for _ in range(LANES)] for _ in range(VECTORS)]
+        density = [generator.choice([0.1, 0.2, 0.5, 0.9]) for _ in range(VECTORS)]
+        csr = [generator.choice(CSR_REGISTERS) if generator.random() < 0.8 else generator.getrandbits(16)
+               for _ in range(VECTORS)]
+        for lane in range(LANES):
+            for bit in range(4, ADDRESS_BITS):
+                word = 0
+                for vector in range(VECTORS):
+                    word |= ((pools[vector][picks[vector][lane]] >> (bit - 4)) & 1) << vector
+                self.values[("register", ADDRESS.format(ADDRESS_BITS * lane + bit))] = word
+            word = 0
+            for vector in range(VECTORS):
+                word |= (generator.random() < density[vector]) << vector
+            self.values[("register", REMAINING.format(lane))] = word
+        for bit in range(16):
+            word = 0
+            for vector in range(VECTORS):
+                word |= ((csr[vector] >> bit) & 1) << vector
+            self.values[("register", CSR_ADDRESS.format(bit))] = word
+
+    # Other leaves: eight bands of vectors, each with its own chance of a 1
+    def __call__(self, key):
+        if key not in self.values:
+            band = VECTORS // 8
+            word = 0
+            for index, (ands, invert) in enumerate([(1, 0), (2, 0), (4, 0), (8, 0), (2, 1), (4, 1), (8, 1), (1, 0)]):
+                bits = (1 << band) - 1
+                for _ in range(ands):
+                    bits &= self.generator.getrandbits(band)
+                if invert:
+                    bits ^= (1 << band) - 1
+                word |= bits << (index * band)
+            self.values[key] = word
+        return self.values[key]
+
+
+class Simulator:
+    """Values of a netlist's nets over the vectors. Registers, ports and
+    block pins of the same names take the same values in every netlist."""
+
+    def __init__(self, instances, functions, leaf, port_names):
+        self.instances = instances
+        self.functions = functions
+        self.leaf = leaf
+        self.port_names = port_names
+        self.mask = (1 << VECTORS) - 1
+        self.driver = {}
+        self.block_pins = collections.defaultdict(list)
+        for name, (cell, pins) in instances.items():
+            for pin, net in pins.items():
+                if standard(cell) and pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+                elif not standard(cell):
+                    self.block_pins[net].append((name, pin))
+        self.values = {}
+        self.compiled = {}
+
+    def evaluate(self, cell, pin, inputs):
+        key = (cell, pin)
+        if key not in self.compiled:
+            function = self.functions.get(cell, {}).get(pin)
+            if function is None:
+                fail(f"no function for {cell}/{pin}")
+            text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            text = re.sub(r"\b([A-Za-z_]\w*)\b", r'v["\1"]', text)
+            self.compiled[key] = eval(f"lambda v: ({text}) & mask", {"mask": self.mask})
+        return self.compiled[key](inputs)
+
+    def net(self, net):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in self.values:
+                pending.pop()
+                continue
+            value = self.leaf_of(current)
+            if value is not None:
+                self.values[current] = value
+                pending.pop()
+                continue
+            name, pin = self.driver[current]
+            cell, pins = self.instances[name]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items() if input_pin not in OUTPUT_PINS}
+            missing = [input_net for input_net in inputs.values() if input_net not in self.values]
+            if missing:
+                pending += missing
+                continue
+            pending.pop()
+            self.values[current] = self.evaluate(cell, pin, {input_pin: self.values[input_net]
+                                                             for input_pin, input_net in inputs.items()})
+        return self.values[net]
+
+    def leaf_of(self, net):
+        if net in ("1'b0", "1'h0"):
+            return 0
+        if net in ("1'b1", "1'h1"):
+            return self.mask
+        if net not in self.driver:
+            if re.sub(r"\[\d+\]$", "", net) in self.port_names:
+                return self.leaf(("port", net))
+            owners = self.block_pins.get(net)
+            return self.leaf(("block", tuple(sorted(owners))) if owners else ("port", net))
+        name, pin = self.driver[net]
+        cell = self.instances[name][0]
+        if cell.startswith("TIEHI"):
+            return self.mask
+        if cell.startswith("TIELO"):
+            return 0
+        if sequential(cell):
+            state = self.leaf(("register", name))
+            if pin == "QN":
+                return state ^ self.mask
+            if pin == "Q":
+                return state
+            return self.leaf(("output", name, pin))
+        return None
+
+
+def ports(path):
+    names = set()
+    for group in re.findall(r"^\s*(?:input|output)\s+(?:wire\s+)?(?:\[[^]]*\]\s*)?([^;]+);", open(path).read(), re.M):
+        names |= {word.strip().lstrip("\\") for word in group.split(",")}
+    return names
+
+
+def topological(instances, cells):
+    driver = {}
+    for name in cells:
+        for pin, net in instances[name][1].items():
+            if pin in OUTPUT_PINS:
+                driver[net] = name
+    order = []
+    done = set()
+    for start in sorted(cells):
+        pending = [(start, False)]
+        while pending:
+            name, ready = pending.pop()
+            if ready:
+                order.append(name)
+                continue
+            if name in done:
+                continue
+            done.add(name)
+            pending.append((name, True))
+            for pin, net in instances[name][1].items():
+                if pin not in OUTPUT_PINS and net in driver and driver[net] not in done:
+                    pending.append((driver[net], False))
+    return order
+
+
+def fan_out(instances, nets):
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        if standard(cell) and not sequential(cell):
+            for pin, net in pins.items():
+                if pin not in OUTPUT_PINS:
+                    loads[net].append(name)
+    found = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for name in loads[net]:
+            pending += [out for pin, out in instances[name][1].items() if pin in OUTPUT_PINS]
+    return found
+
+
+class Patch:
+    def __init__(self, routed, patched, functions, port_names, new_register, seed):
+        self.routed = routed
+        self.patched = patched
+        self.new_register = new_register
+        stimulus = Stimulus(seed)
+        self.old = Simulator(routed, functions, stimulus, port_names)
+        self.new = Simulator(patched, functions, stimulus, port_names)
+        self.mask = self.old.mask
+        self.functions = functions
+        self.port_names = port_names
+        self.loads = collections.defaultdict(list)
+        for name, (cell, pins) in routed.items():
+            for pin, net in pins.items():
+                if not (standard(cell) and pin in OUTPUT_PINS):
+                    self.loads[net].append((name, pin))
+        self.by_value = collections.defaultdict(list)
+        for net in sorted(self.old.driver):
+            self.by_value[self.old.net(net)].append(net)
+        self.cells = []
+        self.points = []
+        self.register_inputs = {}
+        self.pins = []
+        self.single = stimulus(("register", new_register))
+
+        changed = reached(patched, [new_register]) - {new_register}
+        self.targets = {(name, pin): net for name in changed for pin, net in patched[name][1].items()
+                        if pin not in OUTPUT_PINS and pin not in KEPT_PINS}
+        missing = sorted({name for name, pin in self.targets if name not in routed})
+        if missing:
+            fail(f"register {missing[0]} is not in the routed netlist")
+
+    def register(self, name):
+        return self.old.leaf(("register", name))
+
+    def output_net(self, name):
+        cell, pins = self.routed[name]
+        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+        if len(outputs) != 1:
+            fail(f"{name} has {len(outputs)} outputs")
+        return outputs[0]
+
+    # A routed net of a value, the one whose driver no other of them feeds
+    def routed_net(self, value):
+        nets = self.by_value.get(value, [])
+        for net in nets:
+            name = self.old.driver[net][0]
+            if not any(input_net in nets for pin, input_net in self.routed[name][1].items() if pin not in OUTPUT_PINS):
+                return net
+        return None
+
+    def add_cell(self, cell, inputs):
+        name = f"patch_{len(self.cells)}"
+        self.cells.append((name, cell, dict(inputs)))
+        return f"new:{name}"
+
+    # GROUPER SIGNALS OF THE RTL
+    def lane_signals(self):
+        mask = self.mask
+        remaining = [self.register(REMAINING.format(lane)) for lane in range(LANES)]
+        address = [[self.register(ADDRESS.format(ADDRESS_BITS * lane + bit)) for bit in range(4, ADDRESS_BITS)]
+                   for lane in range(LANES)]
+        leader = []
+        lower = 0
+        for lane in range(LANES):
+            leader.append(remaining[lane] & ~lower & mask)
+            lower |= remaining[lane]
+        group = []
+        for high in range(LANES):
+            same = leader[high]
+            for low in range(high):
+                equal = mask
+                for bit in range(ADDRESS_BITS - 4):
+                    equal &= ~(address[low][bit] ^ address[high][bit])
+                same |= leader[low] & equal
+            group.append(remaining[high] & same)
+        following = [remaining[lane] & ~group[lane] & mask for lane in range(LANES)]
+        return remaining, leader, group, following
+
+    # PATCH POINTS OF THE GROUPER
+    # Where a lane is remaining, a net that carries its group bit or its
+    # remaining-next bit (either polarity) is a point. With the new bit set
+    # the lane leaves the group unless it is the leader, so a point's new
+    # value clears or sets it under (single & remaining & ~leader).
+    def grouper_points(self):
+        remaining, leader, group, following = self.lane_signals()
+        mask = self.mask
+        intake = sorted({name for name, pin in self.targets if not name.startswith("u_csr_core.")})
+        classes = {}
+        for name in fan_in(self.routed, intake):
+            for net in (net for pin, net in self.routed[name][1].items() if pin in OUTPUT_PINS):
+                value = self.old.net(net)
+                for lane in range(1, LANES):
+                    care = remaining[lane]
+                    for kind, reference, clears in (("group", group[lane], True), ("next", following[lane], False)):
+                        if reference & care in (0, care):
+                            continue
+                        if value & care == reference & care:
+                            classes[net] = (lane, kind, clears)
+                        elif ~value & care == reference & care:
+                            classes[net] = (lane, kind, not clears)
+        roots = []
+        for net, (lane, kind, clears) in sorted(classes.items()):
+            name = self.old.driver[net][0]
+            inputs = [input_net for pin, input_net in self.routed[name][1].items() if pin not in OUTPUT_PINS]
+            if not any(input_net in classes and classes[input_net][0] == lane for input_net in inputs):
+                roots.append((net, lane, kind, clears))
+
+        # The point's net arrives late and the lane's terms early, so each
+        # point takes one two-input gate and each lane one three-input term
+        single_n = f"register:{self.new_register}"
+        self.off = {}
+        self.on = {}
+        for net, lane, kind, clears in roots:
+            leader_net = self.routed_net(leader[lane])
+            if leader_net is None:
+                fail(f"no routed net carries the leader bit of lane {lane}")
+            terms = {"A": single_n, "B": f"net:{self.routed[REMAINING.format(lane)][1]['QN']}", "C": f"net:{leader_net}"}
+            if clears:
+                if lane not in self.on:
+                    self.on[lane] = self.add_cell(ON_CELL, terms)
+                source = self.add_cell(CLEAR_CELL, {"A": f"net:{net}", "B": self.on[lane]})
+            else:
+                if lane not in self.off:
+                    self.off[lane] = self.add_cell(OFF_CELL, terms)
+                source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": self.off[lane]})
+            self.points.append((net, source, lane, kind, clears))
+
+    # CELLS OF THE PATCHED NETLIST ABOVE NETS THAT THE ROUTED TOP HAS
+    # A routed net behind a patch point changes value, so none is reused.
+    def build(self, net, blocked, names):
+        if net in names:
+            return names[net]
+        if net in self.new.driver and self.new.driver[net][0] == self.new_register:
+            return f"register:{self.new_register}"
+        value = self.new.net(net)
+        reused = next((other for other in self.by_value.get(value, []) if other not in blocked), None)
+        if reused is not None:
+            return f"net:{reused}"
+        inverse = next((other for other in self.by_value.get(value ^ self.mask, []) if other not in blocked), None)
+        if inverse is not None:
+            names[net] = self.add_cell("INVx1_ASAP7_75t_R", {"A": f"net:{inverse}"})
+            return names[net]
+        if net not in self.new.driver or sequential(self.patched[self.new.driver[net][0]][0]):
+            fail(f"the routed top has no net of the value of {net}")
+        name = self.new.driver[net][0]
+        cell, pins = self.patched[name]
+        inputs = {pin: self.build(input_net, blocked, names) for pin, input_net in pins.items() if pin not in OUTPUT_PINS}
+        names[net] = self.add_cell(cell, inputs)
+        return names[net]
+
+    def register_logic(self):
+        starts = set()
+        for net, source, lane, kind, clears in self.points:
+            for name, pin in self.loads[net]:
+                cell, pins = self.routed[name]
+                if standard(cell) and not sequential(cell):
+                    starts |= {out for out_pin, out in pins.items() if out_pin in OUTPUT_PINS}
+        blocked = fan_out(self.routed, starts)
+        names = {}
+        for pin, net in self.patched[self.new_register][1].items():
+            if pin not in OUTPUT_PINS and pin not in KEPT_PINS:
+                self.register_inputs[pin] = self.build(net, blocked, names)
+
+        # Register pins that the points leave at their old value
+        overrides = self.overrides()
+        changed = self.evaluate(overrides)
+        for (name, pin), net in sorted(self.targets.items()):
+            routed_net = self.routed[name][1][pin]
+            value = overrides.get((name, pin), changed.get(routed_net, self.old.net(routed_net)))
+            if value == self.new.net(net):
+                continue
+            self.pins.append((name, pin, self.build(net, blocked, names)))
+
+    # SIMULATION OF THE EDITS
+    def value_of(self, reference, cells):
+        kind, name = reference.split(":", 1)
+        if kind == "net":
+            return self.old.net(name)
+        if kind == "register":
+            return self.single ^ self.mask
+        cell, inputs = cells[name]
+        values = {pin: self.value_of(source, cells) for pin, source in inputs.items()}
+        output = "Y"
+        return self.old.evaluate(cell, output, values)
+
+    def overrides(self):
+        cells = {name: (cell, inputs) for name, cell, inputs in self.cells}
+        found = {}
+        for net, source, lane, kind, clears in self.points:
+            for load in self.loads[net]:
+                found[load] = self.value_of(source, cells)
+        for name, pin, source in self.pins:
+            found[(name, pin)] = self.value_of(source, cells)
+        return found
+
+    def evaluate(self, overrides):
+        targets = sorted({name for name, pin in self.targets})
+        order = topological(self.routed, fan_in(self.routed, targets))
+        changed = {}
+        for name in order:
+            cell, pins = self.routed[name]
+            inputs = {}
+            touched = False
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    continue
+                if (name, pin) in overrides:
+                    inputs[pin] = overrides[(name, pin)]
+                    touched = True
+                elif net in changed:
+                    inputs[pin] = changed[net]
+                    touched = True
+                else:
+                    inputs[pin] = self.old.net(net)
+            if not touched:
+                continue
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    value = self.old.evaluate(cell, pin, inputs)
+                    if value != self.old.net(net):
+                        changed[net] = value
+        return changed
+
+    def check(self):
+        overrides = self.overrides()
+        changed = self.evaluate(overrides)
+        differing = []
+        for (name, pin), net in sorted(self.targets.items()):
+            routed_net = self.routed[name][1][pin]
+            value = overrides.get((name, pin), changed.get(routed_net, self.old.net(routed_net)))
+            if value != self.new.net(net):
+                differing.append(f"{name}/{pin}")
+        cells = {name: (cell, inputs) for name, cell, inputs in self.cells}
+        for pin, source in self.register_inputs.items():
+            if self.value_of(source, cells) != self.new.net(self.patched[self.new_register][1][pin]):
+                differing.append(f"{self.new_register}/{pin}")
+        if differing:
+            fail(f"{len(differing)} register pins differ from the patched netlist after the edits, "
+                 f"first {differing[0]}")
+
+    def tcl(self, reference):
+        kind, name = reference.split(":", 1)
+        return "{" + f"{kind} {{{name}}}" + "}"
+
+    def write(self, path, source_names):
+        lines = [f"# generated by scripts/eco_points.py from {' and '.join(source_names)}"]
+        lines.append(f"set eco_new_registers {{{{{self.new_register}}}}}")
+        for name, cell, inputs in self.cells:
+            connections = " ".join(f"{pin} {self.tcl(source)}" for pin, source in sorted(inputs.items()))
+            lines.append(f"eco_cell {name} {cell} {{{connections}}}")
+        for pin, source in sorted(self.register_inputs.items()):
+            lines.append(f"eco_register_input {pin} {self.tcl(source)}")
+        for net, source, lane, kind, clears in self.points:
+            lines.append(f"eco_point {{{net}}} {self.tcl(source)} ;# lane {lane} {kind}")
+        for name, pin, source in self.pins:
+            lines.append(f"eco_pin {{{name}}} {pin} {self.tcl(source)}")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="netlist of the routed top")
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--new", required=True, help="pattern of the new register's name")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    routed = parse(arguments.routed)
+    patched = parse(arguments.patched)
+    new = [name for name in patched if re.search(arguments.new, name)]
+    if len(new) != 1:
+        fail(f"{len(new)} registers match {arguments.new}")
+    patch = Patch(routed, patched, liberty_functions(arguments.liberty), ports(arguments.routed), new[0],
+                  arguments.seed)
+    patch.grouper_points()
+    patch.register_logic()
+    patch.check()
+    patch.write(arguments.output, [arguments.routed, arguments.patched])
+
+    kinds = collections.Counter(cell for name, cell, inputs in patch.cells)
+    lanes = sorted({lane for net, source, lane, kind, clears in patch.points if lane is not None})
+    print(f"ECO POINTS: {len(patch.points)} points ({len(lanes)} lanes), {len(patch.cells)} cells and the new register, "
+          f"registers checked {len({name for name, pin in patch.targets})}")
+    for cell, count in sorted(kinds.items()):
+        print(f"  {count:3d}  {cell}")
+    for net, source, lane, kind, clears in patch.points:
+        print(f"  point {net}: lane {lane} {kind}")
+    for name, pin, source in patch.pins:
+        print(f"  pin {name}/{pin}")
+    print("ECO POINTS PASS")
+
+
+if __name__ == "__main__":
+    main()
