@@ -47,30 +47,56 @@ eco-cones: $(ECO_BUILD)/synth/netlist.v
 	python3 scripts/eco_cones.py --patched $(ECO_BUILD)/synth/netlist.v --new 'single_lane' \
 	    --released $(FLOW_BUILD)/scu/synth/netlist.v --released $(FLOW_BUILD)/scu/final/scu.v
 
-# LAYOUT STAGE ON THE RELEASE'S ROUTED TOP
-# The edits come from the patched netlist, and the stage works on a copy of
-# the build's final top.
+# PATCH OF THE RELEASE'S ROUTED TOP
+# The patch points and cells come from the routed top's netlist and the
+# patched netlist, the edits go into a copy of the routed top, and the edited
+# netlist must be proven equal to the patched RTL before any layout.
 ECO_SETUP_MARGIN ?= 30
-ECO_DENSITY ?= 0.2
+ECO_FILL_WINDOW ?= 3
 ECO_STAGE := $(FLOW_BUILD)/scu_eco/eco
 ECO_FINAL := $(FLOW_BUILD)/scu_eco/final
 ECO_RESULTS := $(FLOW_BUILD)/scu/orfs/results/asap7/scu/eco
+ECO_LIBS = $(call tech,scu,TECH_LIBS_SLOW) $(call tech,scu,TECH_SRAM_LIB) $(abspath $(BANK_VIEWS_DIR))/scu_bank_slow.lib
 
-$(ECO_STAGE)/edits.tcl: $(ECO_BUILD)/synth/netlist.v scripts/eco_patch.py scripts/eco_cones.py
+$(ECO_STAGE)/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(FLOW_BUILD)/scu/final/scu.v scripts/eco_points.py scripts/eco_cones.py
 	mkdir -p $(@D)
-	python3 scripts/eco_patch.py --patched $< --new single_lane --output $@
+	python3 scripts/eco_points.py --routed $(FLOW_BUILD)/scu/final/scu.v --patched $< \
+	    --liberty $(call tech,scu,TECH_LIBS_SLOW) --new single_lane --output $@ \
+	    > $(@D)/points.log 2>&1 || { tail -5 $(@D)/points.log; rm -f $@; exit 1; }
+	@grep '^ECO POINTS:' $(@D)/points.log
 
-$(ECO_STAGE)/eco.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/eco.tcl flow/common/layer_rc.tcl \
-    flow/common/global_route_layers.tcl tools/route_settings.tcl constraints/scu_func.sdc
-	cp $(FLOW_BUILD)/scu/final/scu.odb $(ECO_STAGE)/start.odb
-	ECO_OUTPUT=$(abspath $(ECO_STAGE)) ECO_DB=$(abspath $(ECO_STAGE))/start.odb ECO_EDITS=$(abspath $<) \
-	    ECO_LIBS="$(call tech,scu,TECH_LIBS_SLOW) $(call tech,scu,TECH_SRAM_LIB) $(abspath $(BANK_VIEWS_DIR))/scu_bank_slow.lib" \
+$(ECO_STAGE)/edited.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/edit.tcl
+	ECO_OUTPUT=$(abspath $(ECO_STAGE)) ECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) ECO_EDITS=$(abspath $<) \
+	    ECO_LIBS="$(ECO_LIBS)" \
 	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SDC=$(abspath constraints/scu_func.sdc) \
-	    ECO_DONT_USE="$(call tech,scu,TECH_DONT_USE) $(PLACE_DONT_USE)" \
+	    $(PNR) $(PNR_OPTIONS) flow/eco/edit.tcl > $(ECO_STAGE)/edit.log 2>&1 || { tail -20 $(ECO_STAGE)/edit.log; exit 1; }
+	@grep '^ECO ' $(ECO_STAGE)/edit.log
+
+# EQUIVALENCE OF THE EDITED NETLIST
+# Against the patched RTL, with the banks as boxes, scan held off and the
+# scan outputs left out as in the sign-off
+$(ECO_STAGE)/proof.log: $(ECO_STAGE)/edited.odb $(ECO_SRC)/stamp tools/equiv/prove.tcl tools/equiv/job.yaml.in
+	$(EQUIV_PROVE) top=scu files=$(ECO_SRC)/rtl/files.f netlist=$(ECO_STAGE)/edited.v \
+	    technology=$(FLOW_BUILD)/scu/technology/technology.mk work=$(abspath $(ECO_STAGE))/proof \
+	    clocks=clk_core,cfg_clk blackboxes=scu_bank $(EQUIV_SCAN_OPTIONS) budget=$(EQUIV_BUDGET_S) \
+	    > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+	@tail -1 $@
+
+.PHONY: eco-points eco-edit eco-prove
+eco-points: $(ECO_STAGE)/edits.tcl
+eco-edit: $(ECO_STAGE)/edited.odb
+eco-prove: $(ECO_STAGE)/proof.log
+
+# LAYOUT OF THE PATCH
+$(ECO_STAGE)/eco.odb: $(ECO_STAGE)/proof.log $(ECO_STAGE)/edited.odb flow/eco/eco.tcl flow/common/layer_rc.tcl \
+    flow/common/global_route_layers.tcl constraints/scu_func.sdc
+	ECO_OUTPUT=$(abspath $(ECO_STAGE)) ECO_DB=$(abspath $(ECO_STAGE))/edited.odb ECO_TOUCHED=$(abspath $(ECO_STAGE))/touched.txt ECO_ANCHORS=$(abspath $(ECO_STAGE))/anchors.txt \
+	    ECO_LIBS="$(ECO_LIBS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
+	    ECO_SDC=$(abspath constraints/scu_func.sdc) ECO_DONT_USE="$(call tech,scu,TECH_DONT_USE) $(PLACE_DONT_USE)" \
 	    FILL_CELLS="$$($(call orfs,scu) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) GLOBAL_ROUTE_LAYERS_TCL=$(abspath flow/common/global_route_layers.tcl) \
-	    ROUTE_TOOL_SETTINGS=$(abspath tools/route_settings.tcl) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 ECO_DENSITY=$(ECO_DENSITY) \
+	    MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	    $(PNR) $(PNR_OPTIONS) flow/eco/eco.tcl > $(ECO_STAGE)/eco.log 2>&1 || { tail -20 $(ECO_STAGE)/eco.log; exit 1; }
 	@grep '^ECO ' $(ECO_STAGE)/eco.log
 

@@ -1,6 +1,7 @@
-# SINGLE-LANE ECO ON THE ROUTED TOP
-# The released top's database with the patched netlist's changed cones put
-# in by name, every other cell in place, and only touched nets routed again.
+# SINGLE-LANE ECO LAYOUT
+# The edited top from the edit stage: its new cells are placed on sites freed
+# from fill near the pins that they join, repaired on their own nets, and only
+# the touched nets are routed again. Every start cell keeps its place.
 set output $::env(ECO_OUTPUT)
 file mkdir $output
 
@@ -11,13 +12,25 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SET_RC_TCL)
 set_dont_use $::env(ECO_DONT_USE)
-set start_cells [llength [$block getInsts]]
 
-proc master {name} {
-    set found [$::db findMaster $name]
-    if {$found eq "NULL"} { error "no master $name" }
-    return $found
+set touched [dict create]
+set file [open $::env(ECO_TOUCHED)]
+foreach name [split [string trim [read $file]] \n] { dict set touched $name 1 }
+close $file
+
+# START CELLS
+set placed [dict create]
+set start_places [dict create]
+set added {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        dict set placed $inst [$inst getPlacementStatus]
+        dict set start_places $inst [concat [$inst getLocation] [$inst getOrient]]
+    } else {
+        lappend added $inst
+    }
 }
+set start_cells [dict size $placed]
 
 proc instance {name} {
     set found [$::block findInst $name]
@@ -25,175 +38,36 @@ proc instance {name} {
     return $found
 }
 
-# A net of the edits: a new net of the cones, a pin's net or a port's net
-proc resolve {reference} {
-    lassign $reference kind name pin
-    switch $kind {
-        new {
-            set net [$::block findNet eco_$name]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $::block eco_$name]
-                dict set ::touched [$net getName] 1
-            }
-            return $net
-        }
-        pin {
-            set net [[[instance $name] findITerm $pin] getNet]
-            if {$net eq "NULL"} { error "pin $name/$pin has no net" }
-            return $net
-        }
-        port {
-            set bterm [$::block findBTerm $name]
-            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no port $name" }
-            return [$bterm getNet]
-        }
-    }
-    error "unknown reference $reference"
-}
-
-proc connect {inst pin reference} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "no pin $pin on [$inst getName]" }
-    if {[$iterm getNet] ne "NULL"} {
-        dict set ::touched [[$iterm getNet] getName] 1
-        $iterm disconnect
-    }
-    set net [resolve $reference]
-    $iterm connect $net
-    dict set ::touched [$net getName] 1
-}
-
-set touched [dict create]
-set added {}
-
-# NEW REGISTERS
-# A scan flop beside the register file's enable, stitched into its chain
-# after it: the flop that took its scan input from the enable now takes it
-# from the new flop.
-set neighbour [instance $::env(ECO_SCAN_NEIGHBOUR)]
-proc new_register {name} {
-    set inst [odb::dbInst_create $::block [master $::env(ECO_SCAN_CELL)] $name]
-    lappend ::added $inst
-    set neighbour_out [[$::neighbour findITerm QN] getNet]
-    set next {}
-    foreach iterm [$neighbour_out getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { lappend next $iterm }
-    }
-    if {[llength $next] != 1} { error "the enable's output feeds [llength $next] scan inputs" }
-    foreach pin {CLK SE} {
-        [$inst findITerm $pin] connect [[$::neighbour findITerm $pin] getNet]
-    }
-    [$inst findITerm SI] connect $neighbour_out
-    set out [odb::dbNet_create $::block eco_[string map {. _ $ _ [ _ ] _} $name]_q]
-    [$inst findITerm QN] connect $out
-    set next [lindex $next 0]
-    $next disconnect
-    $next connect $out
-    foreach net [list $out $neighbour_out] { dict set ::touched [$net getName] 1 }
-    set ::scan_next [[$next getInst] getName]
-}
-
-# EDITS
-set cells {}
-set registers {}
-proc eco_cell {name master connections} { lappend ::cells [list $name $master $connections] }
-proc eco_register {kind name master connections} { lappend ::registers [list $kind $name $connections] }
-source $::env(ECO_EDITS)
-
-source $::env(GLOBAL_ROUTE_LAYERS_TCL)
-global_route -start_incremental
-remove_fillers
-
-foreach name $eco_new_registers { new_register $name }
-foreach cell $cells {
-    lassign $cell name cell_master connections
-    set inst [odb::dbInst_create $block [master $cell_master] eco_$name]
-    lappend added $inst
-}
-foreach cell $cells {
-    lassign $cell name cell_master connections
-    set inst [$block findInst eco_$name]
-    foreach {pin reference} $connections { connect $inst $pin $reference }
-}
-foreach register $registers {
-    lassign $register kind name connections
-    set inst [instance $name]
-    foreach {pin reference} $connections { connect $inst $pin $reference }
-}
-
-# DEAD CELLS
-# Cells whose outputs drive nothing any more are removed, round by round,
-# with their nets once these join nothing.
-set removed {}
-set round 0
-while 1 {
-    set dead {}
-    foreach inst [$block getInsts] {
-        set master_cell [$inst getMaster]
-        if {[$master_cell isBlock] || [$master_cell getType] ne "CORE"} continue
-        if {[string match *DFF* [$master_cell getName]] || [string match SDF* [$master_cell getName]]
-            || [string match ICG* [$master_cell getName]]} continue
-        set outputs 0
-        set used 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-            incr outputs
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set used 1 }
-        }
-        if {$outputs && !$used} { lappend dead $inst }
-    }
-    if {![llength $dead]} break
-    incr round
-    foreach inst $dead {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-        }
-        lappend removed [$inst getName]
-        odb::dbInst_destroy $inst
-    }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
-    }
-}
-puts "ECO EDITS: [llength $added] cells added, [llength $removed] removed in $round rounds, [dict size $touched] nets touched"
-
-# PLACEMENT OF THE NEW CELLS
-# Each new cell starts at the mean place of the nets that it joins, found
-# over a few rounds since new cells also feed each other. The start cells
-# are locked while the new ones are legalized into the free sites.
-set placed [dict create]
-set start_places [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} {
-        dict set placed $inst [$inst getPlacementStatus]
-        dict set start_places $inst [concat [$inst getLocation] [$inst getOrient]]
-    }
-}
 proc lock_start_cells {} {
     dict for {inst status} $::placed { $inst setPlacementStatus LOCKED }
 }
 proc unlock_start_cells {} {
-    dict for {inst status} $::placed { $inst setPlacementStatus $status }
-}
-
-# Only cells that the stage added may change
-proc touch_only_added_cells {} {
-    set_dont_touch [get_cells *]
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::placed $inst]} { unset_dont_touch [get_cells [$inst getName]] }
+    dict for {inst status} $::placed {
+        if {![catch {$inst getName}]} { $inst setPlacementStatus $status }
     }
 }
 
-# Repair names its buffers from a counter, which can give a new buffer the
-# name of a removed start cell. Every added cell but the new register is
-# named eco_*, so no name of the start means another cell.
+# Only cells that the stage added, and the nets that they drive, may change
+proc touch_only_added {} {
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::placed $inst]} continue
+        unset_dont_touch [get_cells [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] ni {POWER GROUND}} {
+                unset_dont_touch [get_nets [$net getName]]
+            }
+        }
+    }
+}
+proc touch_all {} {
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+}
+
+# Repair's cells are named eco_* like the patch, so no start name is reused
 proc name_repair_cells {} {
     set renamed 0
     foreach inst [$::block getInsts] {
@@ -201,6 +75,10 @@ proc name_repair_cells {} {
             || [string match eco_* [$inst getName]]} continue
         $inst rename eco_[$inst getName]
         incr renamed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched [$net getName] 1 }
+        }
     }
     return $renamed
 }
@@ -208,16 +86,17 @@ proc name_repair_cells {} {
 proc moved_start_cells {} {
     set moved {}
     dict for {inst place} $::start_places {
+        if {[string match FILLER* [$inst getName]]} continue
         if {[concat [$inst getLocation] [$inst getOrient]] ne $place} { lappend moved [$inst getName] }
     }
     puts "ECO START CELLS: [llength $moved] moved [lrange $moved 0 4]"
     return [llength $moved]
 }
-set core [$block getCoreArea]
-set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-set position [dict create]
-foreach inst $added { dict set position $inst $centre }
 
+# PLACES OF THE NEW CELLS
+# Each new cell goes to the mean place of the pins that it joins, over a few
+# rounds since new cells also feed each other.
+set position [dict create]
 proc net_centre {net skip} {
     set x 0.0
     set y 0.0
@@ -229,15 +108,8 @@ proc net_centre {net skip} {
             lassign [dict get $::position $inst] pin_x pin_y
         } elseif {[$inst isPlaced]} {
             lassign [$iterm getAvgXY] found pin_x pin_y
-            if {!$found} { lassign [[$inst getBBox] getBox] pin_x pin_y }
+            if {!$found} { lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] pin_x pin_y }
         } else continue
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-        incr count
-    }
-    foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found pin_x pin_y
-        if {!$found} continue
         set x [expr {$x + $pin_x}]
         set y [expr {$y + $pin_y}]
         incr count
@@ -246,6 +118,17 @@ proc net_centre {net skip} {
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+set anchors [dict create]
+set file [open $::env(ECO_ANCHORS)]
+foreach line [split [string trim [read $file]] \n] {
+    dict set anchors [instance [lindex $line 0]] [lrange $line 1 end]
+}
+close $file
+
+set core [$block getCoreArea]
+foreach inst $added {
+    dict set position $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added {
         set x 0.0
@@ -254,6 +137,7 @@ for {set round 0} {$round < 20} {incr round} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[dict exists $anchors $inst] && [$net getName] ni [dict get $anchors $inst]} continue
             set found [net_centre $net $inst]
             if {![llength $found]} continue
             set x [expr {$x + [lindex $found 0]}]
@@ -263,84 +147,199 @@ for {set round 0} {$round < 20} {incr round} {
         if {$count} { dict set position $inst [list [expr {$x / $count}] [expr {$y / $count}]] }
     }
 }
+
+# FILL AROUND THE NEW CELLS
+# Fill within a window of each new cell's place is taken out, so that the
+# legalizer finds sites there with every start cell locked. The window is
+# wide enough for the repair buffers that follow.
+set window_x [expr {[$db getDbuPerMicron] * $::env(ECO_FILL_WINDOW)}]
+set window_y [expr {$window_x / 2}]
+set fill {}
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend fill $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc clear_fill {x y} {
+    set cleared 0
+    set kept {}
+    foreach {inst box} $::fill {
+        lassign $box x_min y_min x_max y_max
+        if {$x_max > $x - $::window_x && $x_min < $x + $::window_x && $y_max > $y - $::window_y && $y_min < $y + $::window_y} {
+            dict unset ::placed $inst
+            dict unset ::start_places $inst
+            odb::dbInst_destroy $inst
+            incr cleared
+        } else {
+            lappend kept $inst $box
+        }
+    }
+    set ::fill $kept
+    return $cleared
+}
+set fill_removed 0
 dict for {inst place} $position {
     lassign $place x y
+    incr fill_removed [clear_fill $x $y]
     $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
     $inst setPlacementStatus PLACED
 }
 lock_start_cells
-if {$::env(ECO_DENSITY) > 0} {
-    global_placement -incremental -density $::env(ECO_DENSITY) -skip_io
-}
 detailed_placement
 unlock_start_cells
-check_placement -verbose
 set moved 0
 dict for {inst place} $position {
     lassign [$inst getLocation] x y
     set moved [expr {max($moved, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}]
 }
-puts "ECO PLACEMENT: [dict size $position] new cells, largest move from the mean place [format %.1f [expr {$moved / 1000.0}]] um"
+puts "ECO PLACEMENT: [dict size $position] new cells, $fill_removed fill cells taken out,\
+    largest move from the mean place [format %.1f [expr {$moved / 1000.0}]] um"
 
 # REPAIR OF THE NEW LOGIC
-# Only new cells may change, and new buffers join them. The start cells keep
-# their sizes and places.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
-touch_only_added_cells
+touch_only_added
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 report_worst_slack -max -digits 1
 lock_start_cells
 detailed_placement
 unlock_start_cells
-unset_dont_touch [get_cells *]
+touch_all
 set renamed [name_repair_cells]
 puts "ECO REPAIR: $renamed cells added by repair"
 
 # ROUTING OF THE TOUCHED NETS
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+source $::env(GLOBAL_ROUTE_LAYERS_TCL)
+global_route -start_incremental
 foreach inst [$block getInsts] {
     if {[dict exists $placed $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+}
+# Wires of other nets that pass over a new cell on M1, or over its pins on
+# M2, would shut those pins in, so these nets are routed again as well.
+set grid [expr {5 * [$db getDbuPerMicron]}]
+set margin [expr {[$db getDbuPerMicron] / 20}]
+set new_boxes [dict create]
+proc add_box {layer box} {
+    lassign $box x_min y_min x_max y_max
+    for {set column [expr {$x_min / $::grid}]} {$column <= $x_max / $::grid} {incr column} {
+        for {set row [expr {$y_min / $::grid}]} {$row <= $y_max / $::grid} {incr row} {
+            dict lappend ::new_boxes "$layer $column $row" $box
         }
     }
 }
+proc grown {box} {
+    list [expr {[$box xMin] - $::margin}] [expr {[$box yMin] - $::margin}] \
+        [expr {[$box xMax] + $::margin}] [expr {[$box yMax] + $::margin}]
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed $inst]} continue
+    add_box M1 [grown [$inst getBBox]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        add_box M2 [grown [$iterm getBBox]]
+    }
+}
+proc over_new_cell {net} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $::shape]} {
+        if {[$::shape isVia]} {
+            set layers [list [[[$::shape getTechVia] getBottomLayer] getName] [[[$::shape getTechVia] getTopLayer] getName]]
+        } else {
+            set layers [list [[$::shape getTechLayer] getName]]
+        }
+        set x_min [$::shape xMin]
+        set y_min [$::shape yMin]
+        set x_max [$::shape xMax]
+        set y_max [$::shape yMax]
+        foreach layer $layers {
+            if {$layer ni {M1 M2}} continue
+            for {set column [expr {$x_min / $::grid}]} {$column <= $x_max / $::grid} {incr column} {
+                for {set row [expr {$y_min / $::grid}]} {$row <= $y_max / $::grid} {incr row} {
+                    if {![dict exists $::new_boxes "$layer $column $row"]} continue
+                    foreach box [dict get $::new_boxes "$layer $column $row"] {
+                        lassign $box box_x_min box_y_min box_x_max box_y_max
+                        if {$x_max > $box_x_min && $x_min < $box_x_max && $y_max > $box_y_min && $y_min < $box_y_max} { return 1 }
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+set shape [odb::dbShape]
+set in_the_way 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    if {[over_new_cell $net]} {
+        dict set touched [$net getName] 1
+        incr in_the_way
+    }
+}
+puts "ECO NETS IN THE WAY: $in_the_way nets pass over new cells on M1 or over their pins on M2"
+
+set routed_again 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr routed_again
+}
 global_connect
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
-
-# REPAIR ON THE GLOBAL ROUTES
-# The placement estimate misses the long wires of the spread cones, so setup
-# is repaired once more on the routes, again on new cells only.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-touch_only_added_cells
-# Repair on routes legalizes its buffers at once, so the start cells are
-# locked before it: unlocked, 22 of them moved by a site or two.
-lock_start_cells
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-detailed_placement
-global_route -end_incremental
-unlock_start_cells
-unset_dont_touch [get_cells *]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-set renamed_route [name_repair_cells]
-puts "ECO ROUTE REPAIR: $renamed_route cells added by repair"
-incr renamed $renamed_route
 
-detailed_route -output_drc $output/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# HELD WIRES
+# The router also reroutes the neighbours of the nets that it routes. Every
+# other routed net is therefore made special while the touched nets are
+# routed, with its wire's shapes copied as special wiring, which the router
+# keeps, and set back afterwards with its own wire unchanged.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set box [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $net setSpecial
+    lappend held $net $swire
+}
+puts "ECO HELD WIRES: [expr {[llength $held] / 2}] nets"
+
+# The router's own count also takes the held shapes as special wiring and
+# so reads hundreds of thousands of markers there. The layout is checked
+# again once the held nets have their own wires back.
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+foreach {net swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+}
+drt::check_drc -output_file $output/route_drc.rpt
+set file [open $output/route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "ECO ROUTE: $markers markers on the routed top with the held wires back"
+if {$markers} { error "the ECO's routing leaves $markers markers" }
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -348,8 +347,13 @@ if {[moved_start_cells]} { error "start cells moved" }
 
 # OUTPUTS
 write_db $output/eco.odb
-set file [open $output/removed.txt w]
-puts $file [join [lsort $removed] \n]
+set file [open $output/added.txt w]
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]] || [lsearch -exact $added $inst] >= 0} { puts $file [$inst getName] }
+}
 close $file
-set end_cells [llength [$block getInsts]]
-puts "ECO DONE: [llength $added] cells added for the patch, $renamed by repair, [llength $removed] removed, [dict size $touched] nets touched, instances $start_cells to $end_cells"
+set file [open $output/routed.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+puts "ECO DONE: [llength $added] cells added for the patch, $renamed by repair, $routed_again nets routed again,\
+    start cells $start_cells"
