@@ -1,3 +1,13 @@
+# RUN NAMES
+# Every picture names its run in its south-west corner. RUN_scu_bank and
+# RUN_scu give the names from the runs table in runs/, and the level's name
+# stands in without them.
+RUN_scu_bank ?= scu_bank
+RUN_scu ?= scu
+
+# $(call label,RUN,POINT SIZE)
+label = -gravity SouthWest -font DejaVu-Sans -fill white -undercolor black -pointsize $(2) -annotate +$(2)+$(2) " $(1) "
+
 # PICTURES OF THE PLACED LEVELS
 # Drawn by OpenROAD over its placement density heat map, in 32 colours,
 # which keeps each file small enough to commit
@@ -28,3 +38,40 @@ $(FLOW_BUILD)/scu/place/scu_placed.png: $(FLOW_BUILD)/scu/place/placed.odb flow/
 # shrink to dots. An empty report gives the picture without markers.
 $(FLOW_BUILD)/scu/route/scu_congestion.png: $(FLOW_BUILD)/scu/route/route.odb flow/common/picture_placed.tcl
 	$(call draw_placed,scu,$(abspath $(FLOW_BUILD)/scu_bank/views/scu_bank.lef),$(@D)/picture.log,PICTURE_WIDTH=480 PICTURE_MARKERS=$(@D)/congestion.rpt)
+
+# PICTURES OF THE ROUTED LEVELS
+# Drawn from the final DEFs with KLayout's database at about 1,500 pixels on
+# the long side, with every routing layer and the pins of the ports and the
+# macros, in 32 colours without dithering, which keeps each under 350 kB.
+# Like the checks, these read the build and never start the flow. The label
+# is written again on every call, so a new run name never meets an old
+# picture.
+PICTURE_LEFS_scu_bank :=
+PICTURE_LEFS_scu = $(FLOW_BUILD)/scu_bank/views/scu_bank.lef
+ROUTED_PICTURES := $(FLOW_BUILD)/scu_bank/final/scu_bank_routed.png $(FLOW_BUILD)/scu/final/scu_routed.png \
+    $(FLOW_BUILD)/scu/final/scu_routed_small.png
+
+.PHONY: pictures-routed
+pictures-routed: $(ROUTED_PICTURES)
+
+# $(call draw_routed,LEVEL,DEF,OPTIONS)
+draw_routed = python3 scripts/layout_picture.py $(2) --technology $(FLOW_BUILD)/$(1)/technology/technology.mk \
+    $(addprefix --lef ,$(PICTURE_LEFS_$(1))) $(3) --output $@ > $(basename $@).log 2>&1 \
+    || { rm -f $@; tail -20 $(basename $@).log; exit 1; }; \
+    grep '^PICTURE' $(basename $@).log
+
+$(FLOW_BUILD)/scu_bank/final/scu_bank_drawn.png: $(FLOW_BUILD)/scu_bank/final/scu_bank.def scripts/layout_picture.py
+	$(call draw_routed,scu_bank,$<)
+
+$(FLOW_BUILD)/scu/final/scu_drawn.png: $(FLOW_BUILD)/scu/final/scu.def scripts/layout_picture.py
+	$(call draw_routed,scu,$<)
+
+$(FLOW_BUILD)/scu_bank/final/scu_bank_routed.png: $(FLOW_BUILD)/scu_bank/final/scu_bank_drawn.png FORCE
+	convert $< $(call label,$(RUN_scu_bank),32) +dither -colors 32 -strip PNG8:$@
+
+$(FLOW_BUILD)/scu/final/scu_routed.png: $(FLOW_BUILD)/scu/final/scu_drawn.png FORCE
+	convert $< $(call label,$(RUN_scu),32) +dither -colors 32 -strip PNG8:$@
+
+# The README's picture
+$(FLOW_BUILD)/scu/final/scu_routed_small.png: $(FLOW_BUILD)/scu/final/scu_drawn.png FORCE
+	convert $< -resize 480x $(call label,$(RUN_scu),14) +dither -colors 32 -strip PNG8:$@
