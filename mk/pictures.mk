@@ -1,9 +1,10 @@
 # RUN NAMES
-# Every picture names its run in its south-west corner. RUN_scu_bank and
-# RUN_scu give the names from the runs table in runs/, and the level's name
-# stands in without them.
+# Every picture names its run in its south-west corner. RUN_scu_bank,
+# RUN_scu and RUN_scu_eco give the names from the runs table in runs/, and
+# the level's name stands in without them.
 RUN_scu_bank ?= scu_bank
 RUN_scu ?= scu
+RUN_scu_eco ?= scu_eco
 
 # $(call label,RUN,POINT SIZE)
 label = -gravity SouthWest -font DejaVu-Sans -fill white -undercolor black -pointsize $(2) -annotate +$(2)+$(2) " $(1) "
@@ -49,7 +50,7 @@ $(FLOW_BUILD)/scu/route/scu_congestion.png: $(FLOW_BUILD)/scu/route/route.odb fl
 PICTURE_LEFS_scu_bank :=
 PICTURE_LEFS_scu = $(FLOW_BUILD)/scu_bank/views/scu_bank.lef
 ROUTED_PICTURES := $(FLOW_BUILD)/scu_bank/final/scu_bank_routed.png $(FLOW_BUILD)/scu/final/scu_routed.png \
-    $(FLOW_BUILD)/scu/final/scu_routed_small.png
+    $(FLOW_BUILD)/scu/final/scu_routed_small.png $(ECO_FINAL)/scu_eco_cells.png
 
 .PHONY: pictures-routed
 pictures-routed: $(ROUTED_PICTURES)
@@ -75,3 +76,18 @@ $(FLOW_BUILD)/scu/final/scu_routed.png: $(FLOW_BUILD)/scu/final/scu_drawn.png FO
 # The README's picture
 $(FLOW_BUILD)/scu/final/scu_routed_small.png: $(FLOW_BUILD)/scu/final/scu_drawn.png FORCE
 	convert $< -resize 480x $(call label,$(RUN_scu),14) +dither -colors 32 -strip PNG8:$@
+
+# CELLS OF THE ECO
+# The ECO revision in grey under the cells that the ECO added. The list has
+# one instance name a line. It is taken from the revision's DEF against the
+# release top's DEF, less fill, decap and tap cells, which the flow's last
+# steps place again after every change.
+$(ECO_FINAL)/added_cells.txt: $(FLOW_BUILD)/scu/final/scu.def $(ECO_FINAL)/scu.def scripts/added_cells.py
+	python3 scripts/added_cells.py --base $< --revised $(ECO_FINAL)/scu.def --output $@
+
+$(ECO_FINAL)/scu_eco_drawn.png: $(ECO_FINAL)/scu.def $(ECO_FINAL)/added_cells.txt scripts/layout_picture.py
+	$(call draw_routed,scu,$<,--cells $(ECO_FINAL)/added_cells.txt)
+
+$(ECO_FINAL)/scu_eco_cells.png: $(ECO_FINAL)/scu_eco_drawn.png FORCE
+	convert $< $(call label,$(RUN_scu_eco): $$(wc -l < $(ECO_FINAL)/added_cells.txt) added cells,32) \
+	    +dither -colors 32 -strip PNG8:$@
