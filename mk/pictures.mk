@@ -11,7 +11,8 @@ label = -gravity SouthWest -font DejaVu-Sans -fill white -undercolor black -poin
 
 # PICTURES OF THE PLACED LEVELS
 # Drawn by OpenROAD over its placement density heat map, in 32 colours,
-# which keeps each file small enough to commit
+# which keeps each file small enough to commit. These take their run's name
+# when they are drawn.
 FLOW_BUILD ?= $(BUILD)
 
 .PHONY: pictures
@@ -23,7 +24,7 @@ draw_placed = PICTURE_LEFS="$$(sed -n 's/^TECH_\(LEF\|CELL_LEFS\|SRAM_LEF\) := /
     PICTURE_DEF=$(FLOW_BUILD)/$(1)/place/placed.def PICTURE_PNG=$@ $(4) QT_QPA_PLATFORM=offscreen \
     openroad -exit -no_init -no_splash flow/common/picture_placed.tcl > $(3) 2>&1 \
     || { rm -f $@; tail -20 $(3); exit 1; }; \
-    convert $@ -resize 480x -colors 32 -strip PNG8:$@
+    convert $@ -resize 480x $(call label,$(RUN_$(1)),14) -colors 32 -strip PNG8:$@
 
 # Drawn three times larger than kept, because at the top's scale the viewer
 # leaves out cells smaller than a pixel
