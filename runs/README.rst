@@ -615,13 +615,8 @@ bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 :doc:`top_global_route`, :doc:`release_run`, :doc:`release_1_1`,
 :doc:`hold_repair`, :doc:`release_1_2` and :doc:`release_1_3` for the later
 runs, :doc:`eco_trial` for the first runs of the single-lane ECO, and
-:doc:`single_lane_eco` for its release run. ``scu_bank_routed.png`` and ``scu_routed.png`` are the routed bank-19
-and top-34, ``scu_bank_placed_19.png`` and ``scu_placed_34.png`` show their
-placed cells over the placement density, and ``scu_congestion_34.png`` is
-top-34's placement under its global-route congestion report, which holds no
-marker. All five were drawn from the build of the release run of release
-1.3. Top-6 is route-7 of
-:doc:`top_routing`.
+:doc:`single_lane_eco` for its release run. Top-6 is route-7 of
+:doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
 build folder, each stage redone when its inputs changed. Bank-7 took the
@@ -717,3 +712,83 @@ bank had 20,142 cells, SRAMs included. The top had 34,817 cells, of which
 SRAMs, against the planned 19,000. With the bank's registered reset the bank synthesizes to
 20,163 cells, and with the raw-lane intake and the pairwise compares in the
 grouper the top to 33,361 (13 of them the banks and SRAMs).
+
+Pictures
+--------
+
+The pictures in runs/ were drawn from the build of the release run of
+release 1.4 (:doc:`single_lane_eco`), whose bank, top and ECO revision have
+the DEFs of bank-19, top-34 and eco-4 (MD5 25ec1408..., 001c3fc1... and
+2da52117...). Each names its run in its south-west corner. The routed ones
+come from ``make pictures-routed RUN_scu_bank=bank-19 RUN_scu=top-34
+RUN_scu_eco=eco-4`` and the placed ones from ``make pictures`` with the
+same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - run
+     - content
+     - pixels
+     - size (kB)
+   * - scu_bank_routed_19.png
+     - bank-19
+     - the routed bank
+     - 1002 x 1502
+     - 322
+   * - scu_routed_34.png
+     - top-34
+     - the routed top, with the banks as their abstracts
+     - 1444 x 1499
+     - 255
+   * - scu_routed_34_small.png
+     - top-34
+     - the routed top, in the README
+     - 480 x 498
+     - 38
+   * - scu_eco_cells_4.png
+     - eco-4
+     - the ECO revision in grey under its 7,312 added cells
+     - 1444 x 1499
+     - 121
+   * - scu_bank_placed_19.png
+     - bank-19
+     - placed cells over the placement density
+     - 480 x 688
+     - 74
+   * - scu_placed_34.png
+     - top-34
+     - placed cells over the placement density
+     - 480 x 497
+     - 32
+   * - scu_congestion_34.png
+     - top-34
+     - the placement under the global-route congestion report, which holds
+       no marker
+     - 480 x 496
+     - 20
+
+The routed pictures are drawn from the final DEF and the LEFs. M2 is blue,
+M3 green, M4 red, M5 amber, M6 violet and M7 cyan, and the power grid is
+grey. The signal pins of the SRAMs and banks are white and the level's own
+ports yellow. A layer's opacity in a pixel follows the square root of the
+share that it covers, so a lone wire in a channel shows while dense areas
+fill. At the top a pixel is 0.2 um and in the bank 0.1 um, so single wires
+of M2 and M3 merge. The bank's own routing is in the bank's picture only,
+since the top draws each bank from its abstract.
+
+.. figure:: scu_routed_34.png
+   :width: 100%
+
+   Top-34, routed. The channel between the north and south banks carries
+   routes from the spine to the die's west and east edges. The banks' pin
+   rows face the spine, and the drain's nine SRAMs sit at its north end.
+
+.. figure:: scu_bank_routed_19.png
+   :width: 70%
+
+   Bank-19, routed. The bank's eight SRAMs form a column of four on the west
+   edge and two back-to-back pairs at the north and south, with their pin
+   rows in white. The bank's ports on the east edge face the spine.
+

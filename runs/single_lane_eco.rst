@@ -53,6 +53,19 @@ nets routed again     17,935  recorded
 The router reroutes neighbouring wires as well, so it rerouted more nets
 than the 7,667 that the stage touched.
 
+.. figure:: scu_eco_cells_4.png
+   :width: 100%
+
+   Eco-4, the ECO revision of release 1.4, in grey with its 7,312 added
+   cells in magenta (``make pictures-routed``).
+
+Most added cells lie in one block in the west half of the spine at about
+mid-height. 85 lie outside the spine, most of them in the channel between
+the north and south banks, and among them is the new register, beside the
+register file's enable flop in the channel's east part. The list of added
+cells is taken from the revision's DEF against top-34's and holds the 7,312
+that the frozen check counted.
+
 In the release run the ECO took 6.4 minutes: 9 seconds of synthesis of the
 patched RTL, 4.5 minutes of the stage and 1.8 of the final steps. The top
 took 3.8 minutes from its sources in the same run: 8 seconds of synthesis
