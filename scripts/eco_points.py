@@ -315,13 +315,19 @@ class Patch:
                 value = self.old.net(net)
                 for lane in range(1, LANES):
                     care = remaining[lane]
-                    for kind, reference, clears in (("group", group[lane], True), ("next", following[lane], False)):
-                        if reference & care in (0, care):
-                            continue
-                        if value & care == reference & care:
-                            classes[net] = (lane, kind, clears)
-                        elif ~value & care == reference & care:
-                            classes[net] = (lane, kind, not clears)
+                    if group[lane] & care in (0, care):
+                        continue
+                    signals = (("group bit", group[lane], True), ("inverted group bit", ~group[lane] & mask, False),
+                               ("remaining-next bit", following[lane], False),
+                               ("inverted remaining-next bit", ~following[lane] & mask, True))
+                    # Named by the signal that it equals everywhere, or else
+                    # by the one that it equals where the lane remains
+                    exact = [(kind, clears) for kind, reference, clears in signals if value == reference]
+                    cared = [(kind, clears) for kind, reference, clears in signals if value & care == reference & care]
+                    if exact:
+                        classes[net] = (lane, exact[0][0], exact[0][1])
+                    elif cared:
+                        classes[net] = (lane, f"{cared[0][0]} where the lane remains", cared[0][1])
         roots = []
         for net, (lane, kind, clears) in sorted(classes.items()):
             name = self.old.driver[net][0]
@@ -349,6 +355,15 @@ class Patch:
                 source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": self.off[lane]})
             self.points.append((net, source, lane, kind, clears))
 
+    # A buffered copy of a value is taken before its weaker logic driver,
+    # because a released net at the edge of its slew limit went over it with
+    # one more load
+    def reusable(self, value, blocked):
+        nets = [net for net in self.by_value.get(value, []) if net not in blocked]
+        if not nets:
+            return None
+        return min(nets, key=lambda net: (not self.routed[self.old.driver[net][0]][0].startswith("BUF"), net))
+
     # CELLS OF THE PATCHED NETLIST ABOVE NETS THAT THE ROUTED TOP HAS
     # A routed net behind a patch point changes value, so none is reused.
     def build(self, net, blocked, names):
@@ -357,10 +372,10 @@ class Patch:
         if net in self.new.driver and self.new.driver[net][0] == self.new_register:
             return f"register:{self.new_register}"
         value = self.new.net(net)
-        reused = next((other for other in self.by_value.get(value, []) if other not in blocked), None)
+        reused = self.reusable(value, blocked)
         if reused is not None:
             return f"net:{reused}"
-        inverse = next((other for other in self.by_value.get(value ^ self.mask, []) if other not in blocked), None)
+        inverse = self.reusable(value ^ self.mask, blocked)
         if inverse is not None:
             names[net] = self.add_cell("INVx1_ASAP7_75t_R", {"A": f"net:{inverse}"})
             return names[net]
