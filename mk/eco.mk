@@ -184,3 +184,30 @@ check-cases-eco: $(CHECK_SIM_CELLS)
 	else \
 	    echo "FAIL eco_scan_register_bypassed: no failure matching '$$expected', see $$work/check.log"; exit 1; \
 	fi
+
+# BAD INPUT OF THE ECO'S PROOF
+# The edits with one patch point left out must fail the proof of the edited
+# netlist against the patched RTL
+ECO_PROOF_CASE := tests/cases/eco_point_dropped.sed
+CHECK_CASES += check-cases-eco-proof
+
+.PHONY: check-cases-eco-proof
+check-cases-eco-proof: $(ECO_STAGE)/edits.tcl $(ECO_SRC)/stamp
+	@work=$(abspath $(BUILD))/checks/cases/eco_point_dropped; rm -rf $$work; mkdir -p $$work; \
+	expected=$$(head -1 $(ECO_PROOF_CASE) | sed -n 's/^# expect: //p'); \
+	sed -f $(ECO_PROOF_CASE) $(ECO_STAGE)/edits.tcl > $$work/edits.tcl; \
+	if cmp -s $(ECO_STAGE)/edits.tcl $$work/edits.tcl; then \
+	    echo "FAIL eco_point_dropped: the case does not change $(ECO_STAGE)/edits.tcl"; exit 1; \
+	fi; \
+	ECO_OUTPUT=$$work ECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) ECO_EDITS=$$work/edits.tcl ECO_LIBS="$(ECO_LIBS)" \
+	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
+	    $(PNR) $(PNR_OPTIONS) flow/eco/edit.tcl > $$work/edit.log 2>&1 || { echo "FAIL eco_point_dropped: the edits did not apply"; exit 1; }; \
+	$(EQUIV_PROVE) top=scu files=$(ECO_SRC)/rtl/files.f netlist=$$work/edited.v \
+	    technology=$(FLOW_BUILD)/scu/technology/technology.mk work=$$work/proof \
+	    clocks=clk_core,cfg_clk blackboxes=scu_bank $(EQUIV_SCAN_OPTIONS) budget=$(EQUIV_BUDGET_S) > $$work/check.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL eco_point_dropped: the proof passed"; exit 1; fi; \
+	if tail -1 $$work/check.log | grep -qF -- "$$expected"; then \
+	    echo "pass eco_point_dropped: $$(grep -m1 'equivalence of' $$work/check.log)"; \
+	else \
+	    echo "FAIL eco_point_dropped: no failure matching '$$expected', see $$work/check.log"; exit 1; \
+	fi
