@@ -7,10 +7,13 @@ FLOW_BUILD ?= $(BUILD)
 VIEW_CHECK_BUILD ?= $(BUILD)/checks_views
 VIEW_CHECK_TOOL = $(PNR) $(PNR_OPTIONS)
 VIEW_SDC ?= constraints/scu_func.sdc
+VIEW_NETLIST_scu ?= $(FLOW_BUILD)/scu/final/scu.v
 VIEW_SPEF_scu ?= $(FLOW_BUILD)/scu/final/scu.spef
 VIEW_SPEF_scu_bank ?= $(FLOW_BUILD)/scu_bank/final/scu_bank.spef
 VIEWS_scu ?= $(FLOW_BUILD)/scu/views
 VIEWS_scu_bank ?= $(FLOW_BUILD)/scu_bank/views
+VIEW_DB_scu ?= $(FLOW_BUILD)/scu/final/scu.odb
+VIEW_TARGET_scu ?= views-scu
 VIEW_CORNERS := SS:slow:max FF:fast:min
 
 # A view may read at most 5 ps optimistic at any pin, setup or hold. Hold
@@ -35,7 +38,7 @@ define view_session
 CHECK_CORNER=$(1) CHECK_SIDE=$(4) CHECK_VIEW=$(5) CHECK_LIMIT=$(VIEW_BOUNDARY_LIMIT) CHECK_UNJUDGED="$(VIEW_UNJUDGED)" \
 CHECK_OUTPUT=$(or $(8),$(VIEW_CHECK_BUILD)) CHECK_SDC=$(VIEW_SDC) \
 CHECK_VIEW_LIB=$(6)/$(5)_$(2).lib CHECK_VIEW_LEF=$(6)/$(5).lef \
-CHECK_TOP_NETLIST=$(FLOW_BUILD)/scu/final/scu.v CHECK_TOP_SPEF=$(VIEW_SPEF_scu) \
+CHECK_TOP_NETLIST=$(VIEW_NETLIST_scu) CHECK_TOP_SPEF=$(VIEW_SPEF_scu) \
 CHECK_BANK_NETLIST=$(FLOW_BUILD)/scu_bank/final/scu_bank.v CHECK_BANK_SPEF=$(VIEW_SPEF_scu_bank) \
 CHECK_TECH_LEF="$(call view_tech,scu,TECH_LEF)" CHECK_LEFS="$(call view_tech,scu,TECH_CELL_LEFS) $(call view_tech,scu,TECH_SRAM_LEF)" \
 CHECK_LIBS="$(call view_tech,scu,TECH_LIBS_$(3)) $(call view_tech,scu,TECH_SRAM_LIB)" \
@@ -46,7 +49,7 @@ endef
 # older than it, as the hand-off does.
 check-view-boundary:
 	@mkdir -p $(VIEW_CHECK_BUILD)
-	@[ $(VIEWS_scu)/scu_fast.lib -nt $(FLOW_BUILD)/scu/final/scu.odb ] || $(MAKE) --no-print-directory views-scu
+	@[ $(VIEWS_scu)/scu_fast.lib -nt $(VIEW_DB_scu) ] || $(MAKE) --no-print-directory $(VIEW_TARGET_scu)
 	@failed=0; summary=""; \
 	for triple in $(VIEW_CORNERS); do \
 	    corner=$${triple%%:*}; rest=$${triple#*:}; role=$${rest%%:*}; side=$${rest##*:}; \
