@@ -53,11 +53,14 @@ check-floorplan-scu:
 	[ $$status -eq 0 ] && [ "$$verdict" = "FLOORPLAN PASS" ]
 
 # SLVT SHARE
+SLVT_DEF_scu ?= $(FLOW_BUILD)/scu/final/scu.def
+SLVT_LOG_scu ?= $(CHECK_LAYOUT_BUILD)/slvt_scu.log
+
 check-slvt-scu_bank:
 	$(call layout_check,check_slvt.tcl,scu_bank,$(FLOW_BUILD)/scu_bank/final/scu_bank.def,$(CHECK_LAYOUT_BUILD)/slvt_scu_bank.log)
 
 check-slvt-scu:
-	$(call layout_check,check_slvt.tcl,scu,$(FLOW_BUILD)/scu/final/scu.def,$(CHECK_LAYOUT_BUILD)/slvt_scu.log)
+	$(call layout_check,check_slvt.tcl,scu,$(SLVT_DEF_scu),$(SLVT_LOG_scu))
 
 # ROUTED BANK UTILIZATION
 check-utilization-scu_bank:
@@ -68,8 +71,11 @@ check-channels-scu:
 	$(call layout_check,check_channels.tcl,scu,$(FLOW_BUILD)/scu/final/scu.def,$(CHECK_LAYOUT_BUILD)/channels_scu.log)
 
 # READ-RETURN PASS-THROUGH
+PASSTHROUGH_DEF_scu ?= $(FLOW_BUILD)/scu/final/scu.def
+PASSTHROUGH_LOG_scu ?= $(CHECK_LAYOUT_BUILD)/passthrough_scu.log
+
 check-passthrough-scu:
-	$(call layout_check,check_passthrough.tcl,scu,$(FLOW_BUILD)/scu/final/scu.def,$(CHECK_LAYOUT_BUILD)/passthrough_scu.log)
+	$(call layout_check,check_passthrough.tcl,scu,$(PASSTHROUGH_DEF_scu),$(PASSTHROUGH_LOG_scu))
 
 # STAGE MARGINS
 check-stage-margins:
