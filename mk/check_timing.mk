@@ -44,11 +44,13 @@ endef
 # hand-off read, against the sign-off's extraction of the same layout, at the
 # slow corner in functional mode. The sign-off must have run at the level.
 SIGNOFF_SPEF = $(BUILD)/signoff/$(1)/parasitics/SS.spef
+EXTRACTION_REFERENCE_scu ?= $(call SIGNOFF_SPEF,scu)
+EXTRACTION_LOG_scu ?= $(CHECK_TIMING_BUILD)/extraction_scu.log
 
 # $(call extraction_check,LEVEL,SPEF,REFERENCE,LOG)
 define extraction_check
 	@mkdir -p $(dir $(4))
-	@CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb CHECK_SPEF=$(2) CHECK_REFERENCE_SPEF=$(3) \
+	@CHECK_LEVEL=$(1) CHECK_DB=$(FINAL_$(1))/$(1).odb CHECK_SPEF=$(2) CHECK_REFERENCE_SPEF=$(3) \
 	LEVEL_SDC=constraints/$(1)_func.sdc CHECK_LIBS="$(call timing_libs_$(1),SLOW,slow)" \
 	$(CHECK_TIMING_TOOL) scripts/compare_extraction.tcl > $(4) 2>&1; status=$$?; \
 	grep -E '^(flow|sign-off|wire|per-net)' $(4); \
@@ -59,7 +61,7 @@ check-extraction-scu_bank:
 	$(call extraction_check,scu_bank,$(FLOW_BUILD)/scu_bank/final/scu_bank.spef,$(call SIGNOFF_SPEF,scu_bank),$(CHECK_TIMING_BUILD)/extraction_scu_bank.log)
 
 check-extraction-scu:
-	$(call extraction_check,scu,$(FLOW_BUILD)/scu/final/scu.spef,$(call SIGNOFF_SPEF,scu),$(CHECK_TIMING_BUILD)/extraction_scu.log)
+	$(call extraction_check,scu,$(FINAL_scu)/scu.spef,$(EXTRACTION_REFERENCE_scu),$(EXTRACTION_LOG_scu))
 
 # RC CORRELATION
 # The route stage's estimate, which its repairs acted on, against the
