@@ -151,14 +151,24 @@ signoff-eco: check-eco-frozen $(ECO_FINAL)/scu.odb
 	signoff run signoff/scu_eco.toml $(RECORD) --out $(BUILD)/signoff/scu_eco
 
 # The project's checks of the top, on the ECO revision: scan shift through
-# every chain, the four-state run, flat timing with the four banks in both
-# modes, the port clocks and the floorplan and scan check
+# every chain, the four-state run, the extraction against the sign-off's,
+# flat timing with the four banks in both modes, the port clocks, the SLVT
+# share, the read-return stages, the floorplan and scan check, and the
+# top's views against flat timing. The stage margins and the RC correlation
+# are left out, because the ECO has no placement or tree stage of its own.
 ECO_CHECK_SETTINGS = GATE_TOP=$(ECO_FINAL)/scu.v FINAL_scu=$(ECO_FINAL) SCAN_ADDED='$(ECO_NEW_REGISTERS)' \
     SCAN_WORK_scu=$(BUILD)/checks/sim/scan_scu_eco XPROP_WORK_scu=$(BUILD)/checks/sim/xprop_scu_eco \
+    EXTRACTION_REFERENCE_scu=$(BUILD)/signoff/scu_eco/parasitics/SS.spef \
+    EXTRACTION_LOG_scu=$(BUILD)/checks_timing/extraction_scu_eco.log \
     FLAT_LOG=$(BUILD)/checks_timing/flat_eco FLAT_REFERENCE=$(BUILD)/signoff/scu_eco/report.json \
     PORT_LOG_scu=$(BUILD)/checks_timing/port_clock_scu_eco \
-    FLOORPLAN_DEF_scu=$(ECO_FINAL)/scu.def FLOORPLAN_LOG_scu=$(BUILD)/checks_layout/floorplan_scu_eco.log
-ECO_CHECKS := check-scan-scu check-xprop-scu check-flat-timing check-port-clock-scu check-floorplan-scu
+    SLVT_DEF_scu=$(ECO_FINAL)/scu.def SLVT_LOG_scu=$(BUILD)/checks_layout/slvt_scu_eco.log \
+    PASSTHROUGH_DEF_scu=$(ECO_FINAL)/scu.def PASSTHROUGH_LOG_scu=$(BUILD)/checks_layout/passthrough_scu_eco.log \
+    FLOORPLAN_DEF_scu=$(ECO_FINAL)/scu.def FLOORPLAN_LOG_scu=$(BUILD)/checks_layout/floorplan_scu_eco.log \
+    VIEW_NETLIST_scu=$(ECO_FINAL)/scu.v VIEW_SPEF_scu=$(ECO_FINAL)/scu.spef VIEW_DB_scu=$(ECO_FINAL)/scu.odb \
+    VIEWS_scu=$(ECO_VIEWS_DIR) VIEW_TARGET_scu=views-scu_eco VIEW_CHECK_BUILD=$(BUILD)/checks_views/eco
+ECO_CHECKS := check-scan-scu check-xprop-scu check-extraction-scu check-flat-timing check-port-clock-scu \
+    check-slvt-scu check-passthrough-scu check-floorplan-scu check-view-boundary
 
 checks-eco:
 	$(call run_checks,$(ECO_CHECKS),$(ECO_CHECK_SETTINGS),-eco)
