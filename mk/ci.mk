@@ -56,16 +56,17 @@ equiv-scu_bank:
 	    clocks=clk_core parameters=$(BANK_PARAMETERS) budget=$(EQUIV_BUDGET_S) $(EQUIV_SCAN_OPTIONS)
 
 # EARLY SIGN-OFF
-# The bank on its placed layout, the top on its synthesized netlist, which
-# reads the placed bank's views
+# The bank on its placed layout, and the top on its early synthesis, which
+# reads the placed bank's early views as the sign-off here does
 early-scu_bank:
 	$(CI_FLOW) place-scu_bank
 	signoff run signoff/scu_bank.toml -D build=$(CI_FLOW_BUILD) --early $(CI_BANK)/place/placed.def \
 	    --out $(CI_BUILD)/signoff/scu_bank.early
 
 early-scu:
-	$(CI_FLOW) synth-scu
-	signoff run signoff/scu.toml -D build=$(CI_FLOW_BUILD) --early $(CI_TOP)/synth/netlist.v \
+	$(CI_FLOW) early-synth-scu
+	signoff run signoff/scu.toml -D build=$(CI_FLOW_BUILD) -D bank_views=$(CI_BANK)/early_views \
+	    --early $(CI_TOP)/early_synth/netlist.v \
 	    --out $(CI_BUILD)/signoff/scu.early
 
 # FLOORPLAN AND SCAN TARGETS

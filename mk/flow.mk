@@ -24,8 +24,8 @@ EXTRACTOR ?= openroad -exit -no_init -threads 1
 VIEW_SCRIPT := flow/common/views.tcl
 FLOW_COMMON := $(filter-out $(TREE_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(VIEW_SCRIPT),$(wildcard flow/common/*.tcl))
 
-.PHONY: synth-scu_bank place-scu_bank cts-scu_bank route-scu_bank final-scu_bank views-scu_bank picture-scu_bank
-.PHONY: synth-scu place-scu cts-scu route-scu final-scu picture-scu FORCE
+.PHONY: synth-scu_bank place-scu_bank cts-scu_bank route-scu_bank final-scu_bank views-scu_bank early-views-scu_bank picture-scu_bank
+.PHONY: synth-scu early-synth-scu place-scu cts-scu route-scu final-scu picture-scu FORCE
 .PRECIOUS: $(FLOW_BUILD)/%/technology/inputs.sha $(FLOW_BUILD)/%/technology/technology.mk
 FORCE:
 
@@ -52,17 +52,18 @@ $(FLOW_BUILD)/%/technology/technology.mk: $(FLOW_BUILD)/%/technology/inputs.sha
 # uncertainty plus the 70 ps that placement must leave
 SYNTH_SETUP_UNCERTAINTY := 98
 
-# $(1) level, $(2) parameters, $(3) extra Liberty files, $(4) black boxes
+# $(1) level, $(2) parameters, $(3) extra Liberty files, $(4) black boxes,
+# $(5) output folder in the level's
 define synth_rules
-$(FLOW_BUILD)/$(1)/synth/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/technology/technology.mk
+$(FLOW_BUILD)/$(1)/$(5)/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/technology/technology.mk
 	$$(call refresh_stamp,$$@,$$(RTL_FILES_$(1)) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(3),$(2) $(SYNTH_SETUP_UNCERTAINTY))
 
-$(FLOW_BUILD)/$(1)/synth/netlist.v: $(FLOW_BUILD)/$(1)/synth/inputs.sha $(FLOW_BUILD)/$(1)/technology/technology.mk $(3)
+$(FLOW_BUILD)/$(1)/$(5)/netlist.v: $(FLOW_BUILD)/$(1)/$(5)/inputs.sha $(FLOW_BUILD)/$(1)/technology/technology.mk $(3)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=$(1) files=$(RTL_FILE_LIST) \
 	    sdc=constraints/$(1)_func.sdc technology=$(FLOW_BUILD)/$(1)/technology/technology.tcl \
-	    output=$(FLOW_BUILD)/$(1)/synth parameters=$(2) setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) libs=$(subst $(eval) ,$(comma),$(strip $(3))) blackboxes=$(4) \
-	    > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep FLOW-040 $(FLOW_BUILD)/$(1)/synth/synth.log || true
+	    output=$(FLOW_BUILD)/$(1)/$(5) parameters=$(2) setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) libs=$(subst $(eval) ,$(comma),$(strip $(3))) blackboxes=$(4) \
+	    > $(FLOW_BUILD)/$(1)/$(5)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(5)/synth.log; exit 1; }
+	@grep FLOW-040 $(FLOW_BUILD)/$(1)/$(5)/synth.log || true
 endef
 comma := ,
 
@@ -192,25 +193,43 @@ BANK_ROUTED := $(wildcard $(FLOW_BUILD)/scu_bank/final/scu_bank.odb)
 BANK_VIEW_DB := $(if $(BANK_ROUTED),$(FLOW_BUILD)/scu_bank/final/scu_bank.odb,$(FLOW_BUILD)/scu_bank/place/placed.odb)
 BANK_VIEW_SPEF := $(if $(BANK_ROUTED),$(abspath $(FLOW_BUILD)/scu_bank/final/scu_bank.spef))
 
-$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank_typical.lib $(BANK_VIEWS_DIR)/scu_bank_fast.lib $(BANK_VIEWS_DIR)/scu_bank.lef &: $(BANK_VIEW_DB) $(VIEW_SCRIPT)
-	mkdir -p $(BANK_VIEWS_DIR)
-	grep -v '^set_driving_cell' constraints/scu_bank_func.sdc > $(BANK_VIEWS_DIR)/views.sdc
+# $(call bank_views,DATABASE,SPEF,FOLDER)
+define bank_views
+	mkdir -p $(3)
+	grep -v '^set_driving_cell' constraints/scu_bank_func.sdc > $(3)/views.sdc
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner VIEW_OUTPUT=$(abspath $(BANK_VIEWS_DIR)) VIEW_DB=$(abspath $(BANK_VIEW_DB)) \
-	    VIEW_SPEF=$(BANK_VIEW_SPEF) VIEW_SDC=$(abspath $(BANK_VIEWS_DIR)/views.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_CORNER=$$corner VIEW_OUTPUT=$(abspath $(3)) VIEW_DB=$(abspath $(1)) \
+	    VIEW_SPEF=$(2) VIEW_SDC=$(abspath $(3)/views.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    VIEW_LIBS="$$(sed -n "s/^TECH_LIBS_$${corner^^} := //p" $(BANK_TECH)) $$(sed -n 's/^TECH_SRAM_LIB := //p' $(BANK_TECH))" \
-	    $(PNR) $(PNR_OPTIONS) $(VIEW_SCRIPT) > $(BANK_VIEWS_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(BANK_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	    $(PNR) $(PNR_OPTIONS) $(VIEW_SCRIPT) > $(3)/$$corner.log 2>&1 \
+	    || { tail -20 $(3)/$$corner.log; exit 1; }; \
 	done
+endef
+
+$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank_typical.lib $(BANK_VIEWS_DIR)/scu_bank_fast.lib $(BANK_VIEWS_DIR)/scu_bank.lef &: $(BANK_VIEW_DB) $(VIEW_SCRIPT)
+	$(call bank_views,$(BANK_VIEW_DB),$(BANK_VIEW_SPEF),$(BANK_VIEWS_DIR))
 
 views-scu_bank: $(BANK_VIEWS_DIR)/scu_bank_slow.lib
 
+# EARLY BANK VIEWS
+# The same views of the placed bank, with estimated wires, for the top's
+# early sign-off in CI, which runs before the bank is routed. Only the early
+# synthesis of the top (early_synth) reads them, never its layout.
+BANK_EARLY_VIEWS_DIR := $(FLOW_BUILD)/scu_bank/early_views
+
+$(BANK_EARLY_VIEWS_DIR)/scu_bank_slow.lib $(BANK_EARLY_VIEWS_DIR)/scu_bank_typical.lib $(BANK_EARLY_VIEWS_DIR)/scu_bank_fast.lib $(BANK_EARLY_VIEWS_DIR)/scu_bank.lef &: $(FLOW_BUILD)/scu_bank/place/placed.odb $(VIEW_SCRIPT)
+	$(call bank_views,$(FLOW_BUILD)/scu_bank/place/placed.odb,,$(BANK_EARLY_VIEWS_DIR))
+
+early-views-scu_bank: $(BANK_EARLY_VIEWS_DIR)/scu_bank_slow.lib
+
 # LEVELS
-BANK_VIEW_LIBS = $(FLOW_BUILD)/scu_bank/views/scu_bank_slow.lib
-$(eval $(call synth_rules,scu_bank,$(BANK_PARAMETERS),))
+BANK_VIEW_LIBS = $(BANK_VIEWS_DIR)/scu_bank_slow.lib
+BANK_EARLY_LIBS = $(BANK_EARLY_VIEWS_DIR)/scu_bank_slow.lib
+$(eval $(call synth_rules,scu_bank,$(BANK_PARAMETERS),,,synth))
 $(eval $(call place_rules,scu_bank,))
 $(eval $(call layout_rules,scu_bank))
-$(eval $(call synth_rules,scu,,$(BANK_VIEW_LIBS),scu_bank))
+$(eval $(call synth_rules,scu,,$(BANK_VIEW_LIBS),scu_bank,synth))
+$(eval $(call synth_rules,scu,,$(BANK_EARLY_LIBS),scu_bank,early_synth))
 $(eval $(call place_rules,scu,$(BANK_VIEW_LIBS) $(FLOW_BUILD)/scu_bank/views/scu_bank.lef))
 $(eval $(call layout_rules,scu,$(BANK_VIEW_LIBS) $(FLOW_BUILD)/scu_bank/views/scu_bank_fast.lib $(FLOW_BUILD)/scu_bank/views/scu_bank.lef,$(FLOW_BUILD)/scu_bank/final/scu_bank.gds))
 
@@ -220,6 +239,7 @@ cts-scu_bank: $(FLOW_BUILD)/scu_bank/cts/cts.odb
 route-scu_bank: $(FLOW_BUILD)/scu_bank/route/route.odb
 final-scu_bank: $(FLOW_BUILD)/scu_bank/final/scu_bank.odb
 synth-scu: $(FLOW_BUILD)/scu/synth/netlist.v
+early-synth-scu: $(FLOW_BUILD)/scu/early_synth/netlist.v
 place-scu: $(FLOW_BUILD)/scu/place/placed.odb
 cts-scu: $(FLOW_BUILD)/scu/cts/cts.odb
 route-scu: $(FLOW_BUILD)/scu/route/route.odb

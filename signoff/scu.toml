@@ -3,6 +3,7 @@ design = "designs/scu.json"
 
 [vars]
 build = "build"
+bank_views = "$build/scu_bank/views"  # the early run takes the placed bank's
 
 [files]
 synth = "$build/scu/synth/netlist.v"
@@ -27,9 +28,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "scu_bank"
-lef = "$build/scu_bank/views/scu_bank.lef"
+lef = "$bank_views/scu_bank.lef"
 gds = "$build/scu_bank/final/scu_bank.gds"
-lib = { slow = "$build/scu_bank/views/scu_bank_slow.lib", typical = "$build/scu_bank/views/scu_bank_typical.lib", fast = "$build/scu_bank/views/scu_bank_fast.lib" }
+lib = { slow = "$bank_views/scu_bank_slow.lib", typical = "$bank_views/scu_bank_typical.lib", fast = "$bank_views/scu_bank_fast.lib" }
 
 # SCAN
 
