@@ -185,13 +185,12 @@ endef
 
 # BANK VIEWS
 # Abstract and timing views of the bank for the top, one session per corner.
-# They are taken from the routed bank with its extracted wires once that
-# exists, and from the placed bank before.
+# The top's synthesis and layout read only the views of the routed bank with
+# its extracted wires. They follow the bank's final database, so a top built
+# in an empty folder builds the bank to its final layout first.
 BANK_VIEWS_DIR := $(FLOW_BUILD)/scu_bank/views
 BANK_TECH := $(FLOW_BUILD)/scu_bank/technology/technology.mk
-BANK_ROUTED := $(wildcard $(FLOW_BUILD)/scu_bank/final/scu_bank.odb)
-BANK_VIEW_DB := $(if $(BANK_ROUTED),$(FLOW_BUILD)/scu_bank/final/scu_bank.odb,$(FLOW_BUILD)/scu_bank/place/placed.odb)
-BANK_VIEW_SPEF := $(if $(BANK_ROUTED),$(abspath $(FLOW_BUILD)/scu_bank/final/scu_bank.spef))
+BANK_FINAL := $(FLOW_BUILD)/scu_bank/final/scu_bank.odb
 
 # $(call bank_views,DATABASE,SPEF,FOLDER)
 define bank_views
@@ -206,8 +205,8 @@ define bank_views
 	done
 endef
 
-$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank_typical.lib $(BANK_VIEWS_DIR)/scu_bank_fast.lib $(BANK_VIEWS_DIR)/scu_bank.lef &: $(BANK_VIEW_DB) $(VIEW_SCRIPT)
-	$(call bank_views,$(BANK_VIEW_DB),$(BANK_VIEW_SPEF),$(BANK_VIEWS_DIR))
+$(BANK_VIEWS_DIR)/scu_bank_slow.lib $(BANK_VIEWS_DIR)/scu_bank_typical.lib $(BANK_VIEWS_DIR)/scu_bank_fast.lib $(BANK_VIEWS_DIR)/scu_bank.lef &: $(BANK_FINAL) $(VIEW_SCRIPT)
+	$(call bank_views,$(BANK_FINAL),$(abspath $(FLOW_BUILD)/scu_bank/final/scu_bank.spef),$(BANK_VIEWS_DIR))
 
 views-scu_bank: $(BANK_VIEWS_DIR)/scu_bank_slow.lib
 
