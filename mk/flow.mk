@@ -55,7 +55,7 @@ SYNTH_SETUP_UNCERTAINTY := 98
 # $(1) level, $(2) parameters, $(3) extra Liberty files, $(4) black boxes,
 # $(5) output folder in the level's
 define synth_rules
-$(FLOW_BUILD)/$(1)/$(5)/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/technology/technology.mk
+$(FLOW_BUILD)/$(1)/$(5)/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/technology/technology.mk $(3)
 	$$(call refresh_stamp,$$@,$$(RTL_FILES_$(1)) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) tools/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(3),$(2) $(SYNTH_SETUP_UNCERTAINTY))
 
 $(FLOW_BUILD)/$(1)/$(5)/netlist.v: $(FLOW_BUILD)/$(1)/$(5)/inputs.sha $(FLOW_BUILD)/$(1)/technology/technology.mk $(3)
@@ -72,7 +72,7 @@ comma := ,
 # placement, taps, grid, global placement, scan stitching, repair and
 # detailed placement.
 define place_rules
-$(FLOW_BUILD)/$(1)/place/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/synth/netlist.v
+$(FLOW_BUILD)/$(1)/place/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/synth/netlist.v $(2)
 	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/synth/netlist.v constraints/$(1)_func.sdc $(FLOW_COMMON) $$(wildcard flow/$(1)/*) tools/flow.mk mk/flow.mk $(FLOW_BUILD)/$(1)/technology/technology.mk $(2),)
 
 $(FLOW_BUILD)/$(1)/place/placed.odb: $(FLOW_BUILD)/$(1)/place/inputs.sha $(FLOW_BUILD)/$(1)/synth/netlist.v
@@ -162,7 +162,7 @@ $(FLOW_BUILD)/$(1)/route/route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
 $(FLOW_BUILD)/$(1)/final/inputs.sha: FORCE $(FLOW_BUILD)/$(1)/route/route.odb $(3)
 	$$(call refresh_stamp,$$@,$(FLOW_BUILD)/$(1)/route/route.odb constraints/$(1)_func.sdc $(FINAL_SCRIPTS) flow/$(1)/config.mk tools/flow.mk $(2) $(3),)
 
-$(FLOW_BUILD)/$(1)/final/$(1).odb: $(FLOW_BUILD)/$(1)/final/inputs.sha
+$(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_BUILD)/$(1)/final/$(1).gds &: $(FLOW_BUILD)/$(1)/final/inputs.sha
 	mkdir -p $(FLOW_BUILD)/$(1)/final
 	rm -f $(FLOW_BUILD)/$(1)/final/flow.log
 	cp $(FLOW_BUILD)/$(1)/route/route.odb $(call layout_results,$(1))/5_route.odb
