@@ -28,11 +28,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 7655
+max = 112
 
 [[goal]]
 figure = "cells_removed"
-max = 7713
+max = 4
 
 [[goal]]
 figure = "nets_rerouted"
