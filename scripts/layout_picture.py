@@ -245,8 +245,10 @@ def main():
     macro_pin_shapes = macro_pins(layout, macros, supply_nets).sized(frame.pixel // 2)
     paint(image, frame.coverage(macro_pin_shapes), styles["macro pins"], dimming)
     paint(image, frame.coverage(signal_pins(layout, supply_nets).sized(frame.pixel)), styles["pins"], dimming)
+    # A patch of tens of cells would vanish at a pixel a cell, so every mark
+    # is grown to five pixels at least
     if marks is not None:
-        paint(image, frame.coverage(marks.sized(frame.pixel // 2)), styles["marks"])
+        paint(image, frame.coverage(marks.sized(2 * frame.pixel)), styles["marks"])
 
     write_png(arguments.output, image)
     print(f"PICTURE drew {frame.nx} x {frame.ny} pixels of {frame.pixel * layout.dbu:.3f} um "
