@@ -405,3 +405,62 @@ them, and found the grouping, the byte order and the bounds ``4 + k`` and
      - The row says what the mode changes, and the workload run keeps
        ``CTRL`` at its reset value.
      - the workload run of the patched bench
+
+Review of the single-lane ECO
+-----------------------------
+
+Release 1.4's ECO revision and its records were reviewed against what a
+team expects of a functional ECO. Four findings followed, and release 1.5
+deals with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - E6
+     - The ECO copied the fan-in cones of 83 registers for a change of one
+       gate per lane and one register bit. It added 7,312 cells and removed
+       6,137, one in seven of the top's placed cells, routed 17,935 nets
+       again and took longer than a rebuild of the top, and the grouper's
+       compares and loop left their signed-off placement.
+     - high
+     - The ECO is redone at the routed top's own nets: 26 patch points on
+       the lanes' group and remaining-next bits, 55 gates and the register,
+       proven equal to the patched RTL before layout. Only the touched nets
+       and those over new pins are routed, with every other wire held. The
+       bounds are derived from the patch (specification, "Single-lane
+       mode"). This replaces the decision of E3.
+     - ``make eco-prove`` and its bad case ``check-cases-eco-proof``; the
+       ECO's sign-off (frozen table, goals, equivalence) in the release run
+       of release 1.5; record "Single-lane patch"
+   * - E7
+     - The view against flat timing, the SLVT share, the read-return stages
+       and the extraction check ran on the release top only, while the ECO
+       revision's views are handed off.
+     - medium
+     - ``make checks-eco`` runs them on the ECO revision too. Stage margins
+       and RC correlation stay out, since an ECO has no placement or tree
+       stage of its own.
+     - ``make checks-eco`` in the release run of release 1.5
+   * - E8
+     - On a build without the bank's final layout, ``make final-scu`` built
+       the whole top against the placed bank's views without an error.
+     - medium
+     - The top's synthesis and layout read only views written from the
+       bank's final database and extraction, so make routes the bank first.
+       CI's early sign-off keeps its own views of the placed bank.
+     - ``make final-scu`` on an empty build folder, which gave release
+       1.4's bank and top DEFs
+   * - E9
+     - The committed pictures were 480 pixels wide, too small to show a
+       channel route, a pin row or an SRAM pin.
+     - low
+     - The routed top, the routed bank and the ECO revision with its cells
+       marked are committed at about 1,500 pixels, each labelled with its
+       run, and the README keeps a small picture.
+     - ``make pictures-routed``; the pictures in runs/

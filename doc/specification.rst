@@ -267,49 +267,70 @@ store check to set the bit only where loads to stored lines wait for
 can write 16 groups within 8 edges.
 
 The ECO is made on the routed top of release 1.3 by a script, with every
-other cell in place. The patched RTL is synthesized, and the fan-in cones of
-the registers whose next state changed are copied into the database by name.
-The gates that no longer drive anything are removed, and the new register is
-a scan flop stitched into the chain after the register file's ``enable``.
-The new cells start at the mean place of the pins that they join and are
-spread at a placement density of 0.2 among the fixed start cells. Setup is
-repaired twice, on the placement estimate and on the global routes, with
-every start cell fixed in size and place, and only the touched nets are
-routed again.
+other cell and wire in place. Release 1.4 copied the fan-in cones of the 83
+registers whose next state the bit reaches (5,814 cells). Release 1.5 makes
+the change where it is in the RTL, at the nets of the routed top that
+already carry it.
 
-Synthesized on its own, the patched top has 33,343 cells and 8,052
-registers. The new bit reaches the next state of 83 registers: the new
-register itself, the 60 byte enables of lanes 1 to 15 in the group
-register, the 16 remaining-lane bits and the valid bits of the skid buffer's
-two entries, the clock gates of both entries, ``st_ready``'s flop and
-``read_data[1]`` of the register file. Lane 0 is always its own leader, so
-its byte enables keep their logic. The fan-in cones of these registers hold
-5,813 cells in the patched netlist. The same 82 registers' cones hold 5,858
-cells in the synthesized netlist of release 1.3 and 7,713 in its routed top,
-so that layout grew them by a factor of 1.317 with buffers, resizing and hold
-cells. We bound the ECO the same way:
+The routed top computes each lane's group bit, its remaining-next bit
+(``head_remaining & ~group``), the leader select and the remaining-lane
+registers. With the bit set, a lane that remains but is not the leader
+leaves the group, so with ``off = single_lane & head_remaining[i] &
+~leader[i]`` every net that carries lane i's group bit is cleared by
+``off``, and every net that carries its remaining-next bit is set by it.
+The skid buffer's valid bits, its clock gates, ``st_ready`` and the pop
+follow from the remaining-next bits, and the byte enables of the group
+register from the group bits. Synthesis computes the two bits apart in most
+lanes and folds some into the pop's AND tree, so a net counts as a point
+where it equals one of the two bits (either polarity) on every vector in
+which the lane remains, and only the first such net on a path is taken. The
+points are found by simulating the routed netlist over 8,192 vectors in
+which the lanes share three half-lines, and the register-file bits are
+built from the patched netlist over nets that the routed top already has.
+The edited netlist is then proven equal to the patched RTL before layout,
+and the sign-off's equivalence check proves the routed revision again.
+
+The patch has 26 points in lanes 1 to 15. Each point keeps its driver, and
+a two-input gate (AND2 for a cleared bit, OR2 for a set one) takes over its
+loads, because the point's net arrives late and the lane's ``off`` term
+early. The term is one three-input gate per lane and polarity (OR3 or NOR3
+of the bit's inverted output, the lane's inverted remaining flop and its
+leader net). The register is a scan flop stitched into the chain after the
+register file's ``enable``, with one gate on its input, and the read-back of
+``CTRL[1]`` takes five gates in place of ``read_data[1]``'s old input, whose
+four cells then drive nothing and are removed.
+
+The new cells are placed at the mean place of the pins that they join (a
+point's gate at that of the point's net and its loads) on sites freed by
+removing the fill around them, with every start cell locked, and the fill
+is put back. Repair may change only the new cells and the nets that they
+drive. Only the touched nets and the nets whose wires cross a new cell on M1
+or its pins on M2 are routed again, while every other wire is held as
+special wiring.
 
 =================== ======= ==============================================
 figure              bound   derivation
 =================== ======= ==============================================
-cells added         7,655   5,814 (the cones and the new register) x 1.317
-cells removed       7,713   the released cones in the routed top
+cells added         112     the patch as written (55 gates and the
+                            register) and at most one repair cell for each
+cells removed       4       the cells that fed only ``read_data[1]``'s
+                            input in the routed top, since every point
+                            keeps its driver
 start cells moved   0
 =================== ======= ==============================================
 
-The cones hold all of the grouper's compares and its one-cycle loop, so the
-ECO's own sign-off times the grouper's stage again, and its equivalence check
-proves the ECO's netlist against the patched RTL.
+The nets routed again are recorded against the touched nets (record
+"Single-lane patch" in runs/).
 
-A smaller patch was tried in a scratch build and not kept. A patched net
-whose value with the new bit at 0 equals a routed net can take over that
-net's loads, with a multiplexer of the bit between the routed net and the
-net's value with the bit at 1. Found by simulation over random vectors, 15
-such points on the lanes' group bits and the cones of three registers made a
-patch of 1,455 cells that matched the patched netlist at every changed
-register. But it keeps the released cones and their wires, so its routes in
-the spine's middle overflowed and the router ended with thousands of markers.
-Copying the whole cones frees the wires of the 6,137 cells that they replace.
+A smaller patch of the same kind was tried before release 1.4 and not kept.
+It copied the patched cones of three registers (1,455 cells) where the
+points found then did not cover them, and kept the released cones and their
+wires. Its cells fell where the released cones sit, in the west half of the
+spine's middle, and about 1,870 routed nets that they reuse stretched from
+10.8 to 43.9 mm of wire at placement, so global routing overflowed there by
+5,451 tracks. The patch of release 1.5 has no such cone, because the
+remaining-next points and the pop's folded nets cover every changed
+register.
 
 
 Sizes and margins

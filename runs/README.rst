@@ -605,6 +605,56 @@ on the placed bank's views are estimates.
      - 5,451
      - 29,729 (router)
      - not read
+   * - eco-6
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +32.1 (flow extraction; 26 patch points, 44 cells, router free)
+     - +3.0 (FF)
+     - none left
+     - 0 (router)
+     - not read
+   * - eco-7
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +19.0 (flow extraction; other wires held, nets over new cells routed)
+     - +3.0 (FF)
+     - none left
+     - 0 (own check on a scratch copy)
+     - not read
+   * - eco-8
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +18.0 (flow extraction; only nets over new pins routed)
+     - +3.1 (FF)
+     - none left
+     - not read
+     - not read
+   * - eco-9
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +30.3 (sign-off extraction; two-input gates at the points, 56 cells)
+     - +3.0 (FF)
+     - none left
+     - 0 (own check)
+     - not read
+   * - eco-10
+     - scu, ECO on top-34
+     - routed, GDS
+     - 0
+     - 0
+     - +33.6 (sign-off extraction; buffered copies of reused values)
+     - +3.0 (FF)
+     - none left
+     - 0 (own check)
+     - 64,526
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -614,8 +664,9 @@ and :doc:`bank_signoff` for the first full pass, and :doc:`rc_correlation`,
 bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 :doc:`top_global_route`, :doc:`release_run`, :doc:`release_1_1`,
 :doc:`hold_repair`, :doc:`release_1_2` and :doc:`release_1_3` for the later
-runs, :doc:`eco_trial` for the first runs of the single-lane ECO, and
-:doc:`single_lane_eco` for its release run. Top-6 is route-7 of
+runs, :doc:`eco_trial` for the first runs of the single-lane ECO,
+:doc:`single_lane_eco` for its release run in release 1.4, and
+:doc:`single_lane_patch` for its patch of release 1.5. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -670,6 +721,14 @@ threads. Eco-4 is the revision of release 1.4, rebuilt with the same DEF by
 its fresh-clone ``make signoff`` (:doc:`single_lane_eco`). The ECO's
 overflow was not read, since its global routes are incremental.
 
+Eco-6 to eco-10 are the single-lane ECO of release 1.5 on top-34, made at
+the routed top's own nets (:doc:`single_lane_patch`), in the build folder
+with 8 threads. Their global routes are incremental, and "none left" means
+that every gcell edge over the router's adjusted capacity still had free
+tracks. From eco-7 on the router's own count reads the held wires as well,
+so the marker column is the stage's check of the design once those wires
+are back.
+
 Bank-19 to bank-21 and top-34 to top-36 were built in scratch folders from
 the sources of release 1.3, with 4 threads, on the layer table refitted to
 the route stage's global routes and the sign-off's extraction
@@ -722,7 +781,9 @@ the DEFs of bank-19, top-34 and eco-4 (MD5 25ec1408..., 001c3fc1... and
 2da52117...). Each names its run in its south-west corner. The routed ones
 come from ``make pictures-routed RUN_scu_bank=bank-19 RUN_scu=top-34
 RUN_scu_eco=eco-4`` and the placed ones from ``make pictures`` with the
-same names.
+same names. ``scu_eco_cells_10.png`` comes from the working build of
+release 1.5, whose ECO revision eco-10 was drawn with ``RUN_scu_eco=eco-10``
+after the marks were grown to five pixels.
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +813,12 @@ same names.
      - the ECO revision in grey under its 7,312 added cells
      - 1444 x 1499
      - 121
+   * - scu_eco_cells_10.png
+     - eco-10
+     - the ECO revision of release 1.5 in grey under its 57 added cells,
+       each grown to five pixels
+     - 1444 x 1499
+     - 103
    * - scu_bank_placed_19.png
      - bank-19
      - placed cells over the placement density
