@@ -33,16 +33,16 @@ scu_bank,wire_length_um,304087
 scu_eco,bench_cycles_per_warp,2
 scu_eco,bench_measure_end_ns,8165
 scu_eco,bench_measure_start_ns,670
-scu_eco,cell_area_um2,6817.86
+scu_eco,cell_area_um2,6718.71
 scu_eco,core_area_um2,87872.7
 scu_eco,die_area_um2,89158.2
 scu_eco,excepted_endpoints,344
 scu_eco,exceptions,16
-scu_eco,hold_slack_ns,0.003011
+scu_eco,hold_slack_ns,0.003027
 scu_eco,max_delays_ns,0.937
 scu_eco,period_ns,0.937
-scu_eco,power_mw,349.803
-scu_eco,setup_slack_ns,0.054106
+scu_eco,power_mw,349.372
+scu_eco,setup_slack_ns,0.03363
 scu_eco,synth_cells,33330
 scu_eco,timed_endpoints,41166
-scu_eco,wire_length_um,1.13312e+06
+scu_eco,wire_length_um,1.08448e+06
