@@ -458,29 +458,32 @@ to the cells' pins and no device was extracted.
 Single-lane ECO revision
 ------------------------
 
-Release 1.4 adds ``CTRL[1]``, ``SINGLE_LANE`` ("Interface of the store
-coalescing unit", Registers), as an ECO on the routed top of release 1.3.
-The revision is still the cell and module ``scu``, with the same outline,
-pins, pin order, banks, SRAMs, supply grid and clock tree, so it drops into
-the same place in the SM. Every start cell that it keeps stays where it
-was. The patched cones of the grouper, the skid buffer and the register file
-replace 6,137 cells of the released ones, and the new register is a scan
-flop after the register file's ``enable`` flop in chain 38. That chain grows
-from 1,141 to 1,142 flops and then returns the shifted bit unchanged. With
-the bit at 0 the revision behaves exactly as release 1.3.
+Release 1.4 added ``CTRL[1]``, ``SINGLE_LANE`` ("Interface of the store
+coalescing unit", Registers), as an ECO on the routed top of release 1.3,
+and release 1.5 makes it again as a patch of 57 cells at the routed top's
+own nets. The revision is still the cell and module ``scu``, with the same
+outline, pins, pin order, banks, SRAMs, supply grid and clock tree, so it
+drops into the same place in the SM. Every start cell that it keeps stays
+where it was, and so does every wire but those of the 292 nets that the
+patch reroutes. The patch removes 4 cells of the register file's read-back
+of ``read_data[1]``. The new register is a scan flop after the register
+file's ``enable`` flop in chain 38, which grows from 1,141 to 1,142 flops
+and then returns the shifted bit unchanged. With the bit at 0 the revision
+behaves exactly as release 1.3.
 
 The hand-off names the revision's files ``scu_eco.*``. Its port budgets,
 clocks, resets and scan ports are those above. Its own sign-off gives setup
-+54.1 ps at SS and hold +3.0 ps at FF, a static drop of 1.36% (VDD) and
-1.34% (VSS), and 349.8 mW on the workload (record "Single-lane ECO" in
-runs/).
++33.6 ps at SS, on the path from the remaining-lane flops through the patch
+into the head entry's clock gate, hold +3.0 ps at FF, a static drop of
+1.36% (VDD) and 1.34% (VSS), and 349.4 mW on the workload (records
+"Single-lane patch" and "Release 1.5" in runs/).
 
 Hand-off views
 --------------
 
 ``make handoff`` packs both levels and the ECO revision of the top from the
 final layouts in the build folder. It was run in the release run of release
-1.4, on bank-19, top-34 and the ECO revision eco-4. The hand-off contains:
+1.5, on bank-19, top-34 and the ECO revision eco-10. The hand-off contains:
 
 * the database and GDS of each level, the top's GDS with the banks merged
   in and no layout for the SRAMs

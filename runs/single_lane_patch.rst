@@ -88,24 +88,25 @@ markers in every run) and fails on any.
 Runs
 ----
 
-======== ================================================ =============== ============
-run      change                                           setup at SS     nets routed
-======== ================================================ =============== ============
-eco-6    OA31 gates at the points, router free             +32.1 ps (flow) 127
-eco-7    other wires held, nets over new cells routed      +19.0 ps (flow) 309
-eco-8    only nets over new pins on M2 routed              +18.0 ps (flow) 278
-eco-9    two-input gates at the points, lane terms apart   +30.3 ps        316
-eco-10   buffered copies taken for reused values           +33.6 ps        306
-======== ================================================ =============== ============
+======== ================================================ ================ ============
+run      change                                           setup at SS      nets routed
+======== ================================================ ================ ============
+eco-6    OA31 gates at the points, router free            +32.1 ps (flow)  127
+eco-7    other wires held, nets over new cells routed     +19.0 ps (flow)  309
+eco-8    only nets over new pins on M2 routed             +18.0 ps (flow)  278
+eco-9    two-input gates at the points, lane terms apart  +30.3 ps         316
+eco-10   buffered copies taken for reused values          +33.6 ps         306
+======== ================================================ ================ ============
 
-Eco-6's sign-off stopped at once, because each patch cell and its output net
-had one name, which a Verilog netlist cannot hold. Eco-7 lost 13 ps against
-eco-6 on the remaining lanes' path into the head gate, where rerouted
-neighbours loaded ``head_remaining`` and the OA31 gate took 50 ps. Eco-9
-gave each point a two-input gate with the lane's early term apart (37 ps),
-and passed its sign-off but for two pins over the slew limit, a register
-file write enable that the new register's input loaded once more. Eco-10
-takes that value from the buffer that the routed top already had.
+Figures marked (flow) come from the flow's own extraction, the others from
+the sign-off's. Eco-6's sign-off stopped at once, because each patch cell
+and its output net had one name, which a Verilog netlist cannot hold. Eco-7
+lost 13 ps against eco-6 on the remaining lanes' path into the head gate,
+where rerouted neighbours loaded ``head_remaining`` and the OA31 gate took
+50 ps. Eco-9 gave each point a two-input gate with the lane's early term
+apart (37 ps), and passed its sign-off but for two pins over the slew limit,
+a register file write enable that the new register's input loaded once more.
+Eco-10 takes that value from the buffer that the routed top already had.
 
 Eco-10 in figures
 -----------------
@@ -148,13 +149,15 @@ of the added cells, by repair      1,555                    1
 nets touched by the edits          7,667                    128
 nets routed again by the stage     not counted              306 (175 over new pins)
 nets rerouted (sign-off)           17,935                   292
-stage time, patched netlist to     6.4 min (stage 4.5,      3.5 min (edits 27 s,
-final outputs                      final 1.8)               proof 13 s, layout 1.8
+ECO time in the release run,       6.4 min (synthesis 9 s,  3.2 min (synthesis 6 s,
+patched sources to final outputs   stage 4.5, final 1.8)    points 4 s, edits 2 s,
+                                                            proof 12 s, layout 1.8
                                                             min, final 1.0)
+top from its sources, same run     3.8 min                  2.3 min
 setup at SS, sign-off              +54.1 ps                 +33.6 ps
 hold at FF, sign-off               +3.0 ps                  +3.0 ps
 flat timing, setup SS / hold FF    +54.4 / +3.0 ps          +33.6 / +3.05 ps
-static drop, VDD                   1.36%                    1.36%
+static drop, VDD and VSS           1.36%, 1.34%             1.36%, 1.34%
 power of the workload              349.8 mW                 349.4 mW
 wire length                        1.133 m                  1.084 m
 ================================== ======================== ========================
@@ -164,8 +167,9 @@ The patch costs setup where it is: eco-10's worst path runs from
 entry's clock gate, at +33.6 ps, where top-34 has +79.8 ps into that gate.
 Eco-4 had rebuilt and re-repaired that logic from a spread placement, so its
 worst path was the top's own (the drain's free-entry count, +48.0 ps in
-eco-10 as in top-34). Of eco-10's 3.5 minutes, the detailed route took 97 s,
-most of it in the router's closing check over the held wires.
+eco-10 as in top-34). Of eco-10's layout in the release run, the detailed
+route took 99 s, of which 79 s went to the router's closing check over the
+held wires.
 
 .. figure:: scu_eco_cells_10.png
    :width: 100%
