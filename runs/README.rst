@@ -666,7 +666,8 @@ bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 :doc:`hold_repair`, :doc:`release_1_2` and :doc:`release_1_3` for the later
 runs, :doc:`eco_trial` for the first runs of the single-lane ECO,
 :doc:`single_lane_eco` for its release run in release 1.4, and
-:doc:`single_lane_patch` for its patch of release 1.5. Top-6 is route-7 of
+:doc:`single_lane_patch` for its patch of release 1.5, whose release run is
+:doc:`release_1_5`. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -723,7 +724,8 @@ overflow was not read, since its global routes are incremental.
 
 Eco-6 to eco-10 are the single-lane ECO of release 1.5 on top-34, made at
 the routed top's own nets (:doc:`single_lane_patch`), in the build folder
-with 8 threads. Their global routes are incremental, and "none left" means
+with 8 threads. The fresh-clone ``make signoff`` of release 1.5 rebuilt
+eco-10 with the same DEF (:doc:`release_1_5`). Their global routes are incremental, and "none left" means
 that every gcell edge over the router's adjusted capacity still had free
 tracks. From eco-7 on the router's own count reads the held wires as well,
 so the marker column is the stage's check of the design once those wires

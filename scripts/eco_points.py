@@ -230,8 +230,6 @@ class Patch:
         self.old = Simulator(routed, functions, stimulus, port_names)
         self.new = Simulator(patched, functions, stimulus, port_names)
         self.mask = self.old.mask
-        self.functions = functions
-        self.port_names = port_names
         self.loads = collections.defaultdict(list)
         for name, (cell, pins) in routed.items():
             for pin, net in pins.items():
@@ -255,13 +253,6 @@ class Patch:
 
     def register(self, name):
         return self.old.leaf(("register", name))
-
-    def output_net(self, name):
-        cell, pins = self.routed[name]
-        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
-        if len(outputs) != 1:
-            fail(f"{name} has {len(outputs)} outputs")
-        return outputs[0]
 
     # A routed net of a value, the one whose driver no other of them feeds
     def routed_net(self, value):
@@ -338,21 +329,21 @@ class Patch:
         # The point's net arrives late and the lane's terms early, so each
         # point takes one two-input gate and each lane one three-input term
         single_n = f"register:{self.new_register}"
-        self.off = {}
-        self.on = {}
+        off = {}
+        on = {}
         for net, lane, kind, clears in roots:
             leader_net = self.routed_net(leader[lane])
             if leader_net is None:
                 fail(f"no routed net carries the leader bit of lane {lane}")
             terms = {"A": single_n, "B": f"net:{self.routed[REMAINING.format(lane)][1]['QN']}", "C": f"net:{leader_net}"}
             if clears:
-                if lane not in self.on:
-                    self.on[lane] = self.add_cell(ON_CELL, terms)
-                source = self.add_cell(CLEAR_CELL, {"A": f"net:{net}", "B": self.on[lane]})
+                if lane not in on:
+                    on[lane] = self.add_cell(ON_CELL, terms)
+                source = self.add_cell(CLEAR_CELL, {"A": f"net:{net}", "B": on[lane]})
             else:
-                if lane not in self.off:
-                    self.off[lane] = self.add_cell(OFF_CELL, terms)
-                source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": self.off[lane]})
+                if lane not in off:
+                    off[lane] = self.add_cell(OFF_CELL, terms)
+                source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": off[lane]})
             self.points.append((net, source, lane, kind, clears))
 
     # A buffered copy of a value is taken before its weaker logic driver,
