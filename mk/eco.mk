@@ -65,21 +65,25 @@ $(ECO_STAGE)/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(FLOW_BUILD)/scu/final/scu
 	    > $(@D)/points.log 2>&1 || { tail -5 $(@D)/points.log; rm -f $@; exit 1; }
 	@grep '^ECO POINTS:' $(@D)/points.log
 
+# $(call eco_edit,EDITS,OUTPUT FOLDER)
+eco_edit = ECO_OUTPUT=$(2) ECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) ECO_EDITS=$(1) ECO_LIBS="$(ECO_LIBS)" \
+    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
+    $(PNR) $(PNR_OPTIONS) flow/eco/edit.tcl > $(2)/edit.log 2>&1
+
 $(ECO_STAGE)/edited.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/edit.tcl
-	ECO_OUTPUT=$(abspath $(ECO_STAGE)) ECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) ECO_EDITS=$(abspath $<) \
-	    ECO_LIBS="$(ECO_LIBS)" \
-	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
-	    $(PNR) $(PNR_OPTIONS) flow/eco/edit.tcl > $(ECO_STAGE)/edit.log 2>&1 || { tail -20 $(ECO_STAGE)/edit.log; exit 1; }
+	$(call eco_edit,$(abspath $<),$(abspath $(ECO_STAGE))) || { tail -20 $(ECO_STAGE)/edit.log; exit 1; }
 	@grep '^ECO ' $(ECO_STAGE)/edit.log
 
 # EQUIVALENCE OF THE EDITED NETLIST
 # Against the patched RTL, with the banks as boxes, scan held off and the
 # scan outputs left out as in the sign-off
+# $(call eco_prove,NETLIST,WORK FOLDER)
+eco_prove = $(EQUIV_PROVE) top=scu files=$(ECO_SRC)/rtl/files.f netlist=$(1) \
+    technology=$(FLOW_BUILD)/scu/technology/technology.mk work=$(2) \
+    clocks=clk_core,cfg_clk blackboxes=scu_bank $(EQUIV_SCAN_OPTIONS) budget=$(EQUIV_BUDGET_S)
+
 $(ECO_STAGE)/proof.log: $(ECO_STAGE)/edited.odb $(ECO_SRC)/stamp tools/equiv/prove.tcl tools/equiv/job.yaml.in
-	$(EQUIV_PROVE) top=scu files=$(ECO_SRC)/rtl/files.f netlist=$(ECO_STAGE)/edited.v \
-	    technology=$(FLOW_BUILD)/scu/technology/technology.mk work=$(abspath $(ECO_STAGE))/proof \
-	    clocks=clk_core,cfg_clk blackboxes=scu_bank $(EQUIV_SCAN_OPTIONS) budget=$(EQUIV_BUDGET_S) \
-	    > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	$(call eco_prove,$(ECO_STAGE)/edited.v,$(abspath $(ECO_STAGE))/proof) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 	@tail -1 $@
 
@@ -209,12 +213,8 @@ check-cases-eco-proof: $(ECO_STAGE)/edits.tcl $(ECO_SRC)/stamp
 	if cmp -s $(ECO_STAGE)/edits.tcl $$work/edits.tcl; then \
 	    echo "FAIL eco_point_dropped: the case does not change $(ECO_STAGE)/edits.tcl"; exit 1; \
 	fi; \
-	ECO_OUTPUT=$$work ECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) ECO_EDITS=$$work/edits.tcl ECO_LIBS="$(ECO_LIBS)" \
-	    ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
-	    $(PNR) $(PNR_OPTIONS) flow/eco/edit.tcl > $$work/edit.log 2>&1 || { echo "FAIL eco_point_dropped: the edits did not apply"; exit 1; }; \
-	$(EQUIV_PROVE) top=scu files=$(ECO_SRC)/rtl/files.f netlist=$$work/edited.v \
-	    technology=$(FLOW_BUILD)/scu/technology/technology.mk work=$$work/proof \
-	    clocks=clk_core,cfg_clk blackboxes=scu_bank $(EQUIV_SCAN_OPTIONS) budget=$(EQUIV_BUDGET_S) > $$work/check.log 2>&1; status=$$?; \
+	$(call eco_edit,$$work/edits.tcl,$$work) || { echo "FAIL eco_point_dropped: the edits did not apply"; exit 1; }; \
+	$(call eco_prove,$$work/edited.v,$$work/proof) > $$work/check.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "FAIL eco_point_dropped: the proof passed"; exit 1; fi; \
 	if tail -1 $$work/check.log | grep -qF -- "$$expected"; then \
 	    echo "pass eco_point_dropped: $$(grep -m1 'equivalence of' $$work/check.log)"; \
