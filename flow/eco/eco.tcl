@@ -347,11 +347,6 @@ if {[moved_start_cells]} { error "start cells moved" }
 
 # OUTPUTS
 write_db $output/eco.odb
-set file [open $output/added.txt w]
-foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]] || [lsearch -exact $added $inst] >= 0} { puts $file [$inst getName] }
-}
-close $file
 set file [open $output/routed.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
