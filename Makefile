@@ -15,6 +15,7 @@ include tools/tools.mk
 -include mk/check_views.mk
 -include mk/handoff.mk
 -include mk/eco.mk
+-include mk/meco.mk
 -include mk/pictures.mk
 
 .PHONY: help

@@ -306,7 +306,8 @@ Register map
 address name            access reset meaning
 ======= =============== ====== ===== ===================================================
 0x00    ``CTRL``        rw     0x1   [0] ENABLE, the intake accepts only while it is 1;
-                                     [1] SINGLE_LANE, each group is one lane while it is 1
+                                     [1] SINGLE_LANE, each group is one lane while it is 1;
+                                     [2] COUNT_HOLD, the seven counters hold while it is 1
 0x04    ``CREDIT_INIT`` rw     32    [6:0] credits of the NoC stop, written as below
 0x08    ``CREDIT_LIVE`` ro     32    [6:0] credits available now
 0x0C    ``STATUS``      ro     0     [0] BUSY, [1] FLUSHING
@@ -323,7 +324,10 @@ After a write that clears ``CTRL.ENABLE``, no store is accepted later than
 the first edge after the write is performed. Stores already accepted complete
 as usual.
 
-A write of ``CTRL`` sets both bits. A change of ``CTRL.SINGLE_LANE`` takes
+``CTRL[1]`` and ``CTRL[2]`` are changes made after the base release, each
+in a revision of its own: ``SINGLE_LANE`` in ``scu_eco`` and ``COUNT_HOLD``
+in ``scu_meco``. In a revision without the bit, it reads as 0 and ignores
+writes. A write of ``CTRL`` sets every bit that the revision has. A change of ``CTRL.SINGLE_LANE`` takes
 effect from the first group that enters the group register at an edge after
 the write is performed, also within a half-warp that is being grouped (see
 Grouping and merging). Seen from the ports, the write is performed at a
@@ -332,6 +336,23 @@ first samples ``csr_req`` high, and before ``csr_ack`` rises. Exactly one
 switch lies in that window: every group sent to the banks before it is made
 in the old mode and every later one in the new, which a bench can tell from
 the group bus at the banks' ports.
+
+While ``CTRL.COUNT_HOLD`` is 1, the seven counters hold their values. A
+counter adds each event at an update edge, one edge after the event for
+``HALFWARPS``, ``STALLS``, ``FLITS`` and ``GROUPS``, and three edges after a
+bank's hit, miss or eviction pulse for ``HITS``, ``MISSES`` and
+``EVICTIONS``. With the write that sets the bit performed at edge W and the
+write that clears it at edge C, every event whose update edge lies after W
+up to C is dropped and never counted, and every other event is counted. A
+counter read while the bit is 1 returns the value that the counter had
+after edge W. ``rst_core_n`` clears the bit. Seen from the ports, an event
+of ``HALFWARPS``, ``STALLS`` or ``FLITS`` sampled at edge E is therefore
+counted if E + 1 is at most W or after C.
+
+A hold set while stores are in flight drops the hits and misses of the
+groups already counted in ``GROUPS``, so ``HITS`` plus ``MISSES`` then stays
+below ``GROUPS`` for good. The rule that their sum equals ``GROUPS`` holds
+where every hold was set and cleared while ``STATUS.BUSY`` was 0.
 
 A write to ``CREDIT_INIT`` takes effect at the edge at which it is performed,
 on ``CREDIT_INIT`` and on the live count together, only if no flit is

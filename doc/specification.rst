@@ -333,6 +333,63 @@ remaining-next points and the pop's folded nets cover every changed
 register.
 
 
+Count hold
+----------
+
+Software reads the seven counters with seven register accesses, about eight
+``cfg_clk`` cycles each, and the counters move in between. ``CTRL[2]``,
+``COUNT_HOLD`` (reset 0, read-write), holds all seven while it is 1, so that
+one snapshot can be read. It is a metal-only change of the routed top of
+release 2.0, made with that top's spare cells (revision ``scu_meco``). The
+banks, the ports and every other register are unchanged.
+
+Each counter adds its event at an update edge, which lies one or more edges
+after the event, because the events pass through flops and the banks'
+events are summed a cycle ahead of their counters.
+
+============= =========================================== ==================
+counter       event at edge E                             update edge
+============= =========================================== ==================
+``HALFWARPS`` a half-warp is accepted (``st_valid`` and    E + 1
+              ``st_ready`` high)
+``STALLS``    ``st_valid`` high and ``st_ready`` low       E + 1
+``FLITS``     ``l2w_valid`` high                           E + 1
+``GROUPS``    a group is sent on the group bus             E + 1
+``HITS``      a bank's hit pulse is high                   E + 3
+``MISSES``    a bank's miss pulse is high                  E + 3
+``EVICTIONS`` a bank's eviction pulse is high              E + 3
+============= =========================================== ==================
+
+A write that sets ``COUNT_HOLD`` is performed at edge W, and the write that
+clears it at edge C. Every counter takes the events whose update edge is W
+or earlier, or later than C, and drops those whose update edge lies after W
+up to C. The dropped events are not counted later. A read performed while
+the bit is 1 returns the value that the counter had after edge W, and so do
+all later reads until edge C. A write of ``CTRL`` writes ``ENABLE`` and
+``COUNT_HOLD`` together, and ``rst_core_n`` clears both the bit and the
+counters. In this revision ``CTRL[1]`` reads as 0 and ignores writes, since
+the single-lane mode is the other revision's.
+
+A hold set in traffic cuts the counters at different points of a store's
+life. The four or so groups between the group bus and their hit or miss
+pulse at edge W are counted in ``GROUPS`` but not in ``HITS`` or
+``MISSES``, so their sum stays below ``GROUPS`` for good. The rule of the
+register map that the sum equals ``GROUPS`` once the banks have taken every
+group therefore holds only where every hold was set and cleared while
+``STATUS.BUSY`` was 0. With the unit idle at W and at C, each counter is
+exactly the count of its events outside the hold. The testbench checks
+exact counts across such an idle hold, and checks in traffic that every
+counter read while the bit is 1 returns one value, which lies between the
+counts of the edges that W can be from the ports.
+
+In the RTL the bit is a register beside ``ENABLE`` in the core's register
+file, and each counter loads its sum only while the bit is 0. In the layout
+each event's increment into its adder is gated by the bit's inverted output,
+which leaves a held counter adding zero and is proven equal to the RTL's
+load enable. The change is written as a patch of the RTL and one of the
+testbench (eco/), which ``make`` applies to copies.
+
+
 Sizes and margins
 -----------------
 

@@ -4,7 +4,7 @@
 # they are, so make still rebuilds the release from them.
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/single_lane_*.patch))
 ECO_SIM_RUNS ?= $(SIM_RUNS) single_lane:1 single_lane:2
 
 .PHONY: eco-src eco-sim
