@@ -222,6 +222,75 @@ larger share. Each SRAM counts at 1.2 mW. In the top's IR check each bank is
 counted at the power of its own sign-off run, drawn at its M6 supply pins.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after the base layers are
+fixed can be made in metal alone. The spares are grouped in clusters of 13
+cells, chosen for the changes that this logic is likely to need: gating or
+forcing a control bit, a register bit with its write and read-back, a small
+compare, and a buffer for a long or hold-critical wire.
+
+========================= ===== =====================================================
+cell                      count use
+========================= ===== =====================================================
+``INVx2_ASAP7_75t_R``     2     polarity of an enable or a flop's ``QN``
+``BUFx4_ASAP7_75t_R``     2     a long new wire, or a hold fix
+``NAND2xp5_ASAP7_75t_R``  1     two-input gating in either polarity
+``NOR2xp33_ASAP7_75t_R``  1
+``AND2x2_ASAP7_75t_R``    1
+``OR2x2_ASAP7_75t_R``     1
+``AOI22xp5_ASAP7_75t_R``  1     a two-way select, such as a register's write
+``OAI22xp5_ASAP7_75t_R``  1     or read-back mux
+``XOR2xp5_ASAP7_75t_R``   1     a compare or parity bit
+``SDFHx1_ASAP7_75t_R``    1     a new register bit
+``TIELOx1_ASAP7_75t_R``   1     holds every spare input of the cluster low
+========================= ===== =====================================================
+
+The clusters stand on a square grid over the core, 15 um in the bank and
+21 um at the top. A cluster is placed in each grid square whose rows are free
+of macros and hard blockages over at least a quarter of the square, at the
+free point nearest the square's centre, so clusters follow the standard
+cells wherever they sit, in the spine and the channels at the top. The
+pitches give about 1.5% of each level's standard-cell area.
+
+======= ===== ======== ======== =========== =========== ========== ========
+level   pitch clusters cells    share of    share of    farthest   bound
+                                cells       cell area   register
+======= ===== ======== ======== =========== =========== ========== ========
+bank    15 um 51       663      2.57%       1.38%       16.4 um    18 um
+top     21 um 66       858      1.57%       1.29%       23.2 um    25.2 um
+======= ===== ======== ======== =========== =========== ========== ========
+
+The shares and distances are those of the routed levels bank-22 and
+top-37. The bound on the distance from any register to the nearest
+cluster's tie cell is 1.2 pitches, which leaves room for squares that a
+macro's edge leaves without a cluster. The area share must stay between 1%
+and 2%.
+
+Every spare input is tied low through the cluster's tie cell, never to a
+rail, so an ECO frees an input by changing a connection, and the outputs
+are left open. The spare flop is a scan flop on ``clk_core`` with its scan
+enable on ``scan_en`` and only ``D`` tied. The clock tree reaches it and the
+scan stitch puts it on a chain like any other flop, so the scan check holds
+it too, and it is not marked don't-touch, because a don't-touch flop stops
+the tree builder. Repair may therefore size it up (10 of the top's 66
+flops are ``SDFHx2`` in top-37). Every other spare and each tie net are
+don't-touch, because repair removes a buffer that drives nothing and splits
+a tie cell's loads. The spares are RVT cells and count in the SLVT share, the
+utilization and the power of their level.
+
+A script of the flow creates the clusters after global placement and ahead
+of the scan stitch, as instances named ``spare_N_KIND`` with the tie net
+``spare_N_tie``. Repair, the tree and legalization then work around them.
+The mix, the pitches and the placement rule were fixed before any change
+was mapped onto them, and are not tuned to one. The sign-off needs no entry
+for them, since its structure items judge ports. The spare check
+(``make check-spares-LEVEL``) holds each routed level to this section: the
+mix of each cluster, tied inputs and open outputs of every unused spare,
+the flop's clock and scan enable, the shares and the distance.
+
+
 Single-lane mode
 ----------------
 

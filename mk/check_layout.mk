@@ -7,7 +7,8 @@ CHECK_LAYOUT_BUILD ?= $(BUILD)/checks_layout
 CHECK_LAYOUT_TOOL = $(PNR) $(PNR_OPTIONS)
 
 LAYOUT_CHECKS := check-slvt-scu_bank check-slvt-scu check-utilization-scu_bank check-channels-scu \
-    check-passthrough-scu check-stage-margins check-latency-layout check-floorplan-scu
+    check-passthrough-scu check-stage-margins check-latency-layout check-floorplan-scu \
+    check-spares-scu_bank check-spares-scu
 SIGNOFF_CHECKS += $(LAYOUT_CHECKS)
 CHECK_CASES += check-cases-layout
 
@@ -61,6 +62,20 @@ check-slvt-scu_bank:
 
 check-slvt-scu:
 	$(call layout_check,check_slvt.tcl,scu,$(SLVT_DEF_scu),$(SLVT_LOG_scu))
+
+# SPARE CELLS
+# A revision made on the spares passes SPARES_USED_scu = 1, which lets its
+# used spares leave their ties
+SPARES_DEF_scu ?= $(FLOW_BUILD)/scu/final/scu.def
+SPARES_LOG_scu ?= $(CHECK_LAYOUT_BUILD)/spares_scu.log
+SPARES_USED_scu ?= 0
+
+check-spares-scu_bank:
+	$(call layout_check,check_spares.tcl,scu_bank,$(FLOW_BUILD)/scu_bank/final/scu_bank.def,$(CHECK_LAYOUT_BUILD)/spares_scu_bank.log)
+
+check-spares-scu: export SPARE_USED_ALLOWED = $(SPARES_USED_scu)
+check-spares-scu:
+	$(call layout_check,check_spares.tcl,scu,$(SPARES_DEF_scu),$(SPARES_LOG_scu))
 
 # ROUTED BANK UTILIZATION
 check-utilization-scu_bank:

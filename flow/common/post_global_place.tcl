@@ -1,4 +1,5 @@
 # AFTER GLOBAL PLACEMENT
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 

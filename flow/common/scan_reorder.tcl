@@ -152,12 +152,13 @@ if {$reordered == 0} {
     error "scan reorder: no chain found"
 }
 
-# Buffers and inverters that drove scan inputs alone are now left without loads
+# Buffers and inverters that drove scan inputs alone are now left without
+# loads. Spare cells, which are don't-touch, stay.
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
         odb::dbInst_destroy $inst

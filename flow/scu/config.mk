@@ -48,6 +48,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scu/global_place.tcl
+# Spare clusters on a 21 um grid, about 1.5% of the cells' area
+export SPARE_PITCH = 21
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_place.tcl
 export SCAN_TOP_CHAINS = clk_core {32 7} cfg_clk {39 1}
 export TNS_END_PERCENT = 100

@@ -40,6 +40,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scu_bank/global_place.tcl
+# Spare clusters on a 15 um grid, about 1.5% of the cells' area
+export SPARE_PITCH = 15
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/repair_place.tcl
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
