@@ -338,10 +338,11 @@ in the old mode and every later one in the new, which a bench can tell from
 the group bus at the banks' ports.
 
 While ``CTRL.COUNT_HOLD`` is 1, the seven counters hold their values. A
-counter adds each event at an update edge, one edge after the event for
-``HALFWARPS``, ``STALLS``, ``FLITS`` and ``GROUPS``, and three edges after a
-bank's hit, miss or eviction pulse for ``HITS``, ``MISSES`` and
-``EVICTIONS``. With the write that sets the bit performed at edge W and the
+counter adds each event at an update edge, one edge after the edge E at
+which the event is sampled at a top port (``HALFWARPS``, ``STALLS``,
+``FLITS``) or at which a group is launched to a bank (``GROUPS``), and three
+edges after the edge that raises a bank's hit, miss or eviction pulse
+(``HITS``, ``MISSES``, ``EVICTIONS``). With the write that sets the bit performed at edge W and the
 write that clears it at edge C, every event whose update edge lies after W
 up to C is dropped and never counted, and every other event is counted. A
 counter read while the bit is 1 returns the value that the counter had
@@ -350,8 +351,9 @@ of ``HALFWARPS``, ``STALLS`` or ``FLITS`` sampled at edge E is therefore
 counted if E + 1 is at most W or after C.
 
 A hold set while stores are in flight drops the hits and misses of the
-groups already counted in ``GROUPS``, so ``HITS`` plus ``MISSES`` then stays
-below ``GROUPS`` for good. The rule that their sum equals ``GROUPS`` holds
+groups already counted in ``GROUPS``, and a clear in flight counts the hits
+and misses of groups that ``GROUPS`` dropped, so ``HITS`` plus ``MISSES``
+can then differ from ``GROUPS`` for good. The rule that their sum equals ``GROUPS`` holds
 where every hold was set and cleared while ``STATUS.BUSY`` was 0.
 
 A write to ``CREDIT_INIT`` takes effect at the edge at which it is performed,

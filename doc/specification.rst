@@ -420,13 +420,14 @@ events are summed a cycle ahead of their counters.
 counter       event at edge E                             update edge
 ============= =========================================== ==================
 ``HALFWARPS`` a half-warp is accepted (``st_valid`` and    E + 1
-              ``st_ready`` high)
-``STALLS``    ``st_valid`` high and ``st_ready`` low       E + 1
-``FLITS``     ``l2w_valid`` high                           E + 1
-``GROUPS``    a group is sent on the group bus             E + 1
-``HITS``      a bank's hit pulse is high                   E + 3
-``MISSES``    a bank's miss pulse is high                  E + 3
-``EVICTIONS`` a bank's eviction pulse is high              E + 3
+              ``st_ready`` sampled high)
+``STALLS``    ``st_valid`` sampled high, ``st_ready`` low  E + 1
+``FLITS``     ``l2w_valid`` sampled high                   E + 1
+``GROUPS``    a group is launched, that is E raises the    E + 1
+              bank's group valid
+``HITS``      E raises a bank's hit pulse                  E + 3
+``MISSES``    E raises a bank's miss pulse                 E + 3
+``EVICTIONS`` E raises a bank's eviction pulse             E + 3
 ============= =========================================== ==================
 
 A write that sets ``COUNT_HOLD`` is performed at edge W, and the write that
@@ -442,7 +443,10 @@ the single-lane mode is the other revision's.
 A hold set in traffic cuts the counters at different points of a store's
 life. The four or so groups between the group bus and their hit or miss
 pulse at edge W are counted in ``GROUPS`` but not in ``HITS`` or
-``MISSES``, so their sum stays below ``GROUPS`` for good. The rule of the
+``MISSES``, so their sum falls below ``GROUPS`` for good. A clear in
+traffic does the reverse for the groups in flight at edge C, whose hits
+and misses are counted without them, so a hold set and cleared in traffic
+may leave the sum below, equal to or above ``GROUPS``. The rule of the
 register map that the sum equals ``GROUPS`` once the banks have taken every
 group therefore holds only where every hold was set and cleared while
 ``STATUS.BUSY`` was 0. With the unit idle at W and at C, each counter is
