@@ -77,8 +77,8 @@ $(ECO_STAGE)/edited.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb 
 # EQUIVALENCE OF THE EDITED NETLIST
 # Against the patched RTL, with the banks as boxes, scan held off and the
 # scan outputs left out as in the sign-off
-# $(call eco_prove,NETLIST,WORK FOLDER)
-eco_prove = $(EQUIV_PROVE) top=scu files=$(ECO_SRC)/rtl/files.f netlist=$(1) \
+# $(call eco_prove,NETLIST,WORK FOLDER[,PATCHED SOURCES])
+eco_prove = $(EQUIV_PROVE) top=scu files=$(or $(3),$(ECO_SRC))/rtl/files.f netlist=$(1) \
     technology=$(FLOW_BUILD)/scu/technology/technology.mk work=$(2) \
     clocks=clk_core,cfg_clk blackboxes=scu_bank $(EQUIV_SCAN_OPTIONS) budget=$(EQUIV_BUDGET_S)
 
@@ -93,7 +93,7 @@ eco-edit: $(ECO_STAGE)/edited.odb
 eco-prove: $(ECO_STAGE)/proof.log
 
 # LAYOUT OF THE PATCH
-$(ECO_STAGE)/eco.odb: $(ECO_STAGE)/proof.log $(ECO_STAGE)/edited.odb flow/eco/eco.tcl flow/common/layer_rc.tcl \
+$(ECO_STAGE)/eco.odb: $(ECO_STAGE)/proof.log $(ECO_STAGE)/edited.odb flow/eco/eco.tcl flow/eco/held_wires.tcl flow/common/layer_rc.tcl \
     flow/common/global_route_layers.tcl constraints/scu_func.sdc
 	ECO_OUTPUT=$(abspath $(ECO_STAGE)) ECO_DB=$(abspath $(ECO_STAGE))/edited.odb ECO_TOUCHED=$(abspath $(ECO_STAGE))/touched.txt ECO_ANCHORS=$(abspath $(ECO_STAGE))/anchors.txt \
 	    ECO_LIBS="$(ECO_LIBS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
@@ -107,27 +107,32 @@ $(ECO_STAGE)/eco.odb: $(ECO_STAGE)/proof.log $(ECO_STAGE)/edited.odb flow/eco/ec
 # FINAL OUTPUTS OF THE ECO
 # The flow's last steps as a variant of the top: its report, the GDS merge,
 # the exports, the extraction and the timing on it, as for the release top.
+# $(call eco_final,VARIANT,FINAL FOLDER,RESULTS FOLDER)
+define eco_final
+	$(call orfs,scu) FLOW_VARIANT=$(1) BOTH_CORNERS=1 do-6_final.sdc do-6_report do-gds > $(2)/flow.log 2>&1 \
+	    || { tail -30 $(2)/flow.log; exit 1; }
+	$(call orfs,scu) FLOW_VARIANT=$(1) BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(2)) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/export_final.tcl run > $(2)/export.log 2>&1 \
+	    || { tail -30 $(2)/export.log; exit 1; }
+	EXTRACT_DEF=$(2)/scu.def EXTRACT_SPEF=$(2)/scu.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    EXTRACT_LEFS="$(call tech,scu,TECH_LEF) $(call tech,scu,TECH_CELL_LEFS) $(call tech,scu,TECH_SRAM_LEF) $(BANK_VIEWS_DIR)/scu_bank.lef" \
+	    EXTRACT_LIBS="$(call tech,scu,TECH_LIBS_SLOW)" \
+	    $(EXTRACTOR) flow/common/extract.tcl > $(2)/extract.log 2>&1 \
+	    || { tail -30 $(2)/extract.log; exit 1; }
+	$(call orfs,scu) FLOW_VARIANT=$(1) BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(2)) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/final_timing.tcl run > $(2)/timing.log 2>&1 \
+	    || { tail -30 $(2)/timing.log; exit 1; }
+	cp $(3)/6_final.gds $(2)/scu.gds
+	@cat $(2)/summary.rpt
+endef
+
 $(ECO_FINAL)/scu.odb: $(ECO_STAGE)/eco.odb $(FINAL_SCRIPTS) flow/scu/config.mk tools/flow.mk
 	rm -rf $(ECO_FINAL) $(ECO_RESULTS)
 	mkdir -p $(ECO_FINAL) $(ECO_RESULTS)
 	cp $< $(ECO_RESULTS)/6_1_fill.odb
 	cp flow/common/tree_constraints.tcl $(ECO_RESULTS)/5_route.sdc
 	cp flow/common/tree_constraints.tcl $(ECO_RESULTS)/6_1_fill.sdc
-	$(call orfs,scu) FLOW_VARIANT=eco BOTH_CORNERS=1 do-6_final.sdc do-6_report do-gds > $(ECO_FINAL)/flow.log 2>&1 \
-	    || { tail -30 $(ECO_FINAL)/flow.log; exit 1; }
-	$(call orfs,scu) FLOW_VARIANT=eco BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(ECO_FINAL)) \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/export_final.tcl run > $(ECO_FINAL)/export.log 2>&1 \
-	    || { tail -30 $(ECO_FINAL)/export.log; exit 1; }
-	EXTRACT_DEF=$(ECO_FINAL)/scu.def EXTRACT_SPEF=$(ECO_FINAL)/scu.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	    EXTRACT_LEFS="$(call tech,scu,TECH_LEF) $(call tech,scu,TECH_CELL_LEFS) $(call tech,scu,TECH_SRAM_LEF) $(BANK_VIEWS_DIR)/scu_bank.lef" \
-	    EXTRACT_LIBS="$(call tech,scu,TECH_LIBS_SLOW)" \
-	    $(EXTRACTOR) flow/common/extract.tcl > $(ECO_FINAL)/extract.log 2>&1 \
-	    || { tail -30 $(ECO_FINAL)/extract.log; exit 1; }
-	$(call orfs,scu) FLOW_VARIANT=eco BOTH_CORNERS=1 FINAL_OUTPUT=$(abspath $(ECO_FINAL)) \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/final_timing.tcl run > $(ECO_FINAL)/timing.log 2>&1 \
-	    || { tail -30 $(ECO_FINAL)/timing.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/scu.gds
-	@cat $(ECO_FINAL)/summary.rpt
+	$(call eco_final,eco,$(ECO_FINAL),$(ECO_RESULTS))
 
 .PHONY: eco-layout final-scu_eco
 eco-layout: $(ECO_STAGE)/eco.odb

@@ -23,3 +23,81 @@ meco-src: $(MECO_SRC)/stamp
 meco-sim: $(MECO_SRC)/stamp
 	$(MAKE) --no-print-directory sim SIM_FILES=$(MECO_SRC)/rtl/files.f SIM_TB=$(MECO_SRC)/tb \
 	    SIM_BUILD=$(MECO_BUILD)/sim SIM_CACHE=$(MECO_BUILD)/sim/cache SIM_RUNS="$(MECO_SIM_RUNS)"
+
+# SYNTHESIS OF THE PATCHED TOP
+# The sign-off compares the revision's netlist with this one
+$(MECO_BUILD)/synth/netlist.v: $(MECO_SRC)/stamp $(FLOW_BUILD)/scu/technology/technology.mk $(BANK_VIEW_LIBS)
+	mkdir -p $(MECO_BUILD)/synth
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=scu files=$(MECO_SRC)/rtl/files.f \
+	    sdc=constraints/scu_func.sdc technology=$(FLOW_BUILD)/scu/technology/technology.tcl \
+	    output=$(MECO_BUILD)/synth parameters= setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) \
+	    libs=$(subst $(eval) ,$(comma),$(strip $(BANK_VIEW_LIBS))) blackboxes=scu_bank \
+	    > $(MECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(MECO_BUILD)/synth/synth.log; exit 1; }
+
+.PHONY: meco-synth
+meco-synth: $(MECO_BUILD)/synth/netlist.v
+
+# EDITS ON THE SPARES OF THE ROUTED TOP
+# The plan and its edits go into a copy of the routed top, and the edited
+# netlist must be proven equal to the patched RTL before any layout.
+MECO_STAGE := $(FLOW_BUILD)/scu_meco/meco
+MECO_FINAL := $(FLOW_BUILD)/scu_meco/final
+MECO_RESULTS := $(FLOW_BUILD)/scu/orfs/results/asap7/scu/meco
+# The ECO routes on M2 to M4 and leaves M5 and up, and the vias V4 and up,
+# as they are
+MECO_LAYERS := M2 M4
+
+$(MECO_STAGE)/slack.txt: $(FLOW_BUILD)/scu/final/scu.odb scripts/meco_slack.tcl
+	mkdir -p $(@D)
+	MECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) MECO_SPEF=$(abspath $(FLOW_BUILD)/scu/final/scu.spef) MECO_LIBS="$(ECO_LIBS)" \
+	    MECO_SDC=$(abspath flow/common/tree_constraints.tcl) LEVEL_SDC=$(abspath constraints/scu_func.sdc) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) \
+	    $(PNR) $(PNR_OPTIONS) scripts/meco_slack.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep '^SLACK ' $@.log > $@
+
+$(MECO_STAGE)/edits.tcl: $(MECO_STAGE)/slack.txt $(FLOW_BUILD)/scu/final/scu.v $(FLOW_BUILD)/scu/final/scu.def \
+    scripts/meco_plan.py scripts/eco_points.py scripts/eco_cones.py
+	python3 scripts/meco_plan.py --routed $(FLOW_BUILD)/scu/final/scu.v --def $(FLOW_BUILD)/scu/final/scu.def \
+	    --liberty $(call tech,scu,TECH_LIBS_SLOW) --slack $< --output $@ > $(@D)/plan.log 2>&1 || { tail -5 $(@D)/plan.log; rm -f $@; exit 1; }
+	@grep '^MECO PLAN:' $(@D)/plan.log
+
+# $(call meco_edit,EDITS,OUTPUT FOLDER)
+meco_edit = MECO_OUTPUT=$(2) MECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) MECO_EDITS=$(1) MECO_LIBS="$(ECO_LIBS)" \
+    $(PNR) $(PNR_OPTIONS) flow/eco/metal_edit.tcl > $(2)/edit.log 2>&1
+
+$(MECO_STAGE)/edited.odb: $(MECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/metal_edit.tcl
+	$(call meco_edit,$(abspath $<),$(abspath $(MECO_STAGE))) || { tail -20 $(MECO_STAGE)/edit.log; exit 1; }
+	@grep '^MECO ' $(MECO_STAGE)/edit.log
+
+$(MECO_STAGE)/proof.log: $(MECO_STAGE)/edited.odb $(MECO_SRC)/stamp tools/equiv/prove.tcl tools/equiv/job.yaml.in
+	$(call eco_prove,$(MECO_STAGE)/edited.v,$(abspath $(MECO_STAGE))/proof,$(MECO_SRC)) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+	@tail -1 $@
+
+.PHONY: meco-plan meco-edit meco-prove
+meco-plan: $(MECO_STAGE)/edits.tcl
+meco-edit: $(MECO_STAGE)/edited.odb
+meco-prove: $(MECO_STAGE)/proof.log
+
+# LAYOUT: ROUTES ONLY
+$(MECO_STAGE)/meco.odb: $(MECO_STAGE)/proof.log $(MECO_STAGE)/edited.odb flow/eco/metal.tcl flow/eco/held_wires.tcl \
+    flow/common/layer_rc.tcl flow/common/global_route_layers.tcl
+	MECO_OUTPUT=$(abspath $(MECO_STAGE)) MECO_DB=$(abspath $(MECO_STAGE))/edited.odb MECO_LIBS="$(ECO_LIBS)" \
+	    MECO_TOUCHED=$(abspath $(MECO_STAGE))/touched.txt MECO_USED=$(abspath $(MECO_STAGE))/used.txt MECO_LAYERS="$(MECO_LAYERS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) GLOBAL_ROUTE_LAYERS_TCL=$(abspath flow/common/global_route_layers.tcl) \
+	    MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	    $(PNR) $(PNR_OPTIONS) flow/eco/metal.tcl > $(MECO_STAGE)/meco.log 2>&1 || { tail -20 $(MECO_STAGE)/meco.log; exit 1; }
+	@grep '^MECO ' $(MECO_STAGE)/meco.log
+
+# FINAL OUTPUTS
+$(MECO_FINAL)/scu.odb: $(MECO_STAGE)/meco.odb $(FINAL_SCRIPTS) flow/scu/config.mk tools/flow.mk
+	rm -rf $(MECO_FINAL) $(MECO_RESULTS)
+	mkdir -p $(MECO_FINAL) $(MECO_RESULTS)
+	cp $< $(MECO_RESULTS)/6_1_fill.odb
+	cp flow/common/tree_constraints.tcl $(MECO_RESULTS)/5_route.sdc
+	cp flow/common/tree_constraints.tcl $(MECO_RESULTS)/6_1_fill.sdc
+	$(call eco_final,meco,$(MECO_FINAL),$(MECO_RESULTS))
+
+.PHONY: meco-layout final-scu_meco
+meco-layout: $(MECO_STAGE)/meco.odb
+final-scu_meco: $(MECO_FINAL)/scu.odb

@@ -222,69 +222,19 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
-# Wires of other nets that pass over a new cell on M1, or over its pins on
-# M2, would shut those pins in, so these nets are routed again as well.
-set grid [expr {5 * [$db getDbuPerMicron]}]
-set margin [expr {[$db getDbuPerMicron] / 20}]
-set new_boxes [dict create]
-proc add_box {layer box} {
-    lassign $box x_min y_min x_max y_max
-    for {set column [expr {$x_min / $::grid}]} {$column <= $x_max / $::grid} {incr column} {
-        for {set row [expr {$y_min / $::grid}]} {$row <= $y_max / $::grid} {incr row} {
-            dict lappend ::new_boxes "$layer $column $row" $box
-        }
-    }
-}
-proc grown {box} {
-    list [expr {[$box xMin] - $::margin}] [expr {[$box yMin] - $::margin}] \
-        [expr {[$box xMax] + $::margin}] [expr {[$box yMax] + $::margin}]
-}
+# Other nets whose wires pass over a new cell on M1, or over its pins on M2
+source [file join [file dirname [info script]] held_wires.tcl]
 foreach inst [$block getInsts] {
     if {[dict exists $placed $inst]} continue
-    add_box M1 [grown [$inst getBBox]]
+    add_way_box M1 [grown [$inst getBBox]]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
-        add_box M2 [grown [$iterm getBBox]]
+        add_way_box M2 [grown [$iterm getBBox]]
     }
 }
-proc over_new_cell {net} {
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $::shape]} {
-        if {[$::shape isVia]} {
-            set layers [list [[[$::shape getTechVia] getBottomLayer] getName] [[[$::shape getTechVia] getTopLayer] getName]]
-        } else {
-            set layers [list [[$::shape getTechLayer] getName]]
-        }
-        set x_min [$::shape xMin]
-        set y_min [$::shape yMin]
-        set x_max [$::shape xMax]
-        set y_max [$::shape yMax]
-        foreach layer $layers {
-            if {$layer ni {M1 M2}} continue
-            for {set column [expr {$x_min / $::grid}]} {$column <= $x_max / $::grid} {incr column} {
-                for {set row [expr {$y_min / $::grid}]} {$row <= $y_max / $::grid} {incr row} {
-                    if {![dict exists $::new_boxes "$layer $column $row"]} continue
-                    foreach box [dict get $::new_boxes "$layer $column $row"] {
-                        lassign $box box_x_min box_y_min box_x_max box_y_max
-                        if {$x_max > $box_x_min && $x_min < $box_x_max && $y_max > $box_y_min && $y_min < $box_y_max} { return 1 }
-                    }
-                }
-            }
-        }
-    }
-    return 0
-}
-set shape [odb::dbShape]
-set in_the_way 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    if {[over_new_cell $net]} {
-        dict set touched [$net getName] 1
-        incr in_the_way
-    }
-}
-puts "ECO NETS IN THE WAY: $in_the_way nets pass over new cells on M1 or over their pins on M2"
+set in_the_way [nets_in_the_way $touched]
+foreach name $in_the_way { dict set touched $name 1 }
+puts "ECO NETS IN THE WAY: [llength $in_the_way] nets pass over new cells on M1 or over their pins on M2"
 
 set routed_again 0
 foreach name [dict keys $touched] {
@@ -299,45 +249,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 
 # HELD WIRES
-# The router also reroutes the neighbours of the nets that it routes. Every
-# other routed net is therefore made special while the touched nets are
-# routed, with its wire's shapes copied as special wiring, which the router
-# keeps, and set back afterwards with its own wire unchanged.
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    $net setSpecial
-    lappend held $net $swire
-}
+set held [hold_wires $touched]
 puts "ECO HELD WIRES: [expr {[llength $held] / 2}] nets"
-
-# The router's own count also takes the held shapes as special wiring and
-# so reads hundreds of thousands of markers there. The layout is checked
-# again once the held nets have their own wires back.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-foreach {net swire} $held {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-}
-drt::check_drc -output_file $output/route_drc.rpt
-set file [open $output/route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $file]]
-close $file
+set markers [release_wires $held $output/route_drc.rpt]
 puts "ECO ROUTE: $markers markers on the routed top with the held wires back"
 if {$markers} { error "the ECO's routing leaves $markers markers" }
 filler_placement $::env(FILL_CELLS)

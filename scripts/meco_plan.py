@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+"""Plan the count-hold change on the routed top's spare cells and write its
+edits: the nets that the change joins are found by simulating the routed
+netlist, and each piece of logic takes the spares of the nearest cluster
+that has them."""
+
+import argparse
+import collections
+import math
+import re
+
+from eco_cones import OUTPUT_PINS, fail, fan_in, parse, sequential
+from eco_points import VECTORS, Simulator, Stimulus, liberty_functions, ports
+
+ENABLE = "u_csr_core.enable$_DFFE_PP_"
+READBACK = "u_csr_core.read_data[2]$_DFFE_PP_"
+EVENTS = r"^u_csr_core\.(accept_q|launch_q|flit_q|stall_q|(hit|miss|evict)_sum_q\[\d\])\$"
+MASK = (1 << VECTORS) - 1
+
+# Ways to build the gated event QN | hold from one cluster's spares
+# Ways to build the gated event QN | hold from one cluster's spares, those
+# whose last cell drives hardest first
+GATE_RECIPES = [("or2",), ("nor2", "inv"), ("inv", "nand2"), ("oai22", "inv"), ("aoi22", "inv")]
+
+
+def register(instances, pattern):
+    found = [name for name in instances if re.match(pattern, name)]
+    if len(found) != 1:
+        fail(f"{len(found)} registers match {pattern}")
+    return found[0]
+
+
+def placements(path):
+    """Lower-left corner of every component of a DEF, in DEF units."""
+    found = {}
+    text = open(path).read()
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, re.M):
+        found[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    if not found:
+        fail(f"{path}: no placed components")
+    return found
+
+
+class Plan:
+    def __init__(self, routed, functions, port_names, places, seed):
+        self.routed = routed
+        self.places = places
+        self.stimulus = Stimulus(seed)
+        self.functions = functions
+        self.port_names = port_names
+        self.base = self.simulator({})
+        self.lines = []
+        self.clusters = collections.defaultdict(dict)
+        for name in routed:
+            match = re.match(r"^spare_(\d+)_(.+)$", name)
+            if match:
+                self.clusters[int(match.group(1))][match.group(2)] = name
+        self.free = {name for cells in self.clusters.values() for kind, name in cells.items() if kind != "tie"}
+        if not self.clusters:
+            fail("the routed top has no spare cells")
+
+    def simulator(self, overrides):
+        return Simulator(self.routed, self.functions, lambda key: overrides.get(key, self.stimulus(key)),
+                         self.port_names)
+
+    def pin(self, name, pin):
+        return self.routed[name][1][pin]
+
+    def driver(self, net):
+        for name, (cell, pins) in self.routed.items():
+            for pin, value in pins.items():
+                if value == net and pin in OUTPUT_PINS:
+                    return name
+        fail(f"net {net} has no driver")
+
+    # Nets of the cones of the given registers, nearest first
+    def candidates(self, registers):
+        cone = fan_in(self.routed, registers)
+        nets = []
+        for name in sorted(cone):
+            nets += [net for pin, net in self.routed[name][1].items() if pin in OUTPUT_PINS]
+            for pin, net in self.routed[name][1].items():
+                if pin not in OUTPUT_PINS and net not in nets:
+                    nets.append(net)
+        return nets
+
+    def match(self, nets, value, care=MASK):
+        """Nets equal to value, and nets equal to its inverse, on the care set."""
+        equal, inverse = [], []
+        for net in nets:
+            try:
+                found = self.base.net(net)
+            except KeyError:
+                continue
+            if (found ^ value) & care == 0:
+                equal.append(net)
+            elif (found ^ value ^ MASK) & care == 0:
+                inverse.append(net)
+        return equal, inverse
+
+    # SPARES
+    def take(self, recipes, near):
+        x, y = self.places[near]
+        order = sorted(self.clusters, key=lambda index: math.hypot(self.places[self.clusters[index]["tie"]][0] - x,
+                                                                   self.places[self.clusters[index]["tie"]][1] - y))
+        for index in order:
+            cells = self.clusters[index]
+            for recipe in recipes:
+                taken = []
+                for kind in recipe:
+                    options = [cells[k] for k in (kind, f"{kind}_0", f"{kind}_1")
+                               if k in cells and cells[k] in self.free and cells[k] not in taken]
+                    if not options:
+                        break
+                    taken.append(options[0])
+                if len(taken) == len(recipe):
+                    self.free -= set(taken)
+                    return recipe, taken
+        fail(f"no cluster has spares for any of {recipes}")
+
+    def cell(self, name, role, near):
+        x, y = self.places[near]
+        self.lines.append(f"meco_cell {name} {{{role}}} {x} {y}")
+
+    def output(self, net, cell, pin="Y"):
+        self.lines.append(f"meco_net {net} {cell} {pin}")
+
+    def input(self, cell, pin, net):
+        self.lines.append(f"meco_input {cell} {pin} {{{net}}}")
+
+    def load(self, cell, pin, net):
+        self.lines.append(f"meco_load {{{cell}}} {pin} {net}")
+
+    # REGISTER
+    # The enable register shares the write select and the reset of the new
+    # bit, so the plan reads them off its next state: with the enable at 0
+    # and at 1 (keep), and with its data bit at 0 (reset, its value being 1).
+    def register_logic(self):
+        data_zero = register(self.routed, r"^u_csr_cfg\.write_data\[0\]\$")
+        data_two = register(self.routed, r"^u_csr_cfg\.write_data\[2\]\$")
+        enable_d = self.pin(ENABLE, "D")
+        low = self.simulator({("register", ENABLE): 0}).net(enable_d)
+        high = self.simulator({("register", ENABLE): MASK}).net(enable_d)
+        keep = ~low & high & MASK
+        reset = self.simulator({("register", ENABLE): 0, ("register", data_zero): 0}).net(enable_d)
+        if not keep or not reset or keep & reset:
+            fail("the enable register's next state shows no keep and reset terms")
+        nets = self.candidates([ENABLE])
+        selects, selects_inverse = self.match(nets, keep, care=~reset & MASK)
+        running, resetting = self.match(nets, ~reset & MASK)
+        if not (selects or selects_inverse) or not (running or resetting):
+            fail("no net carries the enable register's select or reset")
+        self.data_inverse = self.pin(data_two, "QN")
+
+        recipe = ["flop", "aoi22", "inv", "buf", "buf"]
+        recipe += ["and2"] if running else ["nor2", "inv"]
+        if not (selects and selects_inverse):
+            recipe += ["inv"]
+        kinds, cells = self.take([recipe], ENABLE)
+        spares = dict(zip(kinds, cells))
+        inverters = [cell for kind, cell in zip(kinds, cells) if kind == "inv"]
+        for cell in cells:
+            self.cell(cell, "count_hold register", ENABLE)
+        flop = spares["flop"]
+        buffers = [cell for kind, cell in zip(kinds, cells) if kind == "buf"]
+        flop_output = self.pin(flop, "QN")
+
+        # The hold bit reaches gates all over the register file, so the
+        # flop drives only its own input cell, the inverter and a buffer,
+        # and each polarity goes out through a buffer
+        hold_inverter = inverters.pop()
+        self.output("meco_hold", hold_inverter)
+        self.input(hold_inverter, "A", flop_output)
+        self.hold = "meco_hold_buffered"
+        self.output(self.hold, buffers[0])
+        self.input(buffers[0], "A", "meco_hold")
+        self.hold_inverse = "meco_hold_inverse_buffered"
+        self.output(self.hold_inverse, buffers[1])
+        self.input(buffers[1], "A", flop_output)
+
+        if selects and selects_inverse:
+            select, select_inverse = selects[0], selects_inverse[0]
+        else:
+            inverter = inverters.pop()
+            if selects:
+                select, select_inverse = selects[0], "meco_select_inverse"
+                self.output(select_inverse, inverter)
+                self.input(inverter, "A", select)
+            else:
+                select, select_inverse = "meco_select", selects_inverse[0]
+                self.output(select, inverter)
+                self.input(inverter, "A", select_inverse)
+        self.output("meco_hold_kept", spares["aoi22"])
+        for pin, net in (("A1", select), ("A2", flop_output), ("B1", select_inverse), ("B2", self.data_inverse)):
+            self.input(spares["aoi22"], pin, net)
+        if running:
+            self.output("meco_hold_next", spares["and2"])
+            self.input(spares["and2"], "A", running[0])
+            self.input(spares["and2"], "B", "meco_hold_kept")
+        else:
+            inverter = inverters.pop()
+            self.output("meco_hold_dropped", inverter)
+            self.input(inverter, "A", "meco_hold_kept")
+            self.output("meco_hold_next", spares["nor2"])
+            self.input(spares["nor2"], "A", resetting[0])
+            self.input(spares["nor2"], "B", "meco_hold_dropped")
+        self.input(flop, "D", "meco_hold_next")
+        self.flop = flop
+
+    # READ-BACK
+    # read_data[2] loads its select input on an access and holds otherwise;
+    # the pin of its input cell that carries the selected bit gains CTRL and
+    # the hold bit
+    def readback_logic(self):
+        readback_d = self.pin(READBACK, "D")
+        low = self.simulator({("register", READBACK): 0}).net(readback_d)
+        high = self.simulator({("register", READBACK): MASK}).net(readback_d)
+        access = ~(low ^ high) & MASK
+        selected = low
+        cell = self.driver(readback_d)
+        carrier = None
+        for pin, net in sorted(self.routed[cell][1].items()):
+            if pin in OUTPUT_PINS:
+                continue
+            equal, inverse = self.match([net], selected, care=access)
+            if equal or inverse:
+                if carrier:
+                    fail(f"{cell}: more than one pin carries read_data[2]'s selected bit")
+                carrier = (pin, net, bool(inverse))
+        if not carrier:
+            fail(f"{cell}: no pin carries read_data[2]'s selected bit")
+        pin, net, inverted = carrier
+
+        bits = [register(self.routed, rf"^u_csr_cfg\.address\[{bit}\]\$") for bit in range(16)]
+        decode = MASK
+        for name in bits:
+            decode &= self.stimulus(("register", name)) ^ MASK
+        decodes, decodes_inverse = self.match(self.candidates([READBACK, ENABLE]), decode)
+        if not decodes and not decodes_inverse:
+            fail("no net decodes the CTRL address")
+
+        if inverted:
+            # ~selected & (~ctrl | ~hold)
+            if decodes_inverse:
+                kinds, cells = self.take([("or2", "and2")], cell)
+                term = ("or2", (decodes_inverse[0], self.hold_inverse))
+            else:
+                kinds, cells = self.take([("nand2", "and2")], cell)
+                term = ("nand2", (decodes[0], self.hold))
+            final = ("and2", net)
+        else:
+            # selected | (ctrl & hold)
+            if decodes:
+                kinds, cells = self.take([("and2", "or2")], cell)
+                term = ("and2", (decodes[0], self.hold))
+            else:
+                kinds, cells = self.take([("nor2", "or2")], cell)
+                term = ("nor2", (decodes_inverse[0], self.hold_inverse))
+            final = ("or2", net)
+        spares = dict(zip(kinds, cells))
+        for spare in cells:
+            self.cell(spare, "read-back of CTRL[2]", cell)
+        self.output("meco_ctrl_hold", spares[term[0]])
+        self.input(spares[term[0]], "A", term[1][0])
+        self.input(spares[term[0]], "B", term[1][1])
+        self.output("meco_readback", spares[final[0]])
+        self.input(spares[final[0]], "A", final[1])
+        self.input(spares[final[0]], "B", "meco_ctrl_hold")
+        self.load(cell, pin, "meco_readback")
+
+    # INCREMENTS
+    # Each event register's QN becomes QN | hold at every load but the scan
+    # chain's, so a held counter adds zero
+    def event_gates(self, slack):
+        events = sorted((name for name in self.routed if re.match(EVENTS, name)), key=lambda name: slack.get(name, 0))
+        if len(events) != 13 or set(events) != set(slack):
+            fail(f"{len(events)} event registers and {len(slack)} slacks, 13 of each expected")
+        for name in events:
+            event = self.pin(name, "QN")
+            label = re.sub(r"[^a-z0-9]+", "_", name.split("$")[0].split(".", 1)[1]).strip("_")
+            gated = f"meco_{label}_gated"
+            kinds, cells = self.take(GATE_RECIPES, name)
+            spares = dict(zip(kinds, cells))
+            for spare in cells:
+                self.cell(spare, f"gate of {name}", name)
+            if kinds == ("or2",):
+                self.output(gated, spares["or2"])
+                self.input(spares["or2"], "A", event)
+                self.input(spares["or2"], "B", self.hold)
+            elif kinds == ("inv", "nand2"):
+                self.output(f"meco_{label}_q", spares["inv"])
+                self.input(spares["inv"], "A", event)
+                self.output(gated, spares["nand2"])
+                self.input(spares["nand2"], "A", f"meco_{label}_q")
+                self.input(spares["nand2"], "B", self.hold_inverse)
+            elif kinds == ("aoi22", "inv"):
+                # B1 and B2 stay on the cluster's tie
+                self.output(f"meco_{label}_q", spares["inv"])
+                self.input(spares["inv"], "A", event)
+                self.output(gated, spares["aoi22"])
+                self.input(spares["aoi22"], "A1", f"meco_{label}_q")
+                self.input(spares["aoi22"], "A2", self.hold_inverse)
+            else:
+                first = kinds[0]
+                self.output(f"meco_{label}_kept", spares[first])
+                pins = ("A", "B") if first == "nor2" else ("A1", "A2", "B1", "B2")
+                for pin, net in zip(pins, [event, self.hold] * 2):
+                    self.input(spares[first], pin, net)
+                self.output(gated, spares["inv"])
+                self.input(spares["inv"], "A", f"meco_{label}_kept")
+            for load, (cell, pins) in self.routed.items():
+                if load.startswith("spare_"):
+                    continue
+                for pin, net in pins.items():
+                    if net == event and pin not in OUTPUT_PINS and pin != "SI":
+                        self.load(load, pin, gated)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="netlist of the routed top")
+    parser.add_argument("--def", dest="layout", required=True, help="DEF of the routed top")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--slack", required=True, help="setup slack of each event register, tightest served first")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    routed = parse(arguments.routed)
+    plan = Plan(routed, liberty_functions(arguments.liberty), ports(arguments.routed),
+                placements(arguments.layout), arguments.seed)
+    plan.register_logic()
+    plan.readback_logic()
+    slack = {}
+    for line in open(arguments.slack):
+        if line.startswith("SLACK "):
+            word, name, value = line.split()
+            slack[name] = float(value)
+    plan.event_gates(slack)
+    with open(arguments.output, "w") as handle:
+        handle.write(f"# generated by scripts/meco_plan.py from {arguments.routed}\n")
+        handle.write("\n".join(plan.lines) + "\n")
+    used = [line.split()[1] for line in plan.lines if line.startswith("meco_cell")]
+    kinds = collections.Counter(re.sub(r"^spare_\d+_", "", name).rstrip("_01").rstrip("_") for name in used)
+    clusters = {int(name.split("_")[1]) for name in used}
+    print(f"MECO PLAN: {len(used)} spares from {len(clusters)} clusters, "
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    print("MECO PLAN PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,119 @@
+include = ["signoff/scu_meco.limits.toml", "signoff/scu_bumps.toml"]
+design = "designs/scu_meco.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/meco/synth/netlist.v"
+def = "$build/scu_meco/final/scu.def"
+gds = "$build/scu_meco/final/scu.gds"
+
+# FROZEN LAYOUT
+# The count-hold ECO changes only connections and wires of the routed top:
+# every cell and fill cell stays where it is, and the ECO routes on M2 to M4
+# alone, so the metals and vias above stay as they are.
+
+[frozen]
+start = "$build/scu/final/scu.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
+# ECO TARGETS
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "scu_bank"
+lef = "$build/scu_bank/views/scu_bank.lef"
+gds = "$build/scu_bank/final/scu_bank.gds"
+lib = { slow = "$build/scu_bank/views/scu_bank_slow.lib", typical = "$build/scu_bank/views/scu_bank_typical.lib", fast = "$build/scu_bank/views/scu_bank_fast.lib" }
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, and the banks' chains are joined to the top's ports there, so the scan outputs are tied low in the RTL and in synthesis"
+
+# CROSSINGS
+# Shift mode only shifts the chains, which never cross clocks, so these are
+# the functional crossings.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at outside pins. rst_core_n enters only the two-flop synchronizers u_reset.u_core_sync (clk_core) and u_reset.u_core_cfg_sync (cfg_clk), and rst_cfg_n only u_reset.u_cfg_sync (cfg_clk)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cfg.request*"]
+reason = "the registered register-port request is a level of the four-phase handshake, held until the acknowledge returns, and enters clk_core only through the two-flop synchronizer u_csr_core.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cfg.address*", "u_csr_cfg.write*"]
+reason = "the registered address, write flag and write data are held by their cfg_clk flops while the request is high, and clk_core reads them only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_core.done*"]
+reason = "the acknowledge level rises after the access in clk_core and falls after the request falls, and enters cfg_clk only through the two-flop synchronizer u_csr_cfg.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.read_data*"]
+reason = "the read data is written in clk_core before the acknowledge level rises and held until the next request, and the csr_rdata flops load it only when the synchronized acknowledge has risen and csr_ack is still low"
+
+# POWER
+# The activity of the workload run's measured window, with the backlog full
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register has a writable bit above bit 6 (CREDIT_INIT[6:0] and CTRL[0]), so the upper write data bits are not captured"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "scu_bank_slots"
+text = ["if (evict_free) begin", "2'b01: free_count <= count_base + COUNT_W'(1);"]
+reason = "an entry is evicted only after a group has allocated it, and grp_mask is never all zero with grp_valid, so every evicted entry holds a byte and evict_free never rises. The bound check no_empty_eviction of scu_bank_slots_checks asserts this in the simulator runs"
