@@ -11,6 +11,7 @@ include tools/tools.mk
 -include mk/ci.mk
 -include mk/check_sim.mk
 -include mk/check_timing.mk
+-include mk/tree_report.mk
 -include mk/check_layout.mk
 -include mk/check_views.mk
 -include mk/handoff.mk
