@@ -555,6 +555,26 @@ on the placed bank's views are estimates.
      - 3,364
      - 0 (router)
      - 64,544
+   * - top-37
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +87.8 (sign-off extraction; +135.8 placed, +23.8 after the tree; top-34's placement, tree on M5 0.2% lower)
+     - +1.5 (FF)
+     - 0
+     - 0 (router)
+     - 64,501
+   * - top-38
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +90.2 (sign-off extraction; +135.8 placed, +20.7 after the tree; top-34's placement, tree on the clock nets' values)
+     - +3.8 (FF)
+     - 3
+     - 0 (router)
+     - 64,562
    * - eco-1
      - scu, ECO on top-34
      - routed, no repair
@@ -667,7 +687,8 @@ bank-7 to bank-10 and top-7 to top-9, and :doc:`top_intake_change`,
 runs, :doc:`eco_trial` for the first runs of the single-lane ECO,
 :doc:`single_lane_eco` for its release run in release 1.4, and
 :doc:`single_lane_patch` for its patch of release 1.5, whose release run is
-:doc:`release_1_5`. Top-6 is route-7 of
+:doc:`release_1_5`, and :doc:`top_tree_trace` traces the growth of the
+top's clock insertion from release 1.2 to 1.3. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -739,6 +760,11 @@ Bank-19 and top-34 hold back a tenth of every layer before global routing,
 as before, and the fresh-clone ``make signoff`` of release 1.3 rebuilt them
 with 8 threads with the same DEFs (:doc:`release_1_3`). Bank-20, top-35,
 bank-21 and top-36 held back more of the lower layers and were not kept.
+
+Top-37 and top-38 were built from top-34's placement and bank-19 in a
+fresh clone of release 1.3 with 4 threads, with only the wire values
+under the tree changed while it is built (:doc:`top_tree_trace`). Neither
+replaces top-34.
 
 Cell counts at synthesis
 ------------------------
