@@ -195,13 +195,13 @@ cells that its hold repair added.
 
 The tree builder has two kinds of trunk for this top. In every run of the
 table whose bank pins came later than 190 ps, the root buffer stood about
-21 um from the pin and a BUFx8 drove the second level from off the spine's
-middle. In every other run the root sat at the pin and the bank pins came
-at 127 to 159 ps. Which kind comes out turns on changes far below any that
-the estimates resolve. A 0.1% step of one layer's values flips it, and so
-does building with or without the data paths, in opposite directions for
-the two tables. The tree builder prices its trunk by the layer values of the
-table, M4 to M6 among them. The ``set_wire_rc -clock -layer M5`` of
+21 um from the pin and a BUFx8 drove the second level. In every other run
+the root sat at the pin and the bank pins came at 127 to 159 ps. Which kind
+comes out turns on changes far below any that the estimates resolve. A
+0.1% step of one layer's values flips it, and so does building with or
+without the data paths, in opposite directions for the two tables. The
+tree builder prices its trunk by the layer values of the table, since the
+M5 row alone moves it. The ``set_wire_rc -clock -layer M5`` of
 ``flow/common/pre_tree.tcl`` reaches none of it: with two other clock
 values the tree and every figure of the stage stayed the same.
 
