@@ -84,6 +84,7 @@ The report's lines for top-34 at SS, the path to one bank cut short::
 
     clk_core: 8008 sinks, 633 tree cells (565 buffers and inverters, 68 gates), levels 3 to 10
     clk_core: tree wire 24354.2 um on 634 nets
+    clk_core: level 0, the port's net, wire 20.8 um
     clk_core: level 1, 1 BUFx16f_ASAP7_75t_L, wire driven 161.2 um
     clk_core: level 2, 1 BUFx8_ASAP7_75t_L, wire driven 239.3 um
     clk_core SS port registers: 4113 pins, min 431.8 ps, mean 448.4 ps, max 467.3 ps

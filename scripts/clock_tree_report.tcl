@@ -142,6 +142,9 @@ foreach clock [all_clocks] {
         $clock_name [llength $sinks] [expr {$buffers + $gates}] $buffers $gates [lindex $depths 0] [lindex $depths end]]
     puts [format "%s: tree wire %.1f um on %d nets%s" $clock_name $wire_total $nets \
         [expr {$unrouted ? ", $unrouted nets without wires" : ""}]]
+    if {[dict exists $wire_by_level 0]} {
+        puts [format "%s: level 0, the port's net, wire %.1f um" $clock_name [dict get $wire_by_level 0]]
+    }
     set sizes [dict create]
     foreach depth [lsort -integer [dict keys $cells_by_level]] {
         set count [dict create]
