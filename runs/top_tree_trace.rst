@@ -227,7 +227,8 @@ short trunk and stands for a tree of that kind. Top-38 prices the tree's
 layers M4 to M6 at the clock nets' own extracted values, 0.144 fF/um and
 3.8e-2 kohm/um (record "Layer RC correlation"), again only while the tree
 is built. Every figure is from the final layout and the flow's extraction,
-which equals the sign-off's.
+which equals the sign-off's. The same folder then rebuilt top-34 with its
+release DEF, so the changes left nothing behind.
 
 .. list-table::
    :header-rows: 1
