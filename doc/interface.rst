@@ -342,8 +342,9 @@ counter adds each event at an update edge, one edge after the edge E at
 which the event is sampled at a top port (``HALFWARPS``, ``STALLS``,
 ``FLITS``) or at which a group is launched to a bank (``GROUPS``), and three
 edges after the edge that raises a bank's hit, miss or eviction pulse
-(``HITS``, ``MISSES``, ``EVICTIONS``). With the write that sets the bit performed at edge W and the
-write that clears it at edge C, every event whose update edge lies after W
+(``HITS``, ``MISSES``, ``EVICTIONS``). With the write that changes the bit from 0 to 1 performed at
+edge W and the write that changes it back at edge C (a write that leaves
+the bit as it is moves neither), every event whose update edge lies after W
 up to C is dropped and never counted, and every other event is counted. A
 counter read while the bit is 1 returns the value that the counter had
 after edge W. ``rst_core_n`` clears the bit. Seen from the ports, an event

@@ -249,21 +249,23 @@ cell                      count use
 
 The clusters stand on a square grid over the core, 15 um in the bank and
 21 um at the top. A cluster is placed in each grid square whose rows are free
-of macros and hard blockages over at least a quarter of the square, at the
-free point nearest the square's centre, so clusters follow the standard
-cells wherever they sit, in the spine and the channels at the top. The
-pitches give about 1.5% of each level's standard-cell area.
+of macros and placement blockages over at least a quarter of the square, at
+the free point nearest the square's centre, so clusters follow the standard
+cells wherever they sit, in the spine and the east channel at the top. The
+soft blockages in front of the SRAM pin edges and in the west channel keep
+their room for repair's buffers, so no cluster stands there. The pitches
+give about 1.5% of each level's standard-cell area.
 
 ======= ===== ======== ======== =========== =========== ========== ========
 level   pitch clusters cells    share of    share of    farthest   bound
                                 cells       cell area   register
 ======= ===== ======== ======== =========== =========== ========== ========
-bank    15 um 51       663      2.57%       1.38%       16.4 um    18 um
-top     21 um 66       858      1.57%       1.29%       23.2 um    25.2 um
+bank    15 um 44       572      2.28%       1.21%       16.2 um    18 um
+top     21 um 60       780      1.36%       1.14%       24.2 um    25.2 um
 ======= ===== ======== ======== =========== =========== ========== ========
 
 The shares and distances are those of the routed levels bank-22 and
-top-37. The bound on the distance from any register to the nearest
+top-39. The bound on the distance from any register to the nearest
 cluster's tie cell is 1.2 pitches, which leaves room for squares that a
 macro's edge leaves without a cluster. The area share must stay between 1%
 and 2%.
@@ -274,15 +276,17 @@ are left open. The spare flop is a scan flop on ``clk_core`` with its scan
 enable on ``scan_en`` and only ``D`` tied. The clock tree reaches it and the
 scan stitch puts it on a chain like any other flop, so the scan check holds
 it too, and it is not marked don't-touch, because a don't-touch flop stops
-the tree builder. Repair may therefore size it up (10 of the top's 66
-flops are ``SDFHx2`` in top-37). Every other spare and each tie net are
+the tree builder. Repair may therefore size it up or take its LVT twin
+(in top-39, 14 of the top's 60 spare flops are ``SDFHx2`` to ``SDFHx4`` and
+one is ``SDFHx1_ASAP7_75t_L``, and in bank-22 one of 44 is ``SDFHx4``). Every other spare and each tie net are
 don't-touch, because repair removes a buffer that drives nothing and splits
 a tie cell's loads. The spares are RVT cells and count in the SLVT share, the
 utilization and the power of their level.
 
 A script of the flow creates the clusters after global placement and ahead
-of the scan stitch, as instances named ``spare_N_KIND`` with the tie net
-``spare_N_tie``. Repair, the tree and legalization then work around them.
+of the scan stitch, as instances named ``spare_N_KIND`` with the tie cell
+``spare_N_tie`` on the net ``spare_N_low``. A net must not share a cell's
+name, since the sign-off's netlist reader then stops. Repair, the tree and legalization then work around them.
 The mix, the pitches and the placement rule were fixed before any change
 was mapped onto them, and are not tuned to one. The sign-off needs no entry
 for them, since its structure items judge ports. The spare check
@@ -430,8 +434,9 @@ counter       event at edge E                             update edge
 ``EVICTIONS`` E raises a bank's eviction pulse             E + 3
 ============= =========================================== ==================
 
-A write that sets ``COUNT_HOLD`` is performed at edge W, and the write that
-clears it at edge C. Every counter takes the events whose update edge is W
+A write that changes ``COUNT_HOLD`` from 0 to 1 is performed at edge W, and
+the write that changes it back at edge C. A write that leaves the bit as it
+is moves neither edge. Every counter takes the events whose update edge is W
 or earlier, or later than C, and drops those whose update edge lies after W
 up to C. The dropped events are not counted later. A read performed while
 the bit is 1 returns the value that the counter had after edge W, and so do
@@ -457,9 +462,11 @@ counts of the edges that W can be from the ports.
 
 In the RTL the bit is a register beside ``ENABLE`` in the core's register
 file, and each counter loads its sum only while the bit is 0. In the layout
-each event's increment into its adder is gated by the bit's inverted output,
-which leaves a held counter adding zero and is proven equal to the RTL's
-load enable. The change is written as a patch of the RTL and one of the
+each event register's output is gated on its way to the adder, so that a
+held counter adds zero. The scan flops have only an inverted output, so the
+gate forms ``QN | hold`` for each of the 13 event bits (the four single
+events and the three bits of each bank sum), and the edited netlist is
+proven equal to the RTL's load enable. The change is written as a patch of the RTL and one of the
 testbench (eco/), which ``make`` applies to copies.
 
 

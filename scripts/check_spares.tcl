@@ -94,8 +94,8 @@ dict for {index cells} $clusters {
     }
     if {![dict exists $cells tie]} continue
     set tie_net [[[dict get $cells tie] findITerm L] getNet]
-    if {$tie_net eq "NULL" || [$tie_net getName] ne "spare_${index}_tie"} {
-        fail "cluster $index: its tie cell does not drive spare_${index}_tie"
+    if {$tie_net eq "NULL" || [$tie_net getName] ne "spare_${index}_low"} {
+        fail "cluster $index: its tie cell does not drive spare_${index}_low"
         incr faults
         continue
     }
@@ -129,7 +129,7 @@ dict for {index cells} $clusters {
     }
     foreach iterm [$tie_net getITerms] {
         if {![string match "spare_${index}_*" [[$iterm getInst] getName]]} {
-            fail "spare_${index}_tie also reaches [[$iterm getInst] getName]"
+            fail "spare_${index}_low also reaches [[$iterm getInst] getName]"
             incr faults
         }
     }

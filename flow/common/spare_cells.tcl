@@ -31,8 +31,9 @@ set spare_mix {
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
 # FREE POINTS
-# A point is free where a row covers it and no hard blockage does. Rows are
-# looked up by their height band. The flow sources this file inside a
+# A point is free where a row covers it and no blockage does, since the
+# soft ones keep room for repair's buffers at the SRAM pins and in the west
+# channel. Rows are looked up by their height band. The flow sources this file inside a
 # procedure, so what the procedures below share is global.
 set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::row_base [$core_area yMin]
@@ -41,9 +42,9 @@ foreach row [$block getRows] {
     set band [expr {([[$row getBBox] yMin] - $::row_base) / $::row_height}]
     dict lappend ::rows_by_band $band $row
 }
-set ::hard_blockages {}
+set ::blockages {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { lappend ::hard_blockages [$blockage getBBox] }
+    lappend ::blockages [$blockage getBBox]
 }
 
 proc inside {box x y} {
@@ -53,7 +54,7 @@ proc inside {box x y} {
 proc free_row {x y} {
     set band [expr {($y - $::row_base) / $::row_height}]
     if {![dict exists $::rows_by_band $band]} { return "" }
-    foreach box $::hard_blockages {
+    foreach box $::blockages {
         if {[inside $box $x $y]} { return "" }
     }
     foreach row [dict get $::rows_by_band $band] {
@@ -100,7 +101,7 @@ for {set y0 [$core_area yMin]} {$y0 + $pitch / 2 < [$core_area yMax]} {incr y0 $
         # Cells in two rows from the chosen point, on the site grid
         set name spare_$index
         set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-        set tie_net [odb::dbNet_create $block ${name}_tie]
+        set tie_net [odb::dbNet_create $block ${name}_low]
         [$tie findITerm L] connect $tie_net
         $tie setDoNotTouch 1
         set placed [list $tie]

@@ -151,14 +151,15 @@ foreach pin $pins {
 
 # DEAD CELLS
 # A start cell whose output now drives nothing is removed, round by round,
-# with its nets once these join nothing.
+# with its nets once these join nothing. Spare cells, which are don't-touch
+# and drive nothing by design, stay.
 set removed {}
 set round 0
 while 1 {
     set dead {}
     foreach inst [$block getInsts] {
         set master_cell [$inst getMaster]
-        if {[$master_cell isBlock] || [$master_cell getType] ne "CORE"} continue
+        if {[$master_cell isBlock] || [$master_cell getType] ne "CORE" || [$inst isDoNotTouch]} continue
         if {[string match *DFF* [$master_cell getName]] || [string match SDF* [$master_cell getName]]
             || [string match ICG* [$master_cell getName]]} continue
         set outputs 0
