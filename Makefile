@@ -29,8 +29,8 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # SIGN-OFF
-# Both levels from the sources to GDS and the single-lane ECO on the routed
-# top, then the whole sign-off of the bank, the top and the ECO revision,
+# Both levels from the sources to GDS and both ECOs on the routed top, then
+# the whole sign-off of the bank, the top and the two ECO revisions,
 # which find the bank's run under $(BUILD)/signoff, then the project's own
 # checks. Every step runs, and any failure fails the target.
 # RECORD=--record writes the runs' figures into runs/signoff.csv.
@@ -39,12 +39,15 @@ signoff:
 	$(MAKE) --no-print-directory final-scu_bank
 	$(MAKE) --no-print-directory views-scu_bank final-scu
 	$(MAKE) --no-print-directory final-scu_eco
+	$(MAKE) --no-print-directory final-scu_meco meco-synth
 	status=0; \
 	signoff run signoff/scu_bank.toml $(RECORD) --out $(BUILD)/signoff/scu_bank || status=1; \
 	signoff run signoff/scu.toml $(RECORD) --out $(BUILD)/signoff/scu || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-meco || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory checks-meco || status=1; \
 	$(MAKE) --no-print-directory check-cases || status=1; \
 	exit $$status
 

@@ -464,3 +464,112 @@ deals with each.
        marked are committed at about 1,500 pixels, each labelled with its
        run, and the README keeps a small picture.
      - ``make pictures-routed``; the pictures in runs/
+
+Review of release 2.0
+---------------------
+
+The plan for spare cells in both levels and a metal-only ECO on them
+(``CTRL.COUNT_HOLD``) was reviewed before any of it was built, and its five
+findings (E10 to E14) are answered in the plan. The new sections of the
+specification, "Spare cells" and "Count hold", then had one more review by
+a reader who had no part in them, with the first spare layouts and plans of
+the ECO at hand, which gave E15 to E19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - E10
+     - ``[[allow]]`` entries for the spares would match no finding, since the
+       structure items judge ports, and fail the structure check. A pending
+       row would leave every level open.
+     - high
+     - No entry and no pending row for spares. A sign-off failure on a spare
+       is mended in the spare stage (the tie net's name, record "Spare
+       cells").
+     - sign-off of the bank and the top with no entry for spares
+   * - E11
+     - A spare flop with its clock or scan inputs tied falls outside every
+       chain and fails the scan check, and a tied clock with a free scan
+       input stops the stitch.
+     - high
+     - Spare flops are on ``clk_core`` and ``scan_en``, created ahead of the
+       stitch, with only ``D`` tied and not don't-touch.
+     - scan check of both levels, with every spare flop on a chain
+   * - E12
+     - A route of the touched nets alone can stop at a used spare's pin that
+       the base route was free to cross, since the spare's open output had
+       no net.
+     - high
+     - Held nets whose wires cover a used spare's pins on M1 or M2 are routed
+       again and counted apart. The ECO's layers (M2 to M4) are chosen
+       before it is routed, and the frozen ``layers`` lists the others.
+     - the ECO's route and the router's check on the restored design; the
+       frozen ``layers`` of ``scu_meco``
+   * - E13
+     - A hold set in traffic drops the hits and misses of groups already in
+       ``GROUPS``, so their sum no longer equals ``GROUPS``.
+     - high
+     - "Count hold" states that the register map's rule holds where every
+       hold was set and cleared while ``STATUS.BUSY`` was 0.
+     - the bench's ``count_hold`` runs, exact counts across an idle hold
+   * - E14
+     - A trace of top-34 against the new layout spans neither release, and
+       about 250 ps of the insertion lies inside the bank.
+     - low
+     - Release 1.2 and 1.3 are rebuilt from their commits, and the top tree
+       is compared with each bank view's clock arcs.
+     - record "Top clock tree trace"
+   * - E15
+     - The register file sits in the 11.5 um east channel, with one row of
+       five clusters within 74 um. Scan flops have only ``QN``, so each of
+       the 13 event gates is ``QN | hold``, which only OR2 builds in one
+       cell, and a cluster gives at most four such gates. The plan took all
+       five clusters, and gates sit up to 57 um from their flops, with no
+       OR2 or NOR2 and one inverter left there.
+     - high
+     - The mix and the grid stay, because they were fixed before the change
+       was mapped and are not tuned to it. The record gives the pool that
+       is left near the counters, and the specification now says what the
+       gate forms. A later block should weigh more inverters in a cluster,
+       since every ECO on a register output of this kit needs one.
+     - record "Count-hold ECO", its spare counts and distances
+   * - E16
+     - Nothing planned or checked the timing of the new paths before
+       sign-off. With the hold bit unbuffered the flop drove 8 pins over
+       81 um, and the first routed plan (meco-1) missed setup by 114.5 ps
+       on ``STALLS``.
+     - medium
+     - The plan buffers the hold bit both ways and gives the nearest spares
+       to the events with the least setup slack in the routed top. The
+       routed revision is timed at once by the flow's final steps.
+     - ``make final-scu_meco`` timing and the sign-off of ``scu_meco``
+   * - E17
+     - The spare stage honoured only hard blockages, so clusters stood in
+       the west channel and in the 4 um strips in front of the SRAM pin
+       edges, which keep room for repair's buffers.
+     - medium
+     - The stage treats every placement blockage as taken. The reach bound
+       still holds (16.2 um in the bank, 24.2 um at the top).
+     - ``make check-spares-LEVEL`` on bank-23 and top-40
+   * - E18
+     - "W" and "C" were the writes that set and clear the bit, so a later
+       write of 1 during a hold would have moved W, while the RTL drops
+       those events.
+     - low
+     - Both documents define W and C as the writes that change the bit.
+     - the bench's ``count_hold`` runs, which write ``CTRL`` again during a
+       hold
+   * - E19
+     - The specification quoted spare figures of layouts that no record
+       held, and said that repair sizes the spare flop to ``SDFHx2`` only,
+       where it also took ``SDFHx3``, ``SDFHx4`` and an LVT twin.
+     - low
+     - The figures are those of bank-23 and top-40, which the runs table
+       holds, and the text gives every size that repair took.
+     - record "Spare cells"; runs table

@@ -264,8 +264,8 @@ bank    15 um 44       572      2.28%       1.21%       16.2 um    18 um
 top     21 um 60       780      1.36%       1.14%       24.2 um    25.2 um
 ======= ===== ======== ======== =========== =========== ========== ========
 
-The shares and distances are those of the routed levels bank-22 and
-top-39. The bound on the distance from any register to the nearest
+The shares and distances are those of the routed levels bank-23 and
+top-40. The bound on the distance from any register to the nearest
 cluster's tie cell is 1.2 pitches, which leaves room for squares that a
 macro's edge leaves without a cluster. The area share must stay between 1%
 and 2%.
@@ -277,11 +277,12 @@ enable on ``scan_en`` and only ``D`` tied. The clock tree reaches it and the
 scan stitch puts it on a chain like any other flop, so the scan check holds
 it too, and it is not marked don't-touch, because a don't-touch flop stops
 the tree builder. Repair may therefore size it up or take its LVT twin
-(in top-39, 14 of the top's 60 spare flops are ``SDFHx2`` to ``SDFHx4`` and
-one is ``SDFHx1_ASAP7_75t_L``, and in bank-22 one of 44 is ``SDFHx4``). Every other spare and each tie net are
-don't-touch, because repair removes a buffer that drives nothing and splits
-a tie cell's loads. The spares are RVT cells and count in the SLVT share, the
-utilization and the power of their level.
+(in top-40, 14 of the 60 spare flops are ``SDFHx2`` to ``SDFHx4`` and one
+is ``SDFHx1_ASAP7_75t_L``, and in bank-23 one of 44 is ``SDFHx4``). Every
+other spare and each tie net are don't-touch, because repair removes a
+buffer that drives nothing and splits a tie cell's loads. The spares are
+RVT cells, and they count in the SLVT share, the utilization and the power
+of their level.
 
 A script of the flow creates the clusters after global placement and ahead
 of the scan stitch, as instances named ``spare_N_KIND`` with the tie cell

@@ -9,7 +9,7 @@ HANDOFF_CORNERS := slow typical fast
 TOP_VIEWS_DIR := $(FLOW_BUILD)/scu/views
 TOP_TECH := $(FLOW_BUILD)/scu/technology/technology.mk
 
-.PHONY: handoff views-scu views-scu_eco
+.PHONY: handoff views-scu views-scu_eco views-scu_meco
 
 # TOP VIEWS
 # Written as the bank's are, with the bank's view of the same corner. The
@@ -40,14 +40,19 @@ ECO_VIEWS_DIR := $(FLOW_BUILD)/scu_eco/views
 views-scu_eco:
 	$(call top_views,$(FLOW_BUILD)/scu_eco/final,$(ECO_VIEWS_DIR))
 
+# The metal-only revision, likewise
+MECO_VIEWS_DIR := $(FLOW_BUILD)/scu_meco/views
+views-scu_meco:
+	$(call top_views,$(FLOW_BUILD)/scu_meco/final,$(MECO_VIEWS_DIR))
+
 # CONTENTS
 HANDOFF_TECHNOLOGY := technology.mk technology.tcl kit.txt dont_use.txt clock_cells.txt clock_buffers.txt \
     fill_cells.txt tie_cells.txt tap_cells.txt
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level).odb $(level).gds $(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) $(level).v $(level).spef $(level)_func.sdc $(level)_shift.sdc \
     $(addprefix technology/,$(HANDOFF_TECHNOLOGY)))) \
-    $(addprefix scu_eco/,scu_eco.odb scu_eco.gds scu_eco.lef $(foreach corner,$(HANDOFF_CORNERS),scu_eco_$(corner).lib) \
-    scu_eco.v scu_eco.spef scu_eco_func.sdc scu_eco_shift.sdc)
+    $(foreach revision,scu_eco scu_meco,$(addprefix $(revision)/,$(revision).odb $(revision).gds $(revision).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(revision)_$(corner).lib) $(revision).v $(revision).spef $(revision)_func.sdc $(revision)_shift.sdc))
 
 # The fill, tie and tap cells are read from the flow's own settings, which
 # take the kit's defaults unless the level's config.mk sets them. Synthesis
@@ -55,11 +60,13 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(level
 # netlist.
 HANDOFF_CELL_SETTINGS := print-FILL_CELLS print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT print-TAP_CELL_NAME
 
-handoff: views-scu views-scu_eco
+handoff: views-scu views-scu_eco views-scu_meco
 	@[ $(FLOW_BUILD)/scu/final/scu.gds -nt $(FLOW_BUILD)/scu_bank/final/scu_bank.gds ] \
 	    || { echo "the top's GDS is older than the bank's, so it may hold an earlier bank"; exit 1; }
-	@[ $(FLOW_BUILD)/scu_eco/final/scu.gds -nt $(FLOW_BUILD)/scu/final/scu.gds ] \
-	    || { echo "the ECO revision's GDS is older than the top's, so it may start from an earlier top"; exit 1; }
+	@for revision in scu_eco scu_meco; do \
+	    [ $(FLOW_BUILD)/$$revision/final/scu.gds -nt $(FLOW_BUILD)/scu/final/scu.gds ] \
+	    || { echo "the $$revision revision's GDS is older than the top's, so it may start from an earlier top"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
 
 # Layouts, views and constraints
@@ -70,14 +77,16 @@ handoff: views-scu views-scu_eco
 	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
 
-# The ECO revision of the top: its cell and module are still scu, and it
-# uses the top's technology set-up
-	mkdir -p $(HANDOFF)/scu_eco
-	for kind in odb gds v spef; do cp $(FLOW_BUILD)/scu_eco/final/scu.$$kind $(HANDOFF)/scu_eco/scu_eco.$$kind; done
-	cp $(ECO_VIEWS_DIR)/scu.lef $(HANDOFF)/scu_eco/scu_eco.lef
-	for corner in $(HANDOFF_CORNERS); do cp $(ECO_VIEWS_DIR)/scu_$$corner.lib $(HANDOFF)/scu_eco/scu_eco_$$corner.lib; done
-	cp constraints/scu_func.sdc $(HANDOFF)/scu_eco/scu_eco_func.sdc
-	cp constraints/scu_shift.sdc $(HANDOFF)/scu_eco/scu_eco_shift.sdc
+# The ECO revisions of the top: their cell and module are still scu, and
+# they use the top's technology set-up
+	set -e; for revision in scu_eco scu_meco; do \
+	    mkdir -p $(HANDOFF)/$$revision; \
+	    for kind in odb gds v spef; do cp $(FLOW_BUILD)/$$revision/final/scu.$$kind $(HANDOFF)/$$revision/$$revision.$$kind; done; \
+	    cp $(FLOW_BUILD)/$$revision/views/scu.lef $(HANDOFF)/$$revision/$$revision.lef; \
+	    for corner in $(HANDOFF_CORNERS); do cp $(FLOW_BUILD)/$$revision/views/scu_$$corner.lib $(HANDOFF)/$$revision/$${revision}_$$corner.lib; done; \
+	    cp constraints/scu_func.sdc $(HANDOFF)/$$revision/$${revision}_func.sdc; \
+	    cp constraints/scu_shift.sdc $(HANDOFF)/$$revision/$${revision}_shift.sdc; \
+	done
 
 # Technology set-up and cell lists
 	$(call orfs,scu_bank) $(HANDOFF_CELL_SETTINGS) > $(HANDOFF)/scu_bank/technology/settings.txt

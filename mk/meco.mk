@@ -101,3 +101,49 @@ $(MECO_FINAL)/scu.odb: $(MECO_STAGE)/meco.odb $(FINAL_SCRIPTS) flow/scu/config.m
 .PHONY: meco-layout final-scu_meco
 meco-layout: $(MECO_STAGE)/meco.odb
 final-scu_meco: $(MECO_FINAL)/scu.odb
+
+# SIGN-OFF OF THE METAL-ONLY REVISION
+.PHONY: signoff-meco checks-meco
+signoff-meco: $(MECO_FINAL)/scu.odb $(MECO_BUILD)/synth/netlist.v
+	signoff run signoff/scu_meco.toml $(RECORD) --out $(BUILD)/signoff/scu_meco
+
+# Every check that the single-lane revision takes, and the spare check,
+# which lets the used spares leave their ties
+MECO_CHECK_SETTINGS = GATE_TOP=$(MECO_FINAL)/scu.v FINAL_scu=$(MECO_FINAL) \
+    SCAN_WORK_scu=$(BUILD)/checks/sim/scan_scu_meco XPROP_WORK_scu=$(BUILD)/checks/sim/xprop_scu_meco \
+    EXTRACTION_REFERENCE_scu=$(BUILD)/signoff/scu_meco/parasitics/SS.spef \
+    EXTRACTION_LOG_scu=$(BUILD)/checks_timing/extraction_scu_meco.log \
+    FLAT_LOG=$(BUILD)/checks_timing/flat_meco FLAT_REFERENCE=$(BUILD)/signoff/scu_meco/report.json \
+    PORT_LOG_scu=$(BUILD)/checks_timing/port_clock_scu_meco \
+    SLVT_DEF_scu=$(MECO_FINAL)/scu.def SLVT_LOG_scu=$(BUILD)/checks_layout/slvt_scu_meco.log \
+    PASSTHROUGH_DEF_scu=$(MECO_FINAL)/scu.def PASSTHROUGH_LOG_scu=$(BUILD)/checks_layout/passthrough_scu_meco.log \
+    FLOORPLAN_DEF_scu=$(MECO_FINAL)/scu.def FLOORPLAN_LOG_scu=$(BUILD)/checks_layout/floorplan_scu_meco.log \
+    SPARES_DEF_scu=$(MECO_FINAL)/scu.def SPARES_LOG_scu=$(BUILD)/checks_layout/spares_scu_meco.log SPARES_USED_scu=1 \
+    VIEW_NETLIST_scu=$(MECO_FINAL)/scu.v VIEW_SPEF_scu=$(MECO_FINAL)/scu.spef VIEW_DB_scu=$(MECO_FINAL)/scu.odb \
+    VIEWS_scu=$(MECO_VIEWS_DIR) VIEW_TARGET_scu=views-scu_meco VIEW_CHECK_BUILD=$(BUILD)/checks_views/meco
+
+checks-meco:
+	$(call run_checks,$(ECO_CHECKS) check-spares-scu,$(MECO_CHECK_SETTINGS),-meco)
+
+# BAD INPUT OF THE PROOF
+# The edits with the gate of one counter event left out must fail the proof
+# of the edited netlist against the patched RTL
+MECO_PROOF_CASE := tests/cases/meco_gate_dropped.sed
+CHECK_CASES += check-cases-meco-proof
+
+.PHONY: check-cases-meco-proof
+check-cases-meco-proof: $(MECO_STAGE)/edits.tcl $(MECO_SRC)/stamp
+	@work=$(abspath $(BUILD))/checks/cases/meco_gate_dropped; rm -rf $$work; mkdir -p $$work; \
+	expected=$$(head -1 $(MECO_PROOF_CASE) | sed -n 's/^# expect: //p'); \
+	sed -f $(MECO_PROOF_CASE) $(MECO_STAGE)/edits.tcl > $$work/edits.tcl; \
+	if cmp -s $(MECO_STAGE)/edits.tcl $$work/edits.tcl; then \
+	    echo "FAIL meco_gate_dropped: the case does not change $(MECO_STAGE)/edits.tcl"; exit 1; \
+	fi; \
+	$(call meco_edit,$$work/edits.tcl,$$work) || { echo "FAIL meco_gate_dropped: the edits did not apply"; exit 1; }; \
+	$(call eco_prove,$$work/edited.v,$$work/proof,$(MECO_SRC)) > $$work/check.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL meco_gate_dropped: the proof passed"; exit 1; fi; \
+	if tail -1 $$work/check.log | grep -qF -- "$$expected"; then \
+	    echo "pass meco_gate_dropped: $$(grep -m1 'equivalence of' $$work/check.log)"; \
+	else \
+	    echo "FAIL meco_gate_dropped: no failure matching '$$expected', see $$work/check.log"; exit 1; \
+	fi

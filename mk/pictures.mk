@@ -1,10 +1,11 @@
 # RUN NAMES
 # Every picture names its run in its south-west corner. RUN_scu_bank,
-# RUN_scu and RUN_scu_eco give the names from the runs table in runs/, and
+# RUN_scu, RUN_scu_eco and RUN_scu_meco give the names from the runs table in runs/, and
 # the level's name stands in without them.
 RUN_scu_bank ?= scu_bank
 RUN_scu ?= scu
 RUN_scu_eco ?= scu_eco
+RUN_scu_meco ?= scu_meco
 
 # $(call label,RUN,POINT SIZE)
 label = -gravity SouthWest -font DejaVu-Sans -fill white -undercolor black -pointsize $(2) -annotate +$(2)+$(2) " $(1) "
@@ -92,3 +93,21 @@ $(ECO_FINAL)/scu_eco_drawn.png: $(ECO_FINAL)/scu.def $(ECO_FINAL)/added_cells.tx
 $(ECO_FINAL)/scu_eco_cells.png: $(ECO_FINAL)/scu_eco_drawn.png FORCE
 	convert $< $(call label,$(RUN_scu_eco): $$(wc -l < $(ECO_FINAL)/added_cells.txt) added cells,32) \
 	    +dither -colors 32 -strip PNG8:$@
+
+# SPARES OF THE COUNT-HOLD ECO
+# The metal-only revision in grey, its used spares in magenta over the
+# unused ones in cyan
+$(MECO_FINAL)/used_spares.txt: $(MECO_STAGE)/used.txt
+	awk '{print $$1}' $< | sort > $@
+
+$(MECO_FINAL)/unused_spares.txt: $(MECO_FINAL)/scu.def $(MECO_FINAL)/used_spares.txt
+	sed -n 's/^ *- \(spare_[0-9]*_[a-z0-9_]*\) .*/\1/p' $< | sort | comm -23 - $(MECO_FINAL)/used_spares.txt > $@
+
+$(MECO_FINAL)/scu_meco_drawn.png: $(MECO_FINAL)/scu.def $(MECO_FINAL)/used_spares.txt $(MECO_FINAL)/unused_spares.txt scripts/layout_picture.py
+	$(call draw_routed,scu,$<,--cells $(MECO_FINAL)/used_spares.txt --other-cells $(MECO_FINAL)/unused_spares.txt)
+
+$(MECO_FINAL)/scu_meco_spares.png: $(MECO_FINAL)/scu_meco_drawn.png FORCE
+	convert $< $(call label,$(RUN_scu_meco): $$(wc -l < $(MECO_FINAL)/used_spares.txt) used spares (magenta)$(comma) $$(wc -l < $(MECO_FINAL)/unused_spares.txt) unused (cyan),32) \
+	    +dither -colors 32 -strip PNG8:$@
+
+pictures-routed: $(MECO_FINAL)/scu_meco_spares.png

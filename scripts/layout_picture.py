@@ -36,6 +36,7 @@ STYLE = {
     "macro pins": (0xffffff, 1.0, 4.0),
     "pins": (0xffff40, 1.0, 4.0),
     "marks": (0xff30ff, 1.0, 4.0),
+    "other marks": (0x30e0ff, 1.0, 4.0),
 }
 
 # A macro is a cell larger than this (um2); the kit's largest cell is under 2
@@ -201,6 +202,7 @@ def main():
     parser.add_argument("--technology", required=True, help="the level's technology.mk")
     parser.add_argument("--lef", action="append", default=[], help="abstracts beyond the kit's")
     parser.add_argument("--cells", help="instances to mark, one name a line")
+    parser.add_argument("--other-cells", help="instances to mark in a second colour, under the first")
     parser.add_argument("--size", type=int, default=1500, help="pixels on the long side")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -218,6 +220,10 @@ def main():
         names = [line.strip() for line in open(arguments.cells) if line.strip()]
         marks = marked_cells(layout, names)
         print(f"PICTURE marked {len(names)} cells from {arguments.cells}")
+        if arguments.other_cells:
+            names = [line.strip() for line in open(arguments.other_cells) if line.strip()]
+            other_marks = marked_cells(layout, names)
+            print(f"PICTURE marked {len(names)} cells from {arguments.other_cells} in the second colour")
         dimming = 0.5
         for name in SIGNAL_LAYERS:
             styles[name] = (0x808080,) + STYLE[name][1:]
@@ -247,6 +253,8 @@ def main():
     paint(image, frame.coverage(signal_pins(layout, supply_nets).sized(frame.pixel)), styles["pins"], dimming)
     # A patch of tens of cells would vanish at a pixel a cell, so every mark
     # is grown to five pixels at least
+    if arguments.other_cells:
+        paint(image, frame.coverage(other_marks.sized(2 * frame.pixel)), styles["other marks"])
     if marks is not None:
         paint(image, frame.coverage(marks.sized(2 * frame.pixel)), styles["marks"])
 
