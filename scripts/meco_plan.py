@@ -16,11 +16,13 @@ ENABLE = "u_csr_core.enable$_DFFE_PP_"
 READBACK = "u_csr_core.read_data[2]$_DFFE_PP_"
 EVENTS = r"^u_csr_core\.(accept_q|launch_q|flit_q|stall_q|(hit|miss|evict)_sum_q\[\d\])\$"
 MASK = (1 << VECTORS) - 1
+TIGHT_PS = 200.0
 
 # Ways to build the gated event QN | hold from one cluster's spares
-# Ways to build the gated event QN | hold from one cluster's spares, those
-# whose last cell drives hardest first
-GATE_RECIPES = [("or2",), ("nor2", "inv"), ("inv", "nand2"), ("oai22", "inv"), ("aoi22", "inv")]
+# Ways to build the gated event QN | hold from one cluster's spares. The
+# first three take the positive hold bit, the last two its inverse.
+POSITIVE_RECIPES = [("or2",), ("nor2", "inv"), ("oai22", "inv")]
+INVERSE_RECIPES = [("inv", "nand2"), ("aoi22", "inv")]
 
 
 def register(instances, pattern):
@@ -271,16 +273,22 @@ class Plan:
 
     # INCREMENTS
     # Each event register's QN becomes QN | hold at every load but the scan
-    # chain's, so a held counter adds zero
+    # chain's, so a held counter adds zero. The positive hold bit through
+    # its buffer reaches a gate about 200 ps after an event register's
+    # output, so the events with less slack than TIGHT_PS take it before the
+    # buffer, and the others take the buffered inverse first.
     def event_gates(self, slack):
         events = sorted((name for name in self.routed if re.match(EVENTS, name)), key=lambda name: slack.get(name, 0))
         if len(events) != 13 or set(events) != set(slack):
             fail(f"{len(events)} event registers and {len(slack)} slacks, 13 of each expected")
+        buffered = self.hold
         for name in events:
+            tight = slack[name] < TIGHT_PS
+            self.hold = "meco_hold" if tight else buffered
             event = self.pin(name, "QN")
             label = re.sub(r"[^a-z0-9]+", "_", name.split("$")[0].split(".", 1)[1]).strip("_")
             gated = f"meco_{label}_gated"
-            kinds, cells = self.take(GATE_RECIPES, name)
+            kinds, cells = self.take(POSITIVE_RECIPES if tight else INVERSE_RECIPES + POSITIVE_RECIPES, name)
             spares = dict(zip(kinds, cells))
             for spare in cells:
                 self.cell(spare, f"gate of {name}", name)
