@@ -364,15 +364,18 @@ built from the patched netlist over nets that the routed top already has.
 The edited netlist is then proven equal to the patched RTL before layout,
 and the sign-off's equivalence check proves the routed revision again.
 
-The patch has 26 points in lanes 1 to 15. Each point keeps its driver, and
+The points are found again on each routed top. On top-40 of release 2.0
+the patch has 30 points in lanes 1 to 15, where release 1.5's top-34 had
+26. Each point keeps its driver, and
 a two-input gate (AND2 for a cleared bit, OR2 for a set one) takes over its
 loads, because the point's net arrives late and the lane's ``off`` term
 early. The term is one three-input gate per lane and polarity (OR3 or NOR3
 of the bit's inverted output, the lane's inverted remaining flop and its
 leader net). The register is a scan flop stitched into the chain after the
 register file's ``enable``, with one gate on its input, and the read-back of
-``CTRL[1]`` takes five gates in place of ``read_data[1]``'s old input, whose
-four cells then drive nothing and are removed.
+``CTRL[1]`` takes a few gates in place of ``read_data[1]``'s old input,
+whose cells then drive nothing and are removed (six on top-40, four on
+top-34). Spare cells drive nothing by design and are kept.
 
 The new cells are placed at the mean place of the pins that they join (a
 point's gate at that of the point's net and its loads) on sites freed by
@@ -385,11 +388,12 @@ special wiring.
 =================== ======= ==============================================
 figure              bound   derivation
 =================== ======= ==============================================
-cells added         112     the patch as written (55 gates and the
-                            register) and at most one repair cell for each
-cells removed       4       the cells that fed only ``read_data[1]``'s
-                            input in the routed top, since every point
-                            keeps its driver
+cells added         128     the patch as written on top-40 (63 gates
+                            and the register) and at most one repair cell
+                            for each
+cells removed       6       the cells that fed only ``read_data[1]``'s
+                            input in top-40, since every point keeps its
+                            driver
 start cells moved   0
 =================== ======= ==============================================
 

@@ -28,11 +28,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 112
+max = 128
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 6
 
 [[goal]]
 figure = "nets_rerouted"
