@@ -43,9 +43,10 @@ meco-synth: $(MECO_BUILD)/synth/netlist.v
 MECO_STAGE := $(FLOW_BUILD)/scu_meco/meco
 MECO_FINAL := $(FLOW_BUILD)/scu_meco/final
 MECO_RESULTS := $(FLOW_BUILD)/scu/orfs/results/asap7/scu/meco
-# The ECO routes on M2 to M4 and leaves M5 and up, and the vias V4 and up,
-# as they are
-MECO_LAYERS := M2 M4
+# The nets that the ECO routes again ran on M5 and M6 as well, and their
+# old wires go, so the ECO routes on M2 to M6 and leaves M7 to M9, and the
+# vias V6 and up, as they are
+MECO_LAYERS := M2 M6
 
 $(MECO_STAGE)/slack.txt: $(FLOW_BUILD)/scu/final/scu.odb scripts/meco_slack.tcl
 	mkdir -p $(@D)
@@ -147,3 +148,9 @@ check-cases-meco-proof: $(MECO_STAGE)/edits.tcl $(MECO_SRC)/stamp
 	else \
 	    echo "FAIL meco_gate_dropped: no failure matching '$$expected', see $$work/check.log"; exit 1; \
 	fi
+
+# Shapes that the ECO changed on each metal and via layer, for the record
+.PHONY: meco-layers
+meco-layers: $(MECO_FINAL)/scu.odb
+	python3 scripts/layer_changes.py --base $(FLOW_BUILD)/scu/final/scu.def --revised $(MECO_FINAL)/scu.def \
+	    | tee $(MECO_FINAL)/layer_changes.txt

@@ -11,13 +11,13 @@ gds = "$build/scu_meco/final/scu.gds"
 
 # FROZEN LAYOUT
 # The count-hold ECO changes only connections and wires of the routed top:
-# every cell and fill cell stays where it is, and the ECO routes on M2 to M4
-# alone, so the metals and vias above stay as they are.
+# every cell and fill cell stays where it is, and the ECO routes on M2 to M6
+# alone, so M7, the supply layers above it and their vias stay as they are.
 
 [frozen]
 start = "$build/scu/final/scu.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 # ECO TARGETS
 
