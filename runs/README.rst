@@ -675,6 +675,136 @@ on the placed bank's views are estimates.
      - none left
      - 0 (own check)
      - 64,526
+   * - bank-22
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +59.4 (flow extraction; 51 spare clusters, sign-off stopped on the tie net's name)
+     - +5.9 (FF)
+     - not kept
+     - 0 (router)
+     - 6,831 (51%)
+   * - top-39
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +62.6 (flow extraction; 66 spare clusters on bank-22)
+     - +7.4 (FF)
+     - not kept
+     - 0 (router)
+     - 64,635
+   * - bank-23
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +49.7 (sign-off extraction; +139.1 placed, +60.5 after the tree; 44 spare clusters)
+     - +6.3 (FF)
+     - 0
+     - 0 (router)
+     - 6,773 (51%)
+   * - top-40
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +71.4 (sign-off extraction; +125.4 placed, +59.6 after the tree; 60 spare clusters)
+     - +4.7 (FF)
+     - 3
+     - 0 (router)
+     - 64,847
+   * - eco-11
+     - scu, ECO on top-40
+     - routed, GDS
+     - 0
+     - 0
+     - +24.0 (flow extraction; 30 points, 64 cells)
+     - +2.6 (FF)
+     - none left
+     - 0 (own check)
+     - 64,853
+   * - meco-1
+     - scu, spares of top-39
+     - routed, GDS
+     - -114.5
+     - -906.5
+     - -114.5 (flow extraction; hold bit unbuffered)
+     - +8.3 (FF)
+     - none left
+     - 0 (own check)
+     - 64,635
+   * - meco-2
+     - scu, spares of top-39
+     - routed, GDS
+     - -28.0
+     - -28.0
+     - -28.0 (flow extraction; hold bit buffered)
+     - +8.3 (FF)
+     - none left
+     - 0 (own check)
+     - 64,635
+   * - meco-3
+     - scu, spares of top-39
+     - routed, GDS
+     - 0
+     - 0
+     - +37.5 (flow extraction; tightest events nearest)
+     - +8.3 (FF)
+     - none left
+     - 0 (own check)
+     - 64,635
+   * - meco-4
+     - scu, spares of top-40
+     - routed, GDS
+     - -26.0
+     - -68.0
+     - -26.0 (flow extraction; as meco-3)
+     - +5.0 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
+   * - meco-5
+     - scu, spares of top-40
+     - routed, GDS
+     - -15.4
+     - -15.4
+     - -15.4 (flow extraction; tight events on the unbuffered bit)
+     - +5.0 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
+   * - meco-6
+     - scu, spares of top-40
+     - routed, GDS
+     - -14.0
+     - -27.7
+     - -14.0 (flow extraction; the same under 250 ps)
+     - +5.0 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
+   * - meco-7
+     - scu, spares of top-40
+     - routed, GDS
+     - 0
+     - 0
+     - +12.1 (flow extraction; the others on the buffered inverse, M2 to M4)
+     - +5.0 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
+   * - meco-8
+     - scu, spares of top-40
+     - routed, GDS
+     - 0
+     - 0
+     - +14.1 (flow extraction; routed on M2 to M6)
+     - +3.6 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -688,7 +818,9 @@ runs, :doc:`eco_trial` for the first runs of the single-lane ECO,
 :doc:`single_lane_eco` for its release run in release 1.4, and
 :doc:`single_lane_patch` for its patch of release 1.5, whose release run is
 :doc:`release_1_5`, and :doc:`top_tree_trace` traces the growth of the
-top's clock insertion from release 1.2 to 1.3. Top-6 is route-7 of
+top's clock insertion from release 1.2 to 1.3, :doc:`spare_cells` the
+layouts with spare cells of release 2.0 and :doc:`count_hold_eco` the
+metal-only ECO on them. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -765,6 +897,14 @@ Top-37 and top-38 were built from top-34's placement and bank-19 in a
 fresh clone of release 1.3 with 4 threads, with only the wire values
 under the tree changed while it is built (:doc:`top_tree_trace`). Neither
 replaces top-34.
+
+Bank-22, top-39, bank-23 and top-40 were built in the working build folder
+with 8 threads from the sources of release 1.5 with the spare stage
+(:doc:`spare_cells`). Bank-22 and top-39 were the first layouts with spare
+cells and were not kept. Eco-11 is the single-lane ECO on top-40, its
+points found again, and meco-1 to meco-8 the count-hold ECO on the spares
+of top-39 and top-40 (:doc:`count_hold_eco`), all in the same folder. The
+meco runs change no cell, so their area is the top's.
 
 Cell counts at synthesis
 ------------------------
