@@ -478,6 +478,23 @@ into the head entry's clock gate, hold +3.0 ps at FF, a static drop of
 1.36% (VDD) and 1.34% (VSS), and 349.4 mW on the workload (records
 "Single-lane patch" and "Release 1.5" in runs/).
 
+Spare cells and the metal-only revision
+---------------------------------------
+
+From release 2.0, which main holds but which has not yet been run as a
+release, both levels carry spare-cell clusters ("Store coalescing unit",
+Spare cells): 44 in each bank and 60 at the top, each with two
+inverters, two buffers, two-input NAND, NOR, AND and OR, AOI22, OAI22,
+XOR2 and a scan flop, tied low through their own tie cell. The spare flops
+are on ``clk_core`` and on the scan chains, so each bank chain is five or
+six flops longer and the top's own chains take its 60. A later change can
+then be made
+in metal alone, as the revision ``scu_meco`` does for ``CTRL[2]``,
+``COUNT_HOLD`` ("Interface of the store coalescing unit", Register map).
+That revision keeps every cell and fill cell in place and routes only on
+M2 to M6, so M7 and the supply grid on M8 and M9 are unchanged. Its files
+are named ``scu_meco.*`` in the hand-off, beside ``scu_eco.*``.
+
 Hand-off views
 --------------
 
@@ -496,3 +513,4 @@ final layouts in the build folder. It was run in the release run of release
 * the technology set-up and the cell lists of each level
 * the ECO revision's database, GDS, LEF, Liberty, netlist, SPEF and SDC,
   named ``scu_eco.*``, which use the top's technology set-up
+* from release 2.0, the metal-only revision's files, named ``scu_meco.*``
