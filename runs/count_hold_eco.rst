@@ -42,7 +42,11 @@ proves the edited netlist equal to the patched RTL (banks as boxes,
 
 The proof's bad case (``tests/cases/meco_gate_dropped.sed``) leaves the
 loads of the ``STALLS`` event on the ungated output and must fail the
-proof.
+proof. It does, though not as NOT-EQUIVALENT: the checker finds no
+relation between the registers and ends INCONCLUSIVE, which fails the
+proof as well::
+
+    pass meco_gate_dropped: equivalence of scu: Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
 Routing
 -------
