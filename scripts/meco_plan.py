@@ -22,7 +22,9 @@ TIGHT_PS = 200.0
 # Ways to build the gated event QN | hold from one cluster's spares. The
 # first three take the positive hold bit, the last two its inverse.
 POSITIVE_RECIPES = [("or2",), ("nor2", "inv"), ("oai22", "inv")]
-INVERSE_RECIPES = [("inv", "nand2"), ("aoi22", "inv")]
+# NAND2xp5 and AOI22xp5 drive the adder's loads through a buffer of their
+# cluster, since at 54 um an AOI22 alone broke the 320 ps slew limit
+INVERSE_RECIPES = [("inv", "nand2", "buf"), ("aoi22", "inv", "buf")]
 
 
 def register(instances, pattern):
@@ -88,7 +90,12 @@ class Plan:
         return nets
 
     def match(self, nets, value, care=MASK):
-        """Nets equal to value, and nets equal to its inverse, on the care set."""
+        """Nets equal to value, and nets equal to its inverse, on the care set.
+        A value that the top has both from logic and from a buffer is taken
+        from the buffer first, since the logic's own cell may be weak."""
+        def buffered_first(found):
+            return sorted(found, key=lambda net: not self.routed.get(self.base.driver.get(net, ("", ""))[0],
+                                                                     ("",))[0].startswith("BUF"))
         equal, inverse = [], []
         for net in nets:
             try:
@@ -99,7 +106,7 @@ class Plan:
                 equal.append(net)
             elif (found ^ value ^ MASK) & care == 0:
                 inverse.append(net)
-        return equal, inverse
+        return buffered_first(equal), buffered_first(inverse)
 
     # SPARES
     def take(self, recipes, near):
@@ -296,19 +303,23 @@ class Plan:
                 self.output(gated, spares["or2"])
                 self.input(spares["or2"], "A", event)
                 self.input(spares["or2"], "B", self.hold)
-            elif kinds == ("inv", "nand2"):
+            elif kinds == ("inv", "nand2", "buf"):
                 self.output(f"meco_{label}_q", spares["inv"])
                 self.input(spares["inv"], "A", event)
-                self.output(gated, spares["nand2"])
+                self.output(f"meco_{label}_weak", spares["nand2"])
                 self.input(spares["nand2"], "A", f"meco_{label}_q")
                 self.input(spares["nand2"], "B", self.hold_inverse)
-            elif kinds == ("aoi22", "inv"):
+                self.output(gated, spares["buf"])
+                self.input(spares["buf"], "A", f"meco_{label}_weak")
+            elif kinds == ("aoi22", "inv", "buf"):
                 # B1 and B2 stay on the cluster's tie
                 self.output(f"meco_{label}_q", spares["inv"])
                 self.input(spares["inv"], "A", event)
-                self.output(gated, spares["aoi22"])
+                self.output(f"meco_{label}_weak", spares["aoi22"])
                 self.input(spares["aoi22"], "A1", f"meco_{label}_q")
                 self.input(spares["aoi22"], "A2", self.hold_inverse)
+                self.output(gated, spares["buf"])
+                self.input(spares["buf"], "A", f"meco_{label}_weak")
             else:
                 first = kinds[0]
                 self.output(f"meco_{label}_kept", spares[first])
