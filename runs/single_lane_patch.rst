@@ -217,6 +217,44 @@ database, which has eco-10's points with one gate a point. Eco-10's
 incremental global route ends with 25 gcell edges over the router's adjusted
 capacity by 25 tracks, all with free tracks, and no overflow is left.
 
+On the top of release 2.0
+-------------------------
+
+``make signoff`` builds the single-lane revision from the top that it
+builds, so release 2.0 makes it again on top-40, whose synthesis read
+bank-23's views and differs from top-34's. Eco-11 found its points anew::
+
+    ECO POINTS: 30 points (15 lanes), 63 cells and the new register, registers checked 82
+    ECO EDITS: 64 cells added, 6 removed in 6 rounds, 30 points, 149 nets touched, instances 188498 to 188556
+    ECO REPAIR: 4 cells added by repair
+    ECO NETS IN THE WAY: 159 nets pass over new cells on M1 or over their pins on M2
+    ECO DONE: 64 cells added for the patch, 4 by repair, 314 nets routed again, start cells 188492
+
+The top's spares drive nothing by design, so the edits' sweep of dead cells
+now passes over don't-touch cells, which it had tried to remove. The
+bounds were derived again as the specification does (cells added at most
+128, twice the 63 gates and the register, and cells removed at most 6, the
+cells of ``read_data[1]``'s old input in top-40), and the frozen list is
+that of this build. Repair put a buffer on the new register's output, so
+the scan check's bad case now follows that output through buffers.
+
+============================== ============== ==============
+figure                         eco-10         eco-11
+============================== ============== ==============
+start top                      top-34         top-40
+points, lanes                  26, 15         30, 15
+cells added (sign-off)         57             68
+cells removed                  4              6
+nets routed again (sign-off)   292            307
+setup at SS, sign-off          +33.6 ps       +23.9 ps
+hold at FF, sign-off           +3.0 ps        +3.6 ps
+============================== ============== ==============
+
+Eco-11's sign-off in the working build passed every item but the record,
+whose figures are release 1.5's, and its nine own checks pass. Its worst
+path again runs from a remaining-lane flop into the head entry's clock
+gate.
+
 Not checked or left open
 ------------------------
 
