@@ -1,26 +1,6 @@
 --- a/tb/scu_tb.sv
 +++ b/tb/scu_tb.sv
-@@ -92,6 +92,19 @@
-     .scan_out   (scan_out)
-   );
- 
-+  // BANK PORTS
-+  // Groups and the banks' pulses are seen at the bank instances, for the
-+  // counters that no top port shows
-+  logic [BANKS-1:0] bank_groups;
-+  logic [BANKS-1:0] bank_hits;
-+  logic [BANKS-1:0] bank_misses;
-+  logic [BANKS-1:0] bank_evictions;
-+
-+  assign bank_groups = {dut.u_bank3.grp_valid, dut.u_bank2.grp_valid, dut.u_bank1.grp_valid, dut.u_bank0.grp_valid};
-+  assign bank_hits = {dut.u_bank3.evt_hit, dut.u_bank2.evt_hit, dut.u_bank1.evt_hit, dut.u_bank0.evt_hit};
-+  assign bank_misses = {dut.u_bank3.evt_miss, dut.u_bank2.evt_miss, dut.u_bank1.evt_miss, dut.u_bank0.evt_miss};
-+  assign bank_evictions = {dut.u_bank3.evt_evict, dut.u_bank2.evt_evict, dut.u_bank1.evt_evict, dut.u_bank0.evt_evict};
-+
-   // RUN STATE
-   string             test_name = "random";
-   int                seed = 1;
-@@ -130,6 +143,7 @@
+@@ -130,6 +130,7 @@
  
    // ERRORS AND VERDICT
    longint core_edge = 0;                        // number of the coming clk_core edge at a sample
@@ -28,18 +8,19 @@
    longint cfg_edge = 0;
  
    function automatic void report_error(string message);
-@@ -373,6 +387,10 @@
+@@ -373,6 +374,11 @@
    bit          counters_exact = 1'b1;           // no flush has met stores in flight
    bit          order_watch = 1'b0;
    logic [1:0]  order_seen[$];                   // sending bank of each flit while watched
 +  bit          count_hold = 1'b0;               // CTRL.COUNT_HOLD as last written
 +  int          sum_gap = 0;                     // GROUPS less HITS and MISSES, left by holds in traffic
 +  bit          update_watch = 1'b0;
-+  longint      update_edges[7][$];              // update edge of each counter's events while watched
++  longint      update_edges[7][$];              // update edge of each port event while watched
++  int unsigned model_history[longint][7];       // model counts after each watched edge
  
    // Calibration and throughput
    bit          recording = 1'b0;
-@@ -429,6 +447,7 @@
+@@ -429,6 +435,7 @@
    always @(posedge core_strobe) begin
      bit accept;
      core_edge++;
@@ -47,7 +28,7 @@
  
      // Reset windows
      if (!rst_core_n) begin
-@@ -445,6 +464,8 @@
+@@ -445,6 +452,8 @@
          intake_disabled = 1'b0;
          stop_capacity = CREDIT_RESET;
          counters_exact = 1'b1;
@@ -56,29 +37,26 @@
        end
        core_low_edges = 0;
        core_high_edges++;
-@@ -533,6 +554,21 @@
+@@ -533,6 +542,18 @@
      end
      if (core_judged && rst_core_n && $isunknown(l2w_valid)) report_error("l2w_valid unknown");
  
-+    // Counter updates, in register order from HALFWARPS. A group is logged
-+    // at the edge that launched it, one before its bank samples grp_valid,
-+    // and a bank's pulse at the edge that set it, one before it is sampled.
++    // Counter updates
++    // Only HALFWARPS, FLITS and STALLS have their events at the ports. The
++    // model takes a store's groups, hits, misses and evictions at its accept
++    // edge and a flush's evictions when flush_req is first sampled, so its
++    // count at an edge is never below what the counter has after that edge.
 +    if (update_watch && rst_core_n) begin
 +      if (accept) update_edges[0].push_back(core_edge + 1);
-+      for (int b = 0; b < BANKS; b++) begin
-+        if (bank_groups[b] === 1'b1) update_edges[1].push_back(core_edge);
-+        if (bank_hits[b] === 1'b1) update_edges[2].push_back(core_edge + 2);
-+        if (bank_misses[b] === 1'b1) update_edges[3].push_back(core_edge + 2);
-+        if (bank_evictions[b] === 1'b1) update_edges[4].push_back(core_edge + 2);
-+      end
 +      if (l2w_valid === 1'b1) update_edges[5].push_back(core_edge + 1);
 +      if (st_valid === 1'b1 && st_ready === 1'b0) update_edges[6].push_back(core_edge + 1);
++      model_history[core_edge] = '{model.halfwarps, model.groups, model.hits, model.misses, model.evictions, model.flits, 32'(stalls)};
 +    end
 +
      // Pass-through, two edges, reset or not
      if (core_edge > 3 && rret_out !== rret_history[1]) begin
        report_error($sformatf("rret_out %h, expected %h", rret_out[63:0], rret_history[1][63:0]));
-@@ -585,6 +621,22 @@
+@@ -585,6 +606,22 @@
      csr_req_last = csr_req;
    end
  
@@ -101,7 +79,7 @@
    task automatic cfg_step();
      @(posedge cfg_clk);
      #(CFG_DRIVE_DELAY);
-@@ -842,7 +894,10 @@
+@@ -842,7 +879,10 @@
    // COUNTERS
    // A flush that meets a group on its way to the bank may turn the group's
    // hit into a miss, which then costs one more eviction. After such a flush
@@ -113,7 +91,7 @@
    task automatic check_counters(bit with_stalls = 1'b1);
      logic [31:0] hits;
      logic [31:0] misses;
-@@ -859,7 +914,9 @@
+@@ -859,7 +899,9 @@
        if (evictions !== model.evictions) report_error($sformatf("EVICTIONS %0d, expected %0d", evictions, model.evictions));
      end
      else begin
@@ -124,7 +102,7 @@
        if (misses < model.misses || evictions - model.evictions !== misses - model.misses) begin
          report_error($sformatf("MISSES %0d and EVICTIONS %0d against %0d and %0d in the model", misses, evictions, model.misses, model.evictions));
        end
-@@ -1133,9 +1190,11 @@
+@@ -1133,9 +1175,11 @@
  
      // Writes, reserved bits and read-only registers
      csr_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -138,7 +116,7 @@
      csr_write(REG_CREDIT_INIT, 32'hFFFF_FF90);
      expect_register(REG_CREDIT_INIT, 32'd16, "CREDIT_INIT after writing 0xFFFFFF90");
      expect_register(REG_CREDIT_LIVE, 32'd16, "CREDIT_LIVE after writing CREDIT_INIT");
-@@ -1151,7 +1210,7 @@
+@@ -1151,7 +1195,7 @@
      csr_write(16'h8000, 32'h0);
      csr_write(16'h0044, 32'd5);
      csr_write(16'h1004, 32'd5);
@@ -147,7 +125,7 @@
      expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT after writes to unmapped addresses");
      foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped after writes");
  
-@@ -1163,6 +1222,8 @@
+@@ -1163,6 +1207,8 @@
      expect_register(REG_CREDIT_INIT, 32'd20, "CREDIT_INIT, skewed", 1'b1);
      expect_register(REG_CTRL, 32'h0, "CTRL, skewed", 1'b1);
      csr_write(REG_CREDIT_INIT, 32'd32, 1'b1);
@@ -156,7 +134,7 @@
      csr_write(REG_CTRL, 32'h1, 1'b1);
      expect_register(REG_CTRL, 32'h1, "CTRL, skewed", 1'b1);
      expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT, skewed", 1'b1);
-@@ -1491,6 +1552,289 @@
+@@ -1491,6 +1537,333 @@
      expect_register(REG_CTRL, 32'h1, "CTRL at the end");
    endtask
  
@@ -187,10 +165,20 @@
 +    stalls = counts[6];
 +  endfunction
 +
++  // Traffic after register accesses starts at a clk_core edge. A store
++  // driven at cfg_clk timing can rise between the bench's sample and the
++  // edge, and the unit then counts a stall or an accept that the bench
++  // does not see.
++  task automatic aligned_traffic(int count, int zero_enable_percent, int long_gap_percent);
++    core_step();
++    random_traffic(count, zero_enable_percent, long_gap_percent);
++  endtask
++
 +  // Stall cycles with the intake disabled and the hold left as it is
 +  task automatic stall_disabled(int cycles);
 +    write_ctrl({29'b0, count_hold, 2'b00});
 +    intake_disabled = 1'b1;
++    core_step();
 +    drive_store(noise_store());
 +    core_steps(cycles);
 +    drive_idle();
@@ -226,7 +214,7 @@
 +    write_ctrl(32'h5);
 +    expect_register(REG_CTRL, 32'h5, "CTRL with the hold set");
 +    fork
-+      random_traffic(300, 5, 2);
++      aligned_traffic(300, 5, 2);
 +      repeat (2) begin
 +        core_steps(100 + pick(CONTROL, 200));
 +        read_counters(values);
@@ -254,7 +242,7 @@
 +    // Events outside the hold
 +    for (int r = 0; r < 7; r++) out_of_hold[r] = ended[r] - in_hold[r];
 +    set_model_counts(out_of_hold);
-+    random_traffic(200, 5, 2);
++    aligned_traffic(200, 5, 2);
 +    stall_disabled(20 + pick(CONTROL, 20));
 +    idle(40);
 +    flush_sequence();
@@ -266,31 +254,39 @@
 +    check_counters();
 +  endtask
 +
-+  // Events of a counter whose update edge is last or earlier. The late
-+  // reading puts the events seen at the bank instances one edge later, the
-+  // update edge that results if their event edge is the one at which they
-+  // are sampled.
-+  function automatic int updated_by(int counter, longint last, bit late);
-+    int     count;
-+    longint shift;
++  // Port events of a counter whose update edge is last or earlier
++  function automatic int updated_by(int counter, longint last);
++    int count;
 +    count = 0;
-+    shift = late && counter >= 1 && counter <= 4 ? 1 : 0;
 +    for (int i = 0; i < update_edges[counter].size(); i++) begin
-+      if (update_edges[counter][i] + shift <= last) count++;
++      if (update_edges[counter][i] <= last) count++;
 +    end
 +    return count;
 +  endfunction
 +
++  function automatic bit from_banks(int counter);
++    return counter >= 1 && counter <= 4;
++  endfunction
++
 +  // Set while stores flow, and cleared while they still flow or once the
-+  // unit is idle. Every read in the hold must return one value, which lies
-+  // between the counts for the earliest and the latest edge of the setting
-+  // write, and what is counted after the hold between those for the edges
-+  // of the clearing write.
++  // unit is idle. Every read in the hold must return one value.
++  //
++  // HALFWARPS, FLITS and STALLS are held at their counts for the earliest
++  // and the latest edge of the setting write, and count after the hold what
++  // the edges of the clearing write allow. GROUPS, HITS, MISSES and
++  // EVICTIONS have no events at the ports, so their held value is bounded
++  // below by a read just before the setting write and above by the model's
++  // count at the latest edge of that write, which the model reaches first.
++  // What they count after the hold is at least the model's count from the
++  // latest edge of the clearing write to the end and at most its count from
++  // the held value to the end. A clear with the unit idle makes that exact.
 +  task automatic hold_in_traffic(int delay, bit clear_idle);
 +    logic [31:0] base[7];
++    logic [31:0] unheld[7];
 +    logic [31:0] held[7];
 +    logic [31:0] values[7];
 +    logic [31:0] final_counts[7];
++    int unsigned ended[7];
 +    int unsigned counts[7];
 +    longint      set_first;
 +    longint      set_last;
@@ -302,13 +298,15 @@
 +    check_counters();
 +    read_counters(base);
 +    for (int r = 0; r < 7; r++) update_edges[r].delete();
++    model_history.delete();
 +    update_watch = 1'b1;
 +    traffic_stop = 1'b0;
 +    no_gaps = 1'b1;
 +    fork
-+      random_traffic(100000, 5, 0);
++      aligned_traffic(100000, 5, 0);
 +      begin
 +        core_steps(delay);
++        for (int r = 1; r <= 4; r++) csr_read(16'(REG_HALFWARPS + 4 * r), unheld[r]);
 +        write_ctrl(32'h5);
 +        set_first = access_earliest;
 +        set_last = access_latest;
@@ -340,21 +338,28 @@
 +      write_ctrl(32'h1);
 +      clear_first = access_earliest;
 +      clear_last = access_latest;
-+      random_traffic(200, 5, 2);
++      aligned_traffic(200, 5, 2);
 +    end
 +    idle(40);
 +    flush_sequence();
 +    drain_out();
 +    stall_disabled(20);
 +    update_watch = 1'b0;
++    model_counts(ended);
 +    read_counters(final_counts);
 +
-+    // Held values against the edges of the setting write
++    // Held values against the setting write
 +    for (int r = 0; r < 7; r++) begin
 +      logic [31:0] lowest;
 +      logic [31:0] highest;
-+      lowest = base[r] + 32'(updated_by(r, set_first, 1'b1));
-+      highest = base[r] + 32'(updated_by(r, set_last, 1'b0));
++      if (from_banks(r)) begin
++        lowest = unheld[r];
++        highest = model_history[set_last][r];
++      end
++      else begin
++        lowest = base[r] + 32'(updated_by(r, set_first));
++        highest = base[r] + 32'(updated_by(r, set_last));
++      end
 +      if (held[r] < lowest || held[r] > highest) begin
 +        report_error($sformatf("%s held at %0d, expected %0d to %0d for a write at edges %0d to %0d", counter_names[r], held[r],
 +                               lowest, highest, set_first, set_last));
@@ -363,14 +368,18 @@
 +
 +    // Counts after the clearing write
 +    for (int r = 0; r < 7; r++) begin
-+      int total;
-+      int fewest;
-+      int most;
-+      total = update_edges[r].size();
-+      fewest = total - updated_by(r, clear_last, 1'b0);
-+      most = total - updated_by(r, clear_first, 1'b1);
++      logic [31:0] fewest;
++      logic [31:0] most;
++      if (from_banks(r)) begin
++        fewest = ended[r] - model_history[clear_last][r];
++        most = ended[r] - (clear_idle ? model_history[clear_first][r] : held[r]);
++      end
++      else begin
++        fewest = 32'(update_edges[r].size() - updated_by(r, clear_last));
++        most = 32'(update_edges[r].size() - updated_by(r, clear_first));
++      end
 +      if (fewest == 0) report_error($sformatf("no %s event after a hold in traffic", counter_names[r]));
-+      if (final_counts[r] - held[r] < 32'(fewest) || final_counts[r] - held[r] > 32'(most)) begin
++      if (final_counts[r] - held[r] < fewest || final_counts[r] - held[r] > most) begin
 +        report_error($sformatf("%s counted %0d after a hold in traffic, expected %0d to %0d for a write at edges %0d to %0d",
 +                               counter_names[r], final_counts[r] - held[r], fewest, most, clear_first, clear_last));
 +      end
@@ -389,13 +398,13 @@
 +  // A core reset with the hold set clears the bit and the counters
 +  task automatic hold_through_reset();
 +    write_ctrl(32'h5);
-+    random_traffic(100, 5, 0);
++    aligned_traffic(100, 5, 0);
 +    idle(20);
 +    core_reset();
 +    idle(20);
 +    expect_register(REG_CTRL, 32'h1, "CTRL after a core reset with the hold set");
 +    for (int r = 0; r < 7; r++) expect_register(16'(REG_HALFWARPS + 4 * r), 32'h0, {counter_names[r], " after a core reset"});
-+    random_traffic(200, 5, 2);
++    aligned_traffic(200, 5, 2);
 +    stall_disabled(20);
 +    idle(40);
 +    flush_sequence();
@@ -425,14 +434,27 @@
 +    hold_while_idle();
 +    for (int n = 0; n < 3; n++) hold_in_traffic(20 + 40 * n + pick(CONTROL, 40), n == 2);
 +
-+    // A flush that meets stores after the holds in traffic
-+    fork
-+      random_traffic(300, 5, 0);
-+      begin
-+        core_steps(200 + pick(CONTROL, 200));
-+        flush_sequence();
-+      end
-+    join
++    // Flushes that meet stores after the holds in traffic
++    // Short bursts on a pool of eight lines per bank keep every bank below
++    // its entries, because the scoreboard cannot place an eviction by miss
++    // that a flush meets.
++    build_pool(8);
++    for (int delay = 0; delay < 12; delay += 3) begin
++      longint start;
++      start = accepts;
++      core_step();
++      fork
++        begin
++          for (int n = 0; n < 6; n++) send(random_store(0));
++          drive_idle();
++        end
++        begin
++          while (accepts == start) core_step();
++          core_steps(delay);
++          flush_sequence();
++        end
++      join
++    end
 +    idle(20);
 +    flush_sequence();
 +    drain_out();
@@ -446,7 +468,7 @@
    // WATCHDOG
    initial begin
      real limit;
-@@ -1539,6 +1883,7 @@
+@@ -1539,6 +1912,7 @@
        "registers": test_registers();
        "flush": test_flush();
        "resets": test_resets();
