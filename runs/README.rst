@@ -800,7 +800,27 @@ on the placed bank's views are estimates.
      - routed, GDS
      - 0
      - 0
-     - +14.1 (flow extraction; routed on M2 to M6)
+     - +14.1 (flow extraction; routed on M2 to M6; slew 387 ps at a far AOI22)
+     - +3.6 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
+   * - meco-9
+     - scu, spares of top-40
+     - routed, GDS
+     - 0
+     - 0
+     - +17.3 (flow extraction; weak gates through a buffer; slew 348 ps on the register's select)
+     - +3.5 (FF)
+     - none left
+     - 0 (own check)
+     - 64,847
+   * - meco-10
+     - scu, spares of top-40
+     - routed, GDS
+     - 0
+     - 0
+     - +17.0 (flow extraction; buffered copies preferred)
      - +3.6 (FF)
      - none left
      - 0 (own check)
@@ -902,7 +922,7 @@ Bank-22, top-39, bank-23 and top-40 were built in the working build folder
 with 8 threads from the sources of release 1.5 with the spare stage
 (:doc:`spare_cells`). Bank-22 and top-39 were the first layouts with spare
 cells and were not kept. Eco-11 is the single-lane ECO on top-40, its
-points found again, and meco-1 to meco-8 the count-hold ECO on the spares
+points found again, and meco-1 to meco-10 the count-hold ECO on the spares
 of top-39 and top-40 (:doc:`count_hold_eco`), all in the same folder. The
 meco runs change no cell, so their area is the top's.
 

@@ -6,8 +6,8 @@ Count-hold ECO
 spare cells alone: no cell is added, removed, moved or resized, the fill
 stays, and only connections and wires change. The revision is
 ``scu_meco``. Runs meco-1 to meco-3 were made on top-39, the first top with
-spares, and meco-4 to meco-8 on top-40, the top of release 2.0 (record
-"Spare cells"). All were built in the working build folder with 8 threads.
+spares, and meco-4 to meco-10 on top-40, the top of release 2.0 (record
+"Spare cells"). Meco-10 is the revision. All were built in the working build folder with 8 threads.
 
 Plan
 ----
@@ -36,8 +36,8 @@ applies the edits to a copy of the routed top, and ``make meco-prove``
 proves the edited netlist equal to the patched RTL (banks as boxes,
 ``scan_en`` held low), in about 20 s::
 
-    MECO PLAN: 30 spares from 5 clusters, 2 and2, 4 aoi22, 2 buf, 1 flop, 10 inv, 3 nand2, 2 nor2, 1 oai22, 5 or2
-    MECO EDITS: 30 spares used, 54 nets touched, cells 188498 before and after
+    MECO PLAN: 36 spares from 5 clusters, 2 and2, 4 aoi22, 8 buf, 1 flop, 10 inv, 3 nand2, 2 nor2, 1 oai22, 5 or2
+    MECO EDITS: 36 spares used, 60 nets touched, cells 188498 before and after
     EQUIVALENCE PASS
 
 The proof's bad case (``tests/cases/meco_gate_dropped.sed``) leaves the
@@ -51,37 +51,36 @@ proof as well::
 Routing
 -------
 
-``flow/eco/metal.tcl`` routes the 54 touched nets again, and the 15 held
+``flow/eco/metal.tcl`` routes the 60 touched nets again, and the 20 held
 nets whose wires cover a used spare's pins on M1 or M2 (design review E12),
 with every other wire held as special wiring, as in the single-lane ECO.
 The router's check on the restored design gives no marker::
 
-    MECO NETS IN THE WAY: 15 held nets cover a used spare's pins on M1 or M2
-    MECO HELD WIRES: 62701 nets
+    MECO NETS IN THE WAY: 20 held nets cover a used spare's pins on M1 or M2
     MECO ROUTE: 0 markers on the routed top with the held wires back
-    MECO DONE: 30 spares used, 69 nets routed again (15 of them in the way), cells 188498 unchanged
+    MECO DONE: 36 spares used, 80 nets routed again (20 of them in the way), cells 188498 unchanged
 
 Meco-7 routed on M2 to M4 alone. The nets that it routes again had run on
 M5 and M6 as well, and destroying their old wires removed 8 V4, 4 V5, 10 M5
 and 2 M6 shapes, so M5 and M6 changed although nothing was routed there.
 From meco-8 on the ECO routes on M2 to M6, chosen before the route, and
 M7 to M9 with V6 to V8 are the frozen ``layers``. ``make meco-layers``
-counts the shapes that meco-8 changed:
+counts the shapes that meco-10 changed:
 
 ===== ======== ====== ========
 layer shapes   added  removed
 ===== ======== ====== ========
-V1    177,454  153    122
+V1    177,460  170    133
 M1    3,817    0      0
-V2    255,010  227    155
-M2    232,412  249    215
-V3    135,156  153    59
-M3    223,595  244    154
-V4    97,043   109    8
-M4    115,301  153    42
-V5    57,047   14     4
-M5    123,562  76     10
-M6    53,093   8      2
+V2    255,016  255    177
+M2    232,411  279    246
+V3    135,163  170    69
+M3    223,605  279    179
+V4    97,027   95     10
+M4    115,298  156    48
+V5    57,055   22     4
+M5    123,566  81     11
+M6    53,097   12     2
 V6    39,445   0      0
 M7    18,211   0      0
 V7    4,777    0      0
@@ -89,6 +88,8 @@ M8    114      0      0
 V8    5,441    0      0
 M9    97       0      0
 ===== ======== ====== ========
+
+In all, 1,519 shapes were added and 879 removed.
 
 Timing of the new paths
 -----------------------
@@ -114,59 +115,65 @@ meco-6  top-40 the same under 250 ps, which loads the inverter with -14.0 ps
                ten gates
 meco-7  top-40 as meco-5, and the other events take the buffered    +12.1 ps
                inverse through NAND2 or AOI22 first
-meco-8  top-40 as meco-7, routed on M2 to M6                        +14.1 ps
+meco-8  top-40 as meco-7, routed on M2 to M6; an AOI22 at 54 um     +14.1 ps
+               broke the 320 ps slew limit
+meco-9  top-40 NAND2 and AOI22 gates drive through a buffer; the    +17.3 ps
+               register's select taken from a weak cell broke the
+               slew limit
+meco-10 top-40 values taken from a buffered copy where the top has  +17.0 ps
+               one
 ======= ====== ==================================================== ===========
 
 The figures are the flow's final timing on the revision's extraction. In
 meco-1 the flop's ``QN`` drove 8 pins over 81 um with a 253 ps slew, and
 the ``STALLS`` path arrived 114.5 ps late. The least-slack order and the
 two tiers of the hold bit, direct for the tight events and buffered for the
-others, are in ``scripts/meco_plan.py``. The worst paths of meco-8 all run
+others, are in ``scripts/meco_plan.py``. The worst paths of meco-10 run
 from the hold flop into the counters, so the revision meets setup with less
 margin than the top (+71.1 ps in top-40):
 
 ========= ============= ========= =============
 counter   worst slack   counter   worst slack
 ========= ============= ========= =============
-MISSES    +14.1 ps      HALFWARPS +54.8 ps
-EVICTIONS +16.4 ps      FLITS     +66.1 ps
-STALLS    +18.3 ps      GROUPS    +68.8 ps
-HITS      +19.5 ps
+STALLS    +17.0 ps      FLITS     +57.8 ps
+HITS      +18.4 ps      GROUPS    +78.1 ps
+MISSES    +40.1 ps      EVICTIONS +144.3 ps
+HALFWARPS +53.7 ps
 ========= ============= ========= =============
 
 Spares used
 -----------
 
-============== ================= ========= ==================================
-spare          cell              distance  joins
-============== ================= ========= ==================================
-spare_35_flop  SDFHx1            10.7 um   ``count_hold`` register
-spare_35_aoi22 AOI22xp5          9.6 um    register input
-spare_35_and2  AND2x2            8.8 um    register input (reset)
-spare_35_inv_0 INVx2             8.8 um    positive hold bit
-spare_35_buf_0 BUFx4             10.9 um   buffered positive hold bit
-spare_35_buf_1 BUFx4             10.5 um   buffered inverted hold bit
-spare_36_or2   OR2x2             7.8 um    read-back of ``CTRL[2]``
-spare_36_and2  AND2x2            7.9 um    read-back of ``CTRL[2]``
-spare_35_or2   OR2x2             9.2 um    ``stall_q``
-spare_35_nor2  NOR2xp33, INVx2   11.8 um   ``hit_sum_q[0]``
-spare_34_or2   OR2x2             14.9 um   ``accept_q``
-spare_34_nor2  NOR2xp33, INVx2   10.5 um   ``miss_sum_q[0]``
-spare_34_oai22 OAI22xp5, INVx2   14.0 um   ``hit_sum_q[1]``
-spare_36_nand2 INVx2, NAND2xp5   27.9 um   ``miss_sum_q[1]``
-spare_36_aoi22 AOI22xp5, INVx2   30.1 um   ``hit_sum_q[2]``
-spare_33_nand2 INVx2, NAND2xp5   28.8 um   ``miss_sum_q[2]``
-spare_33_aoi22 AOI22xp5, INVx2   33.5 um   ``launch_q``
-spare_33_or2   OR2x2             33.9 um   ``flit_q``
-spare_32_nand2 INVx2, NAND2xp5   54.0 um   ``evict_sum_q[0]``
-spare_32_aoi22 AOI22xp5, INVx2   56.5 um   ``evict_sum_q[1]``
-spare_32_or2   OR2x2             53.4 um   ``evict_sum_q[2]``
-============== ================= ========= ==================================
+============== ====================== ========= ==========================
+spare          cells                  distance  joins
+============== ====================== ========= ==========================
+spare_35_flop  SDFHx1                 10.7 um   ``count_hold`` register
+spare_35_aoi22 AOI22xp5               9.6 um    register input
+spare_35_and2  AND2x2                 8.8 um    register input (reset)
+spare_35_inv_0 INVx2                  8.8 um    positive hold bit
+spare_35_buf_0 BUFx4                  10.9 um   buffered positive hold bit
+spare_35_buf_1 BUFx4                  10.5 um   buffered inverted hold bit
+spare_36_or2   OR2x2                  7.8 um    read-back of ``CTRL[2]``
+spare_36_and2  AND2x2                 7.9 um    read-back of ``CTRL[2]``
+spare_35_or2   OR2x2                  9.2 um    ``stall_q``
+spare_35_nor2  NOR2xp33, INVx2        11.8 um   ``hit_sum_q[0]``
+spare_34_or2   OR2x2                  14.9 um   ``accept_q``
+spare_34_nor2  NOR2xp33, INVx2        10.5 um   ``miss_sum_q[0]``
+spare_34_oai22 OAI22xp5, INVx2        14.0 um   ``hit_sum_q[1]``
+spare_36_nand2 INVx2, NAND2xp5, BUFx4 27.9 um   ``miss_sum_q[1]``
+spare_36_aoi22 AOI22xp5, INVx2, BUFx4 30.1 um   ``hit_sum_q[2]``
+spare_33_nand2 INVx2, NAND2xp5, BUFx4 28.8 um   ``miss_sum_q[2]``
+spare_33_aoi22 AOI22xp5, INVx2, BUFx4 33.5 um   ``launch_q``
+spare_33_or2   OR2x2                  33.9 um   ``flit_q``
+spare_32_nand2 INVx2, NAND2xp5, BUFx4 54.0 um   ``evict_sum_q[0]``
+spare_32_aoi22 AOI22xp5, INVx2, BUFx4 56.5 um   ``evict_sum_q[1]``
+spare_32_or2   OR2x2                  53.4 um   ``evict_sum_q[2]``
+============== ====================== ========= ==========================
 
-A gate with two cells is named by its first, and its inverter sits in the
-same cluster. The distance is from the spare to the cell that it joins (the
+A gate of several cells is named by its main cell, and its inverter and
+buffer sit in the same cluster. The distance is from the spare to the cell that it joins (the
 ``enable`` register, ``read_data[2]``'s input cell or the event register),
-both by their lower left corners. The 30 spares came from the five
+both by their lower left corners. The 36 spares came from the five
 clusters of the east channel, where the register file sits. What is left
 of the pool near the counters:
 
@@ -175,9 +182,9 @@ cluster   distance   used  left
 ========= ========== ===== ============================================
 35        9.0 um     9     NAND2, OAI22, XOR2
 34        11.0 um    5     AND2, AOI22, two BUF, flop, NAND2, XOR2
-36        29.3 um    6     two BUF, flop, NOR2, OAI22, XOR2
-33        31.6 um    5     AND2, two BUF, flop, NOR2, OAI22, XOR2
-32        54.3 um    5     AND2, two BUF, flop, NOR2, OAI22, XOR2
+36        29.3 um    8     flop, NOR2, OAI22, XOR2
+33        31.6 um    7     AND2, flop, NOR2, OAI22, XOR2
+32        54.3 um    7     AND2, flop, NOR2, OAI22, XOR2
 31        74.1 um    0     all 12
 ========= ========== ===== ============================================
 
@@ -189,9 +196,9 @@ the grid were fixed before this change was mapped and stay as they are.
 What was not done
 -----------------
 
-- No repair ran: the pool has buffers, but no path needed one beyond the
-  two on the hold bit.
+- No repair ran. The buffers that the ECO needed (two on the hold bit and
+  one after each NAND2 or AOI22 gate) are in the plan, from the pool.
 - Each piece takes the nearest cluster, one event after another. No
   search over assignments was tried.
 - The timing figures above are the flow's. The sign-off's figures of
-  meco-8 are in the runs table.
+  meco-10 are in the runs table.
