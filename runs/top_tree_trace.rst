@@ -378,8 +378,8 @@ apart with ``make tree-report`` on its final layout. Its tree has the
 short trunk: the root buffer sits 1.6 um from the clock pin, and the bank
 pins are reached at 138.5 to 150.5 ps at SS. Its port registers sit at
 419.7 to 449.8 ps at SS (mean 432.7 ps), 15.7 ps earlier than top-34's
-mean. The tree has 602 buffers and inverters and 68 clock gates on 10
-levels below the root (levels 4 to 13 of the sinks) and 24,702 um of wire.
+mean. The tree has 602 buffers and inverters and 68 clock gates, its
+8,068 sinks sit 4 to 13 levels below the pin, and it has 24,702 um of wire.
 Its setup slack at sign-off is +71.4 ps, and it holds 1,698 hold-repair
 cells against top-34's 1,425, which fits this record's finding that the
 hold cells follow the tree's shape and not its insertion alone. No setting
