@@ -101,7 +101,7 @@ $(MECO_FINAL)/used_spares.txt: $(MECO_STAGE)/used.txt
 	awk '{print $$1}' $< | sort > $@
 
 $(MECO_FINAL)/unused_spares.txt: $(MECO_FINAL)/scu.def $(MECO_FINAL)/used_spares.txt
-	sed -n 's/^ *- \(spare_[0-9]*_[a-z0-9_]*\) .*/\1/p' $< | sort | comm -23 - $(MECO_FINAL)/used_spares.txt > $@
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9_]*\) .*/\1/p' $< | sort | comm -23 - $(MECO_FINAL)/used_spares.txt > $@
 
 $(MECO_FINAL)/scu_meco_drawn.png: $(MECO_FINAL)/scu.def $(MECO_FINAL)/used_spares.txt $(MECO_FINAL)/unused_spares.txt scripts/layout_picture.py
 	$(call draw_routed,scu,$<,--cells $(MECO_FINAL)/used_spares.txt --other-cells $(MECO_FINAL)/unused_spares.txt)

@@ -971,7 +971,11 @@ come from ``make pictures-routed RUN_scu_bank=bank-19 RUN_scu=top-34
 RUN_scu_eco=eco-4`` and the placed ones from ``make pictures`` with the
 same names. ``scu_eco_cells_10.png`` comes from the working build of
 release 1.5, whose ECO revision eco-10 was drawn with ``RUN_scu_eco=eco-10``
-after the marks were grown to five pixels.
+after the marks were grown to five pixels. ``scu_bank_routed_23.png``,
+``scu_routed_40.png`` and ``scu_meco_spares_10.png`` come from the working
+build of release 2.0 (DEF MD5 112db815..., f87c2568... and a46b80e7...,
+which a fresh clone built again the same), drawn with
+``RUN_scu_bank=bank-23``, ``RUN_scu=top-40`` and ``RUN_scu_meco=meco-10``.
 
 .. list-table::
    :header-rows: 1
@@ -981,6 +985,22 @@ after the marks were grown to five pixels.
      - content
      - pixels
      - size (kB)
+   * - scu_bank_routed_23.png
+     - bank-23
+     - the routed bank with its 44 spare clusters, every layer
+     - 1002 x 1502
+     - 324
+   * - scu_routed_40.png
+     - top-40
+     - the routed top with its 60 spare clusters, every layer
+     - 1444 x 1499
+     - 251
+   * - scu_meco_spares_10.png
+     - meco-10
+     - the count-hold revision in grey, its 36 used spares in magenta over
+       the 744 unused ones in cyan
+     - 1444 x 1499
+     - 102
    * - scu_bank_routed_19.png
      - bank-19
      - the routed bank
