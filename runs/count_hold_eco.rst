@@ -193,6 +193,13 @@ inverter and no OR2 is left within 74 um, so a second register bit with
 its read-back could not be built there (design review E15). The mix and
 the grid were fixed before this change was mapped and stay as they are.
 
+.. figure:: scu_meco_spares_10.png
+   :width: 100%
+
+   Meco-10. The 36 used spares (magenta) sit in the five clusters of the
+   east channel, where the register file is, and the 744 unused ones
+   (cyan) stand on the 21 um grid over the spine.
+
 What was not done
 -----------------
 
