@@ -839,8 +839,9 @@ runs, :doc:`eco_trial` for the first runs of the single-lane ECO,
 :doc:`single_lane_patch` for its patch of release 1.5, whose release run is
 :doc:`release_1_5`, and :doc:`top_tree_trace` traces the growth of the
 top's clock insertion from release 1.2 to 1.3, :doc:`spare_cells` the
-layouts with spare cells of release 2.0 and :doc:`count_hold_eco` the
-metal-only ECO on them. Top-6 is route-7 of
+layouts with spare cells of release 2.0, :doc:`count_hold_eco` the
+metal-only ECO on them and :doc:`release_2_0_candidate` the fresh-clone
+run of all four levels. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
 Runs bank-7 to bank-10 and top-7 to top-9 were built from the sources in one
@@ -995,6 +996,11 @@ which a fresh clone built again the same), drawn with
      - the routed top with its 60 spare clusters, every layer
      - 1444 x 1499
      - 251
+   * - scu_routed_40_small.png
+     - top-40
+     - the README's picture
+     - 480 x 498
+     - 37
    * - scu_meco_spares_10.png
      - meco-10
      - the count-hold revision in grey, its 36 used spares in magenta over
