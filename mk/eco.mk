@@ -9,21 +9,29 @@ ECO_SIM_RUNS ?= $(SIM_RUNS) single_lane:1 single_lane:2
 
 .PHONY: eco-src eco-sim
 
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	sed 's#^rtl/#$(1)/rtl/#' rtl/files.f > $(1)/rtl/files.f
+	touch $(1)/stamp
+endef
+
+# $(call patched_sim,SOURCES,BUILD FOLDER,RUNS)
+patched_sim = $(MAKE) --no-print-directory sim SIM_FILES=$(1)/rtl/files.f SIM_TB=$(1)/tb \
+    SIM_BUILD=$(2)/sim SIM_CACHE=$(2)/sim/cache SIM_RUNS="$(3)"
+
 $(ECO_SRC)/stamp: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $(ECO_SRC)/rtl/files.f
-	touch $@
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-src: $(ECO_SRC)/stamp
 
 # The bench's runs on the patched RTL, those of the release and the
 # single-lane runs, and the latency bench
 eco-sim: $(ECO_SRC)/stamp
-	$(MAKE) --no-print-directory sim SIM_FILES=$(ECO_SRC)/rtl/files.f SIM_TB=$(ECO_SRC)/tb \
-	    SIM_BUILD=$(ECO_BUILD)/sim SIM_CACHE=$(ECO_BUILD)/sim/cache SIM_RUNS="$(ECO_SIM_RUNS)"
+	$(call patched_sim,$(ECO_SRC),$(ECO_BUILD),$(ECO_SIM_RUNS))
 
 # SYNTHESIS OF THE PATCHED TOP
 # As the release's top, against the bank's views of the release build
@@ -70,7 +78,7 @@ eco_edit = ECO_OUTPUT=$(2) ECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) ECO
     ECO_SCAN_NEIGHBOUR='u_csr_core.enable$$_DFFE_PP_' ECO_SCAN_CELL=SDFHx1_ASAP7_75t_R \
     $(PNR) $(PNR_OPTIONS) flow/eco/edit.tcl > $(2)/edit.log 2>&1
 
-$(ECO_STAGE)/edited.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/edit.tcl
+$(ECO_STAGE)/edited.odb: $(ECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/edit.tcl flow/eco/edited_netlist.tcl
 	$(call eco_edit,$(abspath $<),$(abspath $(ECO_STAGE))) || { tail -20 $(ECO_STAGE)/edit.log; exit 1; }
 	@grep '^ECO ' $(ECO_STAGE)/edit.log
 

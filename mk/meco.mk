@@ -9,20 +9,14 @@ MECO_SIM_RUNS ?= $(SIM_RUNS) count_hold:1 count_hold:2
 .PHONY: meco-src meco-sim
 
 $(MECO_SRC)/stamp: $(MECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv)
-	rm -rf $(MECO_SRC)
-	mkdir -p $(MECO_SRC)
-	cp -r rtl tb $(MECO_SRC)/
-	for patch in $(MECO_PATCHES); do patch -s -p1 -d $(MECO_SRC) < $$patch || exit 1; done
-	sed 's#^rtl/#$(MECO_SRC)/rtl/#' rtl/files.f > $(MECO_SRC)/rtl/files.f
-	touch $@
+	$(call patched_sources,$(MECO_SRC),$(MECO_PATCHES))
 
 meco-src: $(MECO_SRC)/stamp
 
 # The bench's runs on the patched RTL, those of the release and the
 # count-hold runs, and the latency bench
 meco-sim: $(MECO_SRC)/stamp
-	$(MAKE) --no-print-directory sim SIM_FILES=$(MECO_SRC)/rtl/files.f SIM_TB=$(MECO_SRC)/tb \
-	    SIM_BUILD=$(MECO_BUILD)/sim SIM_CACHE=$(MECO_BUILD)/sim/cache SIM_RUNS="$(MECO_SIM_RUNS)"
+	$(call patched_sim,$(MECO_SRC),$(MECO_BUILD),$(MECO_SIM_RUNS))
 
 # SYNTHESIS OF THE PATCHED TOP
 # The sign-off compares the revision's netlist with this one
@@ -66,7 +60,7 @@ $(MECO_STAGE)/edits.tcl: $(MECO_STAGE)/slack.txt $(FLOW_BUILD)/scu/final/scu.v $
 meco_edit = MECO_OUTPUT=$(2) MECO_DB=$(abspath $(FLOW_BUILD)/scu/final/scu.odb) MECO_EDITS=$(1) MECO_LIBS="$(ECO_LIBS)" \
     $(PNR) $(PNR_OPTIONS) flow/eco/metal_edit.tcl > $(2)/edit.log 2>&1
 
-$(MECO_STAGE)/edited.odb: $(MECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/metal_edit.tcl
+$(MECO_STAGE)/edited.odb: $(MECO_STAGE)/edits.tcl $(FLOW_BUILD)/scu/final/scu.odb flow/eco/metal_edit.tcl flow/eco/edited_netlist.tcl
 	$(call meco_edit,$(abspath $<),$(abspath $(MECO_STAGE))) || { tail -20 $(MECO_STAGE)/edit.log; exit 1; }
 	@grep '^MECO ' $(MECO_STAGE)/edit.log
 

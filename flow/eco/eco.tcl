@@ -236,13 +236,7 @@ set in_the_way [nets_in_the_way $touched]
 foreach name $in_the_way { dict set touched $name 1 }
 puts "ECO NETS IN THE WAY: [llength $in_the_way] nets pass over new cells on M1 or over their pins on M2"
 
-set routed_again 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr routed_again
-}
+set routed_again [clear_wires $touched]
 global_connect
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 estimate_parasitics -global_routing

@@ -194,18 +194,8 @@ foreach name [dict keys $touched] {
 
 # OUTPUTS
 write_db $output/edited.odb
-# Cells without a signal pin (fill, decap, taps) stay out of the netlist
-set physical {}
-foreach lib [$db getLibs] {
-    foreach cell_master [$lib getMasters] {
-        set signals 0
-        foreach mterm [$cell_master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
-        }
-        if {!$signals} { lappend physical [$cell_master getName] }
-    }
-}
-write_verilog -remove_cells $physical $output/edited.v
+source [file join [file dirname [info script]] edited_netlist.tcl]
+write_edited_netlist $output/edited.v
 set file [open $output/removed.txt w]
 puts $file [join [lsort $removed] \n]
 close $file

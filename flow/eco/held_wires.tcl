@@ -61,6 +61,19 @@ proc nets_in_the_way {touched} {
     return $found
 }
 
+# Wires of the touched nets go, so that incremental global routing routes
+# them again; returns how many nets that is
+proc clear_wires {touched} {
+    set count 0
+    foreach name [dict keys $touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr count
+    }
+    return $count
+}
+
 # HELD WIRES
 # The router also reroutes the neighbours of the nets that it routes. Every
 # other routed net is therefore made special while the touched nets are

@@ -45,13 +45,7 @@ source $::env(GLOBAL_ROUTE_LAYERS_TCL)
 lassign $::env(MECO_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top
 global_route -start_incremental
-set routed_again 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr routed_again
-}
+set routed_again [clear_wires $touched]
 global_connect
 global_route -end_incremental -congestion_report_file $output/congestion.rpt
 

@@ -7,7 +7,6 @@ file mkdir $output
 
 foreach lib $::env(MECO_LIBS) { read_liberty $lib }
 read_db $::env(MECO_DB)
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set start_cells [llength [$block getInsts]]
@@ -77,18 +76,8 @@ if {[llength [$block getInsts]] != $start_cells} { error "the edits changed the 
 
 # OUTPUTS
 write_db $output/edited.odb
-# Cells without a signal pin (fill, decap, taps) stay out of the netlist
-set physical {}
-foreach lib [$db getLibs] {
-    foreach cell_master [$lib getMasters] {
-        set signals 0
-        foreach mterm [$cell_master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
-        }
-        if {!$signals} { lappend physical [$cell_master getName] }
-    }
-}
-write_verilog -remove_cells $physical $output/edited.v
+source [file join [file dirname [info script]] edited_netlist.tcl]
+write_edited_netlist $output/edited.v
 set file [open $output/touched.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
