@@ -35,14 +35,19 @@ eco-sim: $(ECO_SRC)/stamp
 
 # SYNTHESIS OF THE PATCHED TOP
 # As the release's top, against the bank's views of the release build
-$(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/stamp $(FLOW_BUILD)/scu/technology/technology.mk $(BANK_VIEW_LIBS)
-	mkdir -p $(ECO_BUILD)/synth
-	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=scu files=$(ECO_SRC)/rtl/files.f \
+# $(call patched_synth,SOURCES,OUTPUT FOLDER)
+define patched_synth
+	mkdir -p $(2)
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=scu files=$(1)/rtl/files.f \
 	    sdc=constraints/scu_func.sdc technology=$(FLOW_BUILD)/scu/technology/technology.tcl \
-	    output=$(ECO_BUILD)/synth parameters= setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) \
+	    output=$(2) parameters= setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) \
 	    libs=$(subst $(eval) ,$(comma),$(strip $(BANK_VIEW_LIBS))) blackboxes=scu_bank \
-	    > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
-	@grep FLOW-040 $(ECO_BUILD)/synth/synth.log || true
+	    > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep FLOW-040 $(2)/synth.log || true
+endef
+
+$(ECO_BUILD)/synth/netlist.v: $(ECO_SRC)/stamp $(FLOW_BUILD)/scu/technology/technology.mk $(BANK_VIEW_LIBS)
+	$(call patched_synth,$(ECO_SRC),$(ECO_BUILD)/synth)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/netlist.v

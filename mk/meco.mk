@@ -21,12 +21,7 @@ meco-sim: $(MECO_SRC)/stamp
 # SYNTHESIS OF THE PATCHED TOP
 # The sign-off compares the revision's netlist with this one
 $(MECO_BUILD)/synth/netlist.v: $(MECO_SRC)/stamp $(FLOW_BUILD)/scu/technology/technology.mk $(BANK_VIEW_LIBS)
-	mkdir -p $(MECO_BUILD)/synth
-	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTIONS) top=scu files=$(MECO_SRC)/rtl/files.f \
-	    sdc=constraints/scu_func.sdc technology=$(FLOW_BUILD)/scu/technology/technology.tcl \
-	    output=$(MECO_BUILD)/synth parameters= setup_uncertainty=$(SYNTH_SETUP_UNCERTAINTY) \
-	    libs=$(subst $(eval) ,$(comma),$(strip $(BANK_VIEW_LIBS))) blackboxes=scu_bank \
-	    > $(MECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(MECO_BUILD)/synth/synth.log; exit 1; }
+	$(call patched_synth,$(MECO_SRC),$(MECO_BUILD)/synth)
 
 .PHONY: meco-synth
 meco-synth: $(MECO_BUILD)/synth/netlist.v
