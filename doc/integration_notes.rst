@@ -180,14 +180,15 @@ A reset of ``clk_core`` alone does the following, where R is the first
 * A store accepted at edge R or before that has not been sent on the L2 link
   is lost. The credit count reloads to 32 and a flush in progress is
   abandoned.
-* ``csr_ack`` is cleared through a ``cfg_clk`` synchronizer of ``rst_core_n``,
-  and no register access is acknowledged until the core leaves reset.
+* ``csr_ack`` is held low through a ``cfg_clk`` synchronizer of
+  ``rst_core_n``. Which register access is performed and acknowledged around
+  the reset is given in the interface specification, section Resets.
 * The read-return pass-through keeps working.
 
 A reset of ``cfg_clk`` alone clears ``csr_ack`` and the register port's
-request flops. The core registers, the store path, the L2 link and the
-pass-through are not affected, and a register write is performed in full or
-not at all.
+request flops, and ends the request on ``csr_req``. The requester must be
+reset with ``rst_cfg_n``. The core registers, the store path, the L2 link and
+the pass-through are not affected.
 
 ``test_mode`` at 1 holds both internal resets inactive, for scan.
 

@@ -282,16 +282,23 @@ registers themselves live in ``clk_core``.
 #. The requester sets ``csr_addr``, ``csr_we`` and, for a write,
    ``csr_wdata``, and raises ``csr_req``. It holds all four until it samples
    ``csr_ack`` high.
-#. The access is performed in ``clk_core`` at one edge. ``csr_ack`` rises at a
-   ``cfg_clk`` edge afterwards. After a read, ``csr_rdata`` is valid while
-   ``csr_ack`` is high.
-#. The requester lowers ``csr_req``.
-#. ``csr_ack`` falls. A new request may start once ``csr_ack`` has been sampled
-   low.
+#. The port takes the request at the first ``cfg_clk`` edge that samples
+   ``csr_req`` high while the port is idle, and captures ``csr_we``,
+   ``csr_addr`` and ``csr_wdata`` at that edge. The port is idle when the
+   previous access has returned from ``clk_core``, ``csr_ack`` is low and
+   ``csr_req`` has been sampled low since the previous acknowledge.
+#. The access is performed in ``clk_core`` at exactly one edge. ``csr_ack``
+   rises at a ``cfg_clk`` edge afterwards. After a read, ``csr_rdata`` holds
+   the value read at the perform edge while ``csr_ack`` is high.
+#. The requester lowers ``csr_req``. ``csr_ack`` falls at the first
+   ``cfg_clk`` edge that samples ``csr_req`` low.
+#. A new request may start once ``csr_ack`` has been sampled low.
 
-With neither reset asserted, ``csr_ack`` rises no later than the eighth
-``cfg_clk`` edge after ``csr_req`` is first sampled high, and falls no later
-than the eighth after ``csr_req`` is first sampled low.
+Every request is performed once and acknowledged once, and ``csr_ack`` is
+high only while the request that it answers is held on ``csr_req``. With
+neither reset asserted, ``csr_ack`` rises no later than the eighth
+``cfg_clk`` edge after ``csr_req`` is first sampled high. Resets below says
+which request is performed after a reset.
 
 ``csr_addr[1:0]`` must be 0. A read of an unmapped address returns 0 and a
 write to it, or to a read-only register, is ignored. Bits not listed in the
@@ -404,8 +411,10 @@ flush with stores in flight                  every store accepted at edge F or b
                                              before ``flush_ack`` rises (see Flush)
 active lane with no byte enable set          takes no part. A half-warp with no lane taking part
                                              is accepted, counted and dropped
-register access during either reset          not acknowledged while the logic is in reset, and
-                                             performed after it if ``csr_req`` is still held
+register access during either reset          not taken or acknowledged while the logic is in
+                                             reset. After a core reset a held request is
+                                             performed if it was not performed before, and a
+                                             cfg_clk reset ends it (see Resets)
 ``CREDIT_INIT`` write with flits             ignored (see Register map)
 outstanding or the drain not empty
 flits of lines in different banks            leave in any order
@@ -443,10 +452,19 @@ the first edge misses it.
   and the live count reloads to 32. Credits sampled while the core is in reset
   are ignored.
 * ``flush_ack`` is low from edge R + 1 and a flush in progress is abandoned.
-* A synchronizer of ``rst_core_n`` into ``cfg_clk`` clears the acknowledge
-  path and ``csr_ack`` at the first ``cfg_clk`` edge that sees it. No
-  acknowledge is given for a core in reset. A request still held when the
-  core reset ends is performed then and acknowledged.
+* A synchronizer of ``rst_core_n`` into ``cfg_clk`` holds ``csr_ack`` low
+  from the first ``cfg_clk`` edge that sees the reset until it sees the
+  release, and no request is taken meanwhile.
+* A request performed at edge R or before is not performed again. Its
+  ``csr_ack`` can still rise at a ``cfg_clk`` edge before the synchronizer
+  sees the reset, that is at the first two edges after ``rst_core_n`` falls
+  (three if the first misses it). Otherwise it rises after the reset, if
+  ``csr_req`` is still held. Either way a read returns the value at its
+  perform edge. A write performed at R or before is undone by the reset.
+* A request that was taken but not performed by edge R, or that is raised
+  during the reset, is performed once after the reset and acknowledged.
+* A request that was acknowledged before the reset and is still held is not
+  performed or acknowledged again.
 
 After ``rst_core_n`` rises, ``st_ready`` rises no later than the eighth
 ``clk_core`` edge, provided ``flush_req`` is low.
@@ -455,13 +473,17 @@ Reset of ``cfg_clk``
 ~~~~~~~~~~~~~~~~~~~~
 
 * ``csr_ack`` falls at the first ``cfg_clk`` edge that sees the synchronized
-  ``rst_cfg_n``, and the port's request flops are cleared.
+  ``rst_cfg_n``, and the request to ``clk_core`` is cleared at the next.
 * The core registers keep their values and the store path, the L2 link and the
   pass-through are not affected.
-* A write whose request had already reached ``clk_core`` is performed in full.
-  One that had not is not performed. A write is never performed in part.
-* After the release, a request held high is taken at the first ``cfg_clk``
-  edge at which the synchronized release is seen, and performed as usual.
+* An access already performed in ``clk_core`` stands. A request that had not
+  reached ``clk_core`` is not performed. No access is performed twice or in
+  part.
+* The reset ends the request on ``csr_req``. A request still held at the
+  first ``cfg_clk`` edge that sees the reset is neither taken again nor
+  acknowledged. ``rst_cfg_n`` is also the requester's reset, so the requester
+  lowers ``csr_req`` while it is asserted. The port takes a new request once
+  ``csr_req`` has been sampled low.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``st_ready`` and ``l2w_valid`` fall one edge before the core logic is reset,
@@ -491,9 +513,9 @@ valid flag is reset synchronously at edge R + 1, so their depth adds nothing.
 The longest chain is the register handshake. A ``cfg_clk`` reset clears the
 request flop within 4 ``cfg_clk`` periods (40 ns), and the core side then
 needs up to 3 ``clk_core`` periods to see the request fall and one more to
-drop its acknowledge (3.75 ns). The core acknowledge must be low before the
-acknowledge synchronizer leaves reset, or a stale acknowledge would complete
-the first request after the release. A ``clk_core`` reset needs at most
+drop its done flag (3.75 ns), so the handshake is at rest when the reset
+ends. The port also takes no request until the synchronized done flag is
+low, so a stale one never answers a new request. A ``clk_core`` reset needs at most
 5 ``clk_core`` periods in its own domain and 4 ``cfg_clk`` periods for the
 ``cfg_clk`` synchronizer of ``rst_core_n``, so it is covered too.
 

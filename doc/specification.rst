@@ -112,9 +112,10 @@ Register port and clocking
 The register port runs on ``cfg_clk`` (10 ns), asynchronous to ``clk_core``.
 Every ``csr_*`` input is first captured in ``cfg_clk`` flops at the east edge.
 The registered request crosses into ``clk_core`` through a two-flop
-synchronizer (``scu_sync``). The registered address, write data and write
-enable cross as data qualified by it, held stable while the request is up, and
-the crossing is bounded at 0.937 ns. The acknowledge returns through a
+synchronizer (``scu_sync``). The address, write data and write enable are
+captured when a request is taken and held until the next is taken, so they
+cross as data qualified by the request, and the crossing is bounded at
+0.937 ns. The acknowledge returns through a
 synchronizer into ``cfg_clk``, where ``csr_ack`` and ``csr_rdata`` come from
 flops. The registers themselves are ``clk_core`` flops.
 
@@ -122,8 +123,8 @@ Both resets are asserted asynchronously and synchronized into their own clock
 for assertion and release. The core's port flops (``st_ready``, ``l2w_valid``)
 see the synchronized reset one edge before the rest of the core, so every port
 changes at a clock edge and none accepts a transfer while the logic behind it
-is in reset. A ``cfg_clk`` synchronizer of ``rst_core_n`` clears the
-acknowledge path. The minimum reset length and its derivation are in the
+is in reset. A ``cfg_clk`` synchronizer of ``rst_core_n`` holds ``csr_ack``
+low while the core is in reset. The minimum reset length and its derivation are in the
 interface specification.
 
 Every flop outside the synchronizers resets synchronously or not at all,

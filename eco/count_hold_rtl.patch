@@ -1,6 +1,6 @@
 --- a/rtl/scu_csr_core.sv
 +++ b/rtl/scu_csr_core.sv
-@@ -67,11 +67,15 @@
+@@ -66,11 +66,15 @@
    end
  
    // WRITES
@@ -16,7 +16,7 @@
      end
    end
  
-@@ -143,7 +147,7 @@
+@@ -142,7 +146,7 @@
        evictions_count <= '0;
        flits_count <= '0;
        stalls_count <= '0;
@@ -25,7 +25,7 @@
        halfwarps_count <= halfwarps_count + 32'(accept_q);
        groups_count <= groups_count + 32'(launch_q);
        hits_count <= hits_count + 32'(hit_sum_q);
-@@ -159,7 +163,7 @@
+@@ -158,7 +162,7 @@
  
    always_comb begin
      case (address)

@@ -34,7 +34,7 @@
    output logic                credit_write,
    output logic [CREDIT_W-1:0] credit_wdata,
    input  logic [CREDIT_W-1:0] credit_init,
-@@ -70,8 +71,10 @@
+@@ -69,8 +70,10 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        enable <= 1'b1;
@@ -45,7 +45,7 @@
      end
    end
  
-@@ -159,7 +162,7 @@
+@@ -158,7 +161,7 @@
  
    always_comb begin
      case (address)

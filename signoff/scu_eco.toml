@@ -80,22 +80,22 @@ reason = "both resets are asserted asynchronously at outside pins. rst_core_n en
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_cfg.request*"]
-reason = "the registered register-port request is a level of the four-phase handshake, held until the acknowledge returns, and enters clk_core only through the two-flop synchronizer u_csr_core.u_request_sync"
+reason = "the register-port request to clk_core is a level that rises when a request is taken, falls once the synchronized done is seen in cfg_clk, and enters clk_core only through the two-flop synchronizer u_csr_core.u_request_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_cfg.address*", "u_csr_cfg.write*"]
-reason = "the registered address, write flag and write data are held by their cfg_clk flops while the request is high, and clk_core reads them only in the cycle after the synchronized request rises"
+reason = "the address, write flag and write data flops load only when a request is taken, at the edge at which the request rises, and the next load waits until the synchronized done has fallen, so they are stable whenever the synchronized request or done is high in clk_core, which reads them only at the access"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_core.done*"]
-reason = "the acknowledge level rises after the access in clk_core and falls after the request falls, and enters cfg_clk only through the two-flop synchronizer u_csr_cfg.u_done_sync"
+reason = "the done level rises after the access in clk_core and falls after the request falls, and enters cfg_clk only through the two-flop synchronizer u_csr_cfg.u_done_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_core.read_data*"]
-reason = "the read data is written in clk_core before the acknowledge level rises and held until the next request, and the csr_rdata flops load it only when the synchronized acknowledge has risen and csr_ack is still low"
+reason = "the read data loads in clk_core only at an access, out of reset, before done rises, and the next access needs a new request, which is taken only after the synchronized done has fallen. The csr_rdata flops load it at the one cfg_clk edge at which the request is high and the synchronized done has risen"
 
 # POWER
 # The activity of the workload run's measured window, with the backlog full
