@@ -200,13 +200,18 @@ no ready. ``l2w_addr``, ``l2w_data`` and ``l2w_mask`` are valid only with
 ``l2w_credit`` is sampled high.
 
 The live credit count starts at ``CREDIT_INIT``, drops by one for every flit
-and rises by one for every credit returned. The unit sends a flit only while
-the count is above 0. The testbench checks, at every edge, that the flits sent
+and rises by one for every credit returned. It takes a flit at the edge at
+which ``l2w_valid`` rises for it, one edge before the flit is sampled, and a
+credit at the edge after the one that samples it. The unit sends a flit only
+while the count is above 0. A credit sampled at edge C therefore lets the
+next flit be sampled at edge C + 3 at the earliest, and with the count at 0
+and flits queued it is sampled exactly then. The testbench checks, at every edge, that the flits sent
 minus the credits returned never exceed ``CREDIT_INIT``. The NoC stop must
 return at most one credit per flit, and no earlier than the edge after that
 flit.
 
-An example with ``CREDIT_INIT`` = 2 and a credit returned after each flit:
+An example with ``CREDIT_INIT`` = 2, flits queued and each credit returned
+two edges after its flit:
 
 ==== =========== ============ =================
 edge l2w_valid   l2w_credit   flits outstanding
@@ -214,12 +219,16 @@ edge l2w_valid   l2w_credit   flits outstanding
 1    1           0            1
 2    1           0            2
 3    0           1            1
-4    1           1            1
-5    0           1            0
+4    0           1            0
+5    0           0            0
+6    1           0            1
+7    1           0            2
+8    0           1            1
 ==== =========== ============ =================
 
-While credits remain and flits are queued, the drain sends one flit every
-cycle.
+With flits queued, the drain sends one flit every cycle as long as each
+credit comes back within ``CREDIT_INIT`` - 3 edges of its flit, which is 29
+edges at 32 credits.
 
 Each evicted line with written bytes is sent as one flit for each half-line
 with a non-empty mask, half 0 before half 1. Every masked byte of a flit
@@ -315,8 +324,8 @@ address name            access reset meaning
 0x00    ``CTRL``        rw     0x1   [0] ENABLE, the intake accepts only while it is 1;
                                      [1] SINGLE_LANE, each group is one lane while it is 1;
                                      [2] COUNT_HOLD, the seven counters hold while it is 1
-0x04    ``CREDIT_INIT`` rw     32    [6:0] credits of the NoC stop, written as below
-0x08    ``CREDIT_LIVE`` ro     32    [6:0] credits available now
+0x04    ``CREDIT_INIT`` rw     32    [6:0] credits of the NoC stop, 1 to 127, written as below
+0x08    ``CREDIT_LIVE`` ro     32    [6:0] the live count (see L2 credit link)
 0x0C    ``STATUS``      ro     0     [0] BUSY, [1] FLUSHING
 0x10    ``HALFWARPS``   ro     0     accepted half-warps
 0x14    ``GROUPS``      ro     0     groups sent to the banks
@@ -365,8 +374,9 @@ can then differ from ``GROUPS`` for good. The rule that their sum equals ``GROUP
 where every hold was set and cleared while ``STATUS.BUSY`` was 0.
 
 A write to ``CREDIT_INIT`` takes effect at the edge at which it is performed,
-on ``CREDIT_INIT`` and on the live count together, only if no flit is
-outstanding (the live count equals ``CREDIT_INIT``) and the drain is empty.
+on ``CREDIT_INIT`` and on the live count together, only if the live count
+equals ``CREDIT_INIT`` and the drain is empty, that is from the second edge
+after the last credit is sampled.
 Otherwise it is ignored, and a read shows the old value. The write is still
 acknowledged. A write of 0 is ignored as well, because with no credit a
 flit would wait in the drain for ever, every later write would be refused and
@@ -431,7 +441,8 @@ Resets
 
 Both resets are asserted asynchronously and active low. Each is synchronized
 into its own clock by two flops, for assertion and release alike, so every
-port changes only at a clock edge. Both clocks must run during reset.
+port changes only at a clock edge. Both clocks run without stopping, during
+reset too.
 
 Reset of ``clk_core``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -452,6 +463,10 @@ the first edge misses it.
   and the live count reloads to 32. Credits sampled while the core is in reset
   are ignored.
 * ``flush_ack`` is low from edge R + 1 and a flush in progress is abandoned.
+  A ``flush_req`` still high when the core logic leaves reset starts a new
+  flush.
+* No cycle from edge R up to the rise of ``st_ready`` after the release
+  counts in ``STALLS``.
 * A synchronizer of ``rst_core_n`` into ``cfg_clk`` holds ``csr_ack`` low
   from the first ``cfg_clk`` edge that sees the reset until it sees the
   release, and no request is taken meanwhile.
@@ -551,7 +566,8 @@ port                dir     width note
 =================== ======= ===== ===================================================
 ``clk_core``        in      1
 ``rst_core_n``      in      1     synchronous, active low, from a top flop,
-                                  registered once more in the bank
+                                  registered once more in the bank, held low
+                                  for at least three clk_core edges
 ``scan_en``         in      1
 ``test_mode``       in      1     0 in functional operation
 ``scan_in``         in      8     bank chains
@@ -571,9 +587,12 @@ port                dir     width note
 ``vic_mask``        out     64
 ``flush_req``       in      1     level, high while the top's flush is in progress
 ``bank_empty``      out     1     no valid entry, victim, pending read or input group
-``evt_hit``         out     1     one-cycle pulse per hit
-``evt_miss``        out     1     one-cycle pulse per miss
-``evt_evict``       out     1     one-cycle pulse per evicted valid entry
+``evt_hit``         out     1     one-cycle pulse per hit, from a flop, at the
+                                  edge after the one that captures the group
+``evt_miss``        out     1     one-cycle pulse per miss, from a flop, at the
+                                  edge after the one that captures the group
+``evt_evict``       out     1     one-cycle pulse per evicted valid entry, from a
+                                  flop, at the edge that evicts the entry
 ``ft_in``           in      592   eight intake lanes, lane k at ``[74*k +: 74]``
 ``ft_out``          out     592   ``ft_in`` through buffers, no register
 =================== ======= ===== ===================================================
@@ -614,6 +633,8 @@ Flush and reset
 
 While ``flush_req`` is high the bank evicts every valid entry.
 ``bank_empty`` is high when the bank holds no valid entry, no victim, no
-pending read and no group in its input register. The bank's reset comes from a
+pending read and no group in its input register. It rises at the edge after
+the one at which ``vic_valid`` falls for the bank's last read, and falls at
+the edge that captures a group. The bank's reset comes from a
 top flop, one edge after the top's port flops see the synchronized reset, and
 empties every entry, slot and victim.

@@ -168,8 +168,8 @@ them, and the specification should state them.
   is still high in the first cycle of ``flush_req`` and a store can be taken then. The intake
   accepts nothing from the second cycle of ``flush_req`` on, and the store taken in the first
   cycle counts as accepted before the flush.
-- ``bank_empty`` is registered from the bank's state after the edge: the group captured in the
-  input register at that edge, the read pipeline and the ``vic_valid`` flop all count.
+- ``bank_empty`` is a flop. It falls at the edge that captures a group in the input register,
+  and rises at the edge after the one at which ``vic_valid`` falls for the bank's last read.
 - ``vic_req`` and ``vic_req_multi`` count the grants that the bank has seen on ``vic_grant`` up
   to the previous cycle. With ``vic_grant`` from a top flop, the specification's grant rule is
   then exactly what is needed.
@@ -186,9 +186,9 @@ them, and the specification should state them.
   the oldest. With two entries any free entry is that one, so the model does not check it.
 - A slot is freed at the edge of its last SRAM read, and the next free slot is picked from the
   bitmap before that edge.
-- ``CREDIT_INIT`` needs a legal range. A write of 0 deadlocks the link (see below), and a value
-  above the NoC stop buffer (32) overflows the stop. We propose that writes outside 1 to 32
-  are ignored.
+- ``CREDIT_INIT`` needs a legal range. A write of 0 deadlocks the link (see below), so it is
+  ignored. Writes of 1 to 127 are taken, and software must not write more than the NoC stop's
+  buffer (32), which would overflow the stop.
 
 Counterexamples
 ---------------
