@@ -358,16 +358,23 @@ follow from the remaining-next bits, and the byte enables of the group
 register from the group bits. Synthesis computes the two bits apart in most
 lanes and folds some into the pop's AND tree, so a net counts as a point
 where it equals one of the two bits (either polarity) on every vector in
-which the lane remains, and only the first such net on a path is taken. The
+which the lane remains, and only the first such net on a path is taken.
+Where synthesis merges the remaining-next bits of several lanes into one
+gate that no lane point reaches, a net that equals their OR (either
+polarity) is a merged point, and a select takes over its loads with the OR
+of ``head_remaining & ~leader`` over those lanes while the bit is set. The
 points are found by simulating the routed netlist over 8,192 vectors in
-which the lanes share three half-lines, and the register-file bits are
-built from the patched netlist over nets that the routed top already has.
+which the lanes share three half-lines, a quarter of the lanes with one
+address bit flipped so that a compare of part of the address does not pass
+for the whole, and the register-file bits are built from the patched netlist
+over nets that the routed top already has.
 The edited netlist is then proven equal to the patched RTL before layout,
 and the sign-off's equivalence check proves the routed revision again.
 
-The points are found again on each routed top. On top-40 of release 2.0
-the patch has 30 points in lanes 1 to 15, where release 1.5's top-34 had
-26. Each point keeps its driver, and
+The points are found again on each routed top. On top-41 the patch has 29
+lane points in lanes 1 to 15 and one merged point (lanes 8 and 11, in the
+pop's tree of the skid buffer's second clock gate), where top-40 had 30
+lane points and top-34 26. Each point keeps its driver, and
 a two-input gate (AND2 for a cleared bit, OR2 for a set one) takes over its
 loads, because the point's net arrives late and the lane's ``off`` term
 early. The term is one three-input gate per lane and polarity (OR3 or NOR3
@@ -375,8 +382,8 @@ of the bit's inverted output, the lane's inverted remaining flop and its
 leader net). The register is a scan flop stitched into the chain after the
 register file's ``enable``, with one gate on its input, and the read-back of
 ``CTRL[1]`` takes a few gates in place of ``read_data[1]``'s old input,
-whose cells then drive nothing and are removed (six on top-40, four on
-top-34). Spare cells drive nothing by design and are kept.
+whose cells then drive nothing and are removed (six on top-41 and top-40,
+four on top-34). Spare cells drive nothing by design and are kept.
 
 The new cells are placed at the mean place of the pins that they join (a
 point's gate at that of the point's net and its loads) on sites freed by
@@ -384,16 +391,18 @@ removing the fill around them, with every start cell locked, and the fill
 is put back. Repair may change only the new cells and the nets that they
 drive. Only the touched nets and the nets whose wires cross a new cell on M1
 or its pins on M2 are routed again, while every other wire is held as
-special wiring.
+special wiring. Where a marker is left once the held wires are back, the
+nets that it names are routed again with every other wire held, at most
+twice.
 
 =================== ======= ==============================================
 figure              bound   derivation
 =================== ======= ==============================================
-cells added         128     the patch as written on top-40 (63 gates
+cells added         134     the patch as written on top-41 (66 gates
                             and the register) and at most one repair cell
                             for each
 cells removed       6       the cells that fed only ``read_data[1]``'s
-                            input in top-40, since every point keeps its
+                            input in top-41, since every point keeps its
                             driver
 start cells moved   0
 =================== ======= ==============================================
@@ -408,8 +417,8 @@ wires. Its cells fell where the released cones sit, in the west half of the
 spine's middle, and about 1,870 routed nets that they reuse stretched from
 10.8 to 43.9 mm of wire at placement, so global routing overflowed there by
 5,451 tracks. The patch of release 1.5 has no such cone, because the
-remaining-next points and the pop's folded nets cover every changed
-register.
+remaining-next points, the pop's folded nets and the merged points cover
+every changed register.
 
 
 Count hold

@@ -16,13 +16,16 @@ VECTORS = 8192
 KEPT_PINS = {"CLK", "SE", "SI"}
 REMAINING = "u_intake.head_remaining[{}]$_DFFE_PP_"
 ADDRESS = "u_intake.head_addr[{}]$_DFF_P_"
-CSR_ADDRESS = "u_csr_cfg.address[{}]$_DFF_P_"
+CSR_ADDRESS = "u_csr_cfg.address[{}]$_DFFE_PP_"
 CSR_REGISTERS = [0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C, 0x20, 0x24, 0x28]
 
 OFF_CELL = "NOR3xp33_ASAP7_75t_R"
 ON_CELL = "OR3x1_ASAP7_75t_R"
 SET_CELL = "OR2x2_ASAP7_75t_R"
 CLEAR_CELL = "AND2x2_ASAP7_75t_R"
+TERM_CELL = "NOR2xp33_ASAP7_75t_R"
+OR_CELLS = {2: "OR2x2_ASAP7_75t_R", 3: "OR3x1_ASAP7_75t_R", 4: "OR4x1_ASAP7_75t_R"}
+SELECT_CELL = "AO22x1_ASAP7_75t_R"
 
 
 def liberty_functions(paths):
@@ -44,7 +47,9 @@ def liberty_functions(paths):
 # Each vector gives every lane one of three half-lines, a density of
 # remaining lanes, and a register-port address that is mostly a real
 # register. Purely random values would almost never make two lanes share a
-# half-line or decode an address.
+# half-line or decode an address. A quarter of the lanes take their
+# half-line with one bit flipped, so that a compare of part of the address
+# does not pass for the whole compare.
 class Stimulus:
     def __init__(self, seed):
         self.generator = random.Random(seed)
@@ -53,6 +58,8 @@ class Stimulus:
         generator = self.generator
         pools = [[generator.getrandbits(ADDRESS_BITS - 4) for _ in range(3)] for _ in range(VECTORS)]
         picks = [[generator.randrange(3) for _ in range(LANES)] for _ in range(VECTORS)]
+        flips = [[1 << generator.randrange(ADDRESS_BITS - 4) if generator.random() < 0.25 else 0
+                  for _ in range(LANES)] for _ in range(VECTORS)]
         density = [generator.choice([0.1, 0.2, 0.5, 0.9]) for _ in range(VECTORS)]
         csr = [generator.choice(CSR_REGISTERS) if generator.random() < 0.8 else generator.getrandbits(16)
                for _ in range(VECTORS)]
@@ -60,7 +67,8 @@ class Stimulus:
             for bit in range(4, ADDRESS_BITS):
                 word = 0
                 for vector in range(VECTORS):
-                    word |= ((pools[vector][picks[vector][lane]] >> (bit - 4)) & 1) << vector
+                    address = pools[vector][picks[vector][lane]] ^ flips[vector][lane]
+                    word |= ((address >> (bit - 4)) & 1) << vector
                 self.values[("register", ADDRESS.format(ADDRESS_BITS * lane + bit))] = word
             word = 0
             for vector in range(VECTORS):
@@ -346,6 +354,93 @@ class Patch:
                 source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": off[lane]})
             self.points.append((net, source, lane, kind, clears))
 
+    # MERGED POINTS
+    # Synthesis can merge the remaining-next bits of several lanes into one
+    # gate, for example in the pop's tree, so no lane point reaches it. A net
+    # that equals the OR of the remaining-next bits of a set of lanes (either
+    # polarity) is a point where the lane points leave it wrong. With the new
+    # bit set it takes the OR of (remaining & ~leader) over those lanes.
+    def merged_points(self):
+        remaining, leader, group, following = self.lane_signals()
+        mask = self.mask
+        single = self.single
+        intake = sorted({name for name, pin in self.targets if not name.startswith("u_csr_core.")})
+        classes = {}
+        for name in fan_in(self.routed, intake):
+            for net in (net for pin, net in self.routed[name][1].items() if pin in OUTPUT_PINS):
+                value = self.old.net(net)
+                for positive in (True, False):
+                    wanted = value if positive else value ^ mask
+                    lanes = [lane for lane in range(1, LANES) if following[lane] and not following[lane] & ~wanted]
+                    merged = 0
+                    for lane in lanes:
+                        merged |= following[lane]
+                    if len(lanes) >= 2 and merged == wanted:
+                        classes[net] = (tuple(lanes), positive)
+                        break
+
+        terms = {}
+        while True:
+            changed = self.evaluate(self.overrides())
+            wrong = {}
+            for net, (lanes, positive) in classes.items():
+                after = 0
+                for lane in lanes:
+                    after |= remaining[lane] & ~leader[lane]
+                if not positive:
+                    after ^= mask
+                expected = (self.old.net(net) & ~single | after & single) & mask
+                if changed.get(net, self.old.net(net)) != expected:
+                    wrong[net] = (lanes, positive)
+            roots = [net for net in sorted(wrong) if not self.behind(net, set(wrong) - {net})]
+            if not roots:
+                return
+            for net in roots:
+                lanes, positive = wrong[net]
+                for lane in lanes:
+                    if lane not in terms:
+                        leader_net = self.routed_net(leader[lane])
+                        if leader_net is None:
+                            fail(f"no routed net carries the leader bit of lane {lane}")
+                        remaining_n = self.routed[REMAINING.format(lane)][1]["QN"]
+                        terms[lane] = self.add_cell(TERM_CELL, {"A": f"net:{remaining_n}", "B": f"net:{leader_net}"})
+                level = [terms[lane] for lane in lanes]
+                while len(level) > 1:
+                    level = [self.add_cell(OR_CELLS[len(level[index:index + 4])],
+                                           dict(zip("ABCD", level[index:index + 4])))
+                             if len(level[index:index + 4]) > 1 else level[index]
+                             for index in range(0, len(level), 4)]
+                after = level[0]
+                if not positive:
+                    after = self.add_cell("INVx1_ASAP7_75t_R", {"A": after})
+                if "single" not in terms:
+                    terms["single"] = self.add_cell("INVx1_ASAP7_75t_R", {"A": f"register:{self.new_register}"})
+                source = self.add_cell(SELECT_CELL, {"A1": f"net:{net}", "A2": f"register:{self.new_register}",
+                                                     "B1": after, "B2": terms["single"]})
+                kind = ("" if positive else "inverted ") + "remaining-next bits of lanes " + " ".join(map(str, lanes))
+                self.points.append((net, source, None, kind, None))
+            for net in roots:
+                del classes[net]
+
+    # Whether a net's combinational fan-in holds any of the given nets
+    def behind(self, net, others):
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen or current not in self.old.driver:
+                continue
+            seen.add(current)
+            name = self.old.driver[current][0]
+            if sequential(self.routed[name][0]):
+                continue
+            for pin, input_net in self.routed[name][1].items():
+                if pin not in OUTPUT_PINS:
+                    if input_net in others:
+                        return True
+                    pending.append(input_net)
+        return False
+
     # A buffered copy of a value is taken before its weaker logic driver,
     # because a released net at the edge of its slew limit went over it with
     # one more load
@@ -481,7 +576,8 @@ class Patch:
         for pin, source in sorted(self.register_inputs.items()):
             lines.append(f"eco_register_input {pin} {self.tcl(source)}")
         for net, source, lane, kind, clears in self.points:
-            lines.append(f"eco_point {{{net}}} {self.tcl(source)} ;# lane {lane} {kind}")
+            named = f"lane {lane} {kind}" if lane is not None else kind
+            lines.append(f"eco_point {{{net}}} {self.tcl(source)} ;# {named}")
         for name, pin, source in self.pins:
             lines.append(f"eco_pin {{{name}}} {pin} {self.tcl(source)}")
         with open(path, "w") as handle:
@@ -506,6 +602,7 @@ def main():
     patch = Patch(routed, patched, liberty_functions(arguments.liberty), ports(arguments.routed), new[0],
                   arguments.seed)
     patch.grouper_points()
+    patch.merged_points()
     patch.register_logic()
     patch.check()
     patch.write(arguments.output, [arguments.routed, arguments.patched])
@@ -517,7 +614,7 @@ def main():
     for cell, count in sorted(kinds.items()):
         print(f"  {count:3d}  {cell}")
     for net, source, lane, kind, clears in patch.points:
-        print(f"  point {net}: lane {lane} {kind}")
+        print(f"  point {net}: " + (f"lane {lane} {kind}" if lane is not None else kind))
     for name, pin, source in patch.pins:
         print(f"  pin {name}/{pin}")
     print("ECO POINTS PASS")

@@ -16,7 +16,7 @@ ENABLE = "u_csr_core.enable$_DFFE_PP_"
 READBACK = "u_csr_core.read_data[2]$_DFFE_PP_"
 EVENTS = r"^u_csr_core\.(accept_q|launch_q|flit_q|stall_q|(hit|miss|evict)_sum_q\[\d\])\$"
 MASK = (1 << VECTORS) - 1
-TIGHT_PS = 200.0
+TIGHT_PS = 225.0
 
 # Ways to build the gated event QN | hold from one cluster's spares
 # Ways to build the gated event QN | hold from one cluster's spares. The
@@ -282,8 +282,9 @@ class Plan:
     # Each event register's QN becomes QN | hold at every load but the scan
     # chain's, so a held counter adds zero. The positive hold bit through
     # its buffer reaches a gate about 200 ps after an event register's
-    # output, so the events with less slack than TIGHT_PS take it before the
-    # buffer, and the others take the buffered inverse first.
+    # output, so the events with less slack than TIGHT_PS, which adds 25 ps
+    # for the routes, take it before the buffer, and the others take the
+    # buffered inverse first.
     def event_gates(self, slack):
         events = sorted((name for name in self.routed if re.match(EVENTS, name)), key=lambda name: slack.get(name, 0))
         if len(events) != 13 or set(events) != set(slack):

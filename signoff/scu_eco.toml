@@ -28,7 +28,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 128
+max = 134
 
 [[goal]]
 figure = "cells_removed"

@@ -249,6 +249,30 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 set markers [release_wires $held $output/route_drc.rpt]
 puts "ECO ROUTE: $markers markers on the routed top with the held wires back"
+
+# NETS OF THE MARKERS
+# A rerouted net can end too near a held one. The nets of each marker are
+# then routed again with every other wire held, at most twice.
+set rounds 0
+while {$markers && $rounds < 2} {
+    incr rounds
+    set again [dict create]
+    foreach name [marker_nets $output/route_drc.rpt] {
+        dict set again $name 1
+        if {![dict exists $touched $name]} {
+            dict set touched $name 1
+            incr routed_again
+        }
+    }
+    global_route -start_incremental
+    clear_wires $again
+    global_connect
+    global_route -end_incremental
+    set held [hold_wires $again]
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set markers [release_wires $held $output/route_drc.rpt]
+    puts "ECO ROUTE AGAIN: [dict size $again] nets of the markers, $markers markers with the held wires back"
+}
 if {$markers} { error "the ECO's routing leaves $markers markers" }
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -118,3 +118,16 @@ proc release_wires {held report} {
     close $file
     return $markers
 }
+
+# Nets named by the markers of a check report
+proc marker_nets {report} {
+    set file [open $report]
+    set names [dict create]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+        foreach word $sources {
+            if {[string match net:* $word]} { dict set names [string range $word 4 end] 1 }
+        }
+    }
+    close $file
+    return [dict keys $names]
+}
