@@ -193,6 +193,21 @@ module scu_tb;
     repeat (count) core_step();
   endtask
 
+  // Core-domain inputs change only DRIVE_DELAY after a clk_core edge. A
+  // register access or a reset returns on its own time, and a store driven
+  // then can rise after the monitor's sample but before the edge, where the
+  // design takes it and the monitor does not. The drivers wait for the next
+  // edge instead.
+  realtime core_rise_time = -1.0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+
+  task automatic core_align();
+    real since;
+    since = $realtime - core_rise_time;
+    if (core_rise_time >= 0.0 && (since < DRIVE_DELAY - 0.0005 || since > DRIVE_DELAY + 0.0005)) core_step();
+  endtask
+
   // STORE GENERATION
   function automatic logic [37:0] word_address(logic [32:0] line, logic half, logic [3:0] word);
     return {line, half, word};
@@ -290,6 +305,7 @@ module scu_tb;
   logic accepted_last = 1'b0;                   // st_valid and st_ready sampled at the last edge
 
   task automatic drive_store(half_warp_t store);
+    core_align();
     st_valid = 1'b1;
     st_active = store.active;
     st_addr = store.address;
@@ -299,6 +315,7 @@ module scu_tb;
 
   task automatic drive_idle();
     half_warp_t junk;
+    core_align();
     junk = noise_store();
     st_valid = 1'b0;
     st_active = junk.active;
@@ -681,6 +698,7 @@ module scu_tb;
   // FLUSH
   task automatic flush_sequence(int timeout = 20000);
     int waited;
+    core_align();
     flush_req = 1'b1;
     waited = 0;
     do begin
