@@ -727,9 +727,14 @@ module scu_tb;
 
   // RESETS
   // A reset edge is kept out of the short window between a sample and its
-  // clock edge, so that each edge is counted on the side it was seen.
+  // clock edge, so that each edge is counted on the side it was seen. It
+  // also steps off the edge itself, where the design may take the new level
+  // at that edge while the monitor has sampled the old one.
   task automatic clear_of_edges();
-    while (core_strobe || cfg_strobe) #(0.005);
+    while (core_strobe || cfg_strobe) begin
+      wait (!core_strobe && !cfg_strobe);
+      #(0.005);
+    end
   endtask
 
   task automatic core_reset(real length = RESET_MIN);
