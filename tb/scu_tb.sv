@@ -595,8 +595,11 @@ module scu_tb;
       report_error("csr_ack high as rst_core_n ends");
     end
     if (cfg_judged && rst_cfg_n && $isunknown(csr_ack)) report_error("csr_ack unknown");
-    if (cfg_judged && cfg_high_edges > RESET_SEEN_EDGE && cfg_core_high_edges > RESET_SEEN_EDGE) begin
-      if (csr_ack && !csr_ack_last && !csr_req_last) report_error("csr_ack rose without csr_req");
+
+    // csr_ack is high only while its request is held, around resets as well,
+    // and falls at the first edge that samples csr_req low
+    if (cfg_judged && csr_ack === 1'b1 && csr_req_last !== 1'b1) begin
+      report_error(csr_ack_last ? "csr_ack still high after csr_req was sampled low" : "csr_ack rose without csr_req");
     end
     csr_ack_last = csr_ack;
     csr_req_last = csr_req;
@@ -615,11 +618,15 @@ module scu_tb;
 
   // One four-phase transfer. A skewed transfer raises csr_req early in the
   // cycle and sets the other inputs late, with a different register and
-  // direction on them until then. Under a reset the requester keeps csr_req
-  // high until it is acknowledged.
+  // direction on them until then. A core reset does not reset the requester,
+  // which keeps csr_req high until it is acknowledged. rst_cfg_n resets the
+  // requester as well. It then drops csr_req at its requester_drop_edge-th
+  // cfg_clk edge under the reset, or as the reset falls for 0, and the
+  // transfer ends unanswered.
   bit  csr_timed = 1'b1;                        // no reset can meet this transfer
   int  csr_cycles = 0;                          // length of the last transfer
   real csr_ack_time = 0.0;
+  int  requester_drop_edge = 1;
 
   task automatic csr_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, input bit skewed = 1'b0, output bit acknowledged);
@@ -649,9 +656,15 @@ module scu_tb;
     end
     waited = 0;
     do begin
-      @(posedge cfg_strobe);
-      waited++;
-    end while (!(csr_ack === 1'b1) && waited < 200);
+      @(posedge cfg_strobe or negedge rst_cfg_n);
+      if (rst_cfg_n) waited++;
+    end while (rst_cfg_n && !(csr_ack === 1'b1) && waited < 200);
+    if (!rst_cfg_n) begin
+      repeat (requester_drop_edge) @(posedge cfg_clk);
+      if (requester_drop_edge > 0) #(CFG_DRIVE_DELAY);
+      csr_req = 1'b0;
+      return;
+    end
     if (csr_ack !== 1'b1) begin
       report_error($sformatf("no csr_ack for %s of 0x%h", write ? "write" : "read", address));
       csr_req = 1'b0;
@@ -671,7 +684,6 @@ module scu_tb;
       if (!write && csr_ack === 1'b1 && csr_rdata !== read_data) report_error("csr_rdata changed while csr_ack was high");
     end while (csr_ack !== 1'b0 && waited < 200);
     if (csr_ack !== 1'b0) report_error("csr_ack did not fall");
-    if (csr_timed && waited > CSR_ACK_EDGES + 1) report_error($sformatf("csr_ack fell %0d cfg_clk edges after csr_req", waited));
     csr_cycles = int'(cfg_edge) - started;
     cfg_step();
     cfg_junk();
@@ -1369,22 +1381,57 @@ module scu_tb;
     check_counters();
   endtask
 
+  // Number of the first clk_core edge after now
+  function automatic longint next_core_edge();
+    return core_strobe ? core_edge : core_edge + 1;
+  endfunction
+
   // A write of CREDIT_INIT with a reset asserted in one cycle of the transfer.
-  // Under a core reset the value is 32 if the write was acknowledged before
-  // the reset ended, else 24. A cfg_clk reset alone never loses it.
-  task automatic write_under_reset(int kind, int offset);
+  //
+  // A core reset undoes a write performed at R or before, and the requester
+  // holds csr_req until the write is acknowledged. An acknowledge before the
+  // reset ended means the write was performed before R and reads 32. The
+  // ports bound the perform edge only from below, by the third clk_core edge
+  // after the cfg_clk edge that samples the request. If that edge is after R,
+  // taken as the fourth edge after the fall in case the first misses it, the
+  // write reads 24. Otherwise the ports cannot tell on which side of R it was
+  // performed, so 24 and 32 are both accepted.
+  //
+  // rst_cfg_n resets the requester, which drops csr_req at drop_edge. A write
+  // sampled before then stands and reads 24, because its request stays up at
+  // clk_core for a cfg_clk period or more and the core sees it within three
+  // clk_core periods. A write dropped before it was sampled is never taken.
+  // With both resets the write always reads 32: the core reset undoes what
+  // was performed before R, and the request is cleared before the core
+  // leaves reset.
+  task automatic write_under_reset(int kind, int offset, int drop_edge);
     logic [31:0] unused;
     logic [31:0] value;
     bit          acknowledged;
     real         reset_end;
+    real         fall_time;
+    real         sample_time;
+    longint      latest_reset_edge;             // R if the first edge misses the fall
+    longint      earliest_perform;
     logic [31:0] expected;
+    bit          either;
     csr_timed = 1'b0;
+    requester_drop_edge = drop_edge;
     reset_end = 1.0e9;
     fork
       csr_transfer(1'b1, REG_CREDIT_INIT, 32'd24, unused, 1'b0, acknowledged);
       begin
         @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        sample_time = $realtime;
+        earliest_perform = next_core_edge() + 2;
+      end
+      begin
+        @(posedge cfg_clk);
         #(CFG_PERIOD * real'(offset) + 3.3 + 0.011 * real'(pick(CONTROL, 300)));
+        clear_of_edges();
+        fall_time = $realtime;
+        latest_reset_edge = next_core_edge() + 3;
         case (kind)
           0: core_reset();
           1: cfg_reset();
@@ -1395,11 +1442,27 @@ module scu_tb;
     join
     cfg_steps(6);
     csr_timed = 1'b1;
-    expected = (kind != 1 && acknowledged && csr_ack_time < reset_end) ? 32'd32 : 32'd24;
+    requester_drop_edge = 1;
+
+    // Outcomes allowed
+    either = 1'b0;
+    case (kind)
+      0: begin
+        if (acknowledged && csr_ack_time < reset_end) expected = 32'd32;
+        else begin
+          expected = 32'd24;
+          either = earliest_perform <= latest_reset_edge;
+        end
+      end
+      1: expected = drop_edge == 0 && fall_time < sample_time ? 32'd32 : 32'd24;
+      default: expected = 32'd32;
+    endcase
+
     csr_read(REG_CREDIT_INIT, value);
-    if (value !== expected) begin
-      report_error($sformatf("CREDIT_INIT %0d after a %s reset %0d cycles into a write, expected %0d", value,
-                             kind == 0 ? "core" : kind == 1 ? "cfg" : "double", offset, expected));
+    if (value !== expected && !(either && value === 32'd32)) begin
+      report_error($sformatf("CREDIT_INIT %0d after a %s reset %0d cycles into a write, requester dropping csr_req at edge %0d, expected %s",
+                             value, kind == 0 ? "core" : kind == 1 ? "cfg" : "double", offset, drop_edge,
+                             either ? "24 or 32" : $sformatf("%0d", expected)));
     end
     if (value !== 32'd32) csr_write(REG_CREDIT_INIT, 32'd32);
   endtask
@@ -1407,7 +1470,8 @@ module scu_tb;
   // A core reset while a read is acknowledged and csr_req is still high. The
   // reset falls lead ns before a cfg_clk edge, ahead of the core logic's own
   // reset, so csr_ack must be cleared by the cfg_clk synchronizer of
-  // rst_core_n at the third cfg_clk edge. The monitor checks that.
+  // rst_core_n at the third cfg_clk edge. The monitor checks that. csr_req is
+  // held past that edge, since csr_ack would otherwise fall with it.
   task automatic core_reset_with_ack(real lead);
     int waited;
     @(posedge cfg_clk);
@@ -1426,7 +1490,7 @@ module scu_tb;
     fork
       core_reset();
       begin
-        @(posedge cfg_clk);
+        repeat (RESET_SEEN_EDGE) @(posedge cfg_clk);
         #(CFG_DRIVE_DELAY);
         csr_req = 1'b0;
       end
@@ -1495,7 +1559,8 @@ module scu_tb;
     csr_write(REG_CREDIT_INIT, 32'd32);
     $display("register transfer takes %0d cfg_clk cycles", length);
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset <= length; offset++) write_under_reset(kind, offset);
+      for (int offset = 0; offset <= length; offset++) write_under_reset(kind, offset, (offset + kind) % 4);
+      if (kind > 0) write_under_reset(kind, 0, 0);  // dropped before the port samples it
     end
 
     // A core reset with csr_ack high
