@@ -1503,6 +1503,215 @@ module scu_tb;
     repeat (count) cfg_step();
   endtask
 
+  // REGISTER PORT ACROSS RESETS
+  // Errors of the cases, counted apart so that each case has its verdict
+  int    case_errors = 0;
+  string case_first_error = "";
+
+  function automatic void case_error(string message);
+    if (case_errors == 0) case_first_error = message;
+    case_errors++;
+    report_error(message);
+  endfunction
+
+  // A read of CTRL, acknowledged at the cfg_clk edge at which this returns,
+  // with csr_req left high as the protocol allows
+  task automatic held_ctrl_read(string name);
+    int waited;
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_we = 1'b0;
+    csr_addr = REG_CTRL;
+    csr_wdata = random_word(NOISE);
+    csr_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_strobe);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < 20);
+    if (csr_ack !== 1'b1) case_error({name, ": no csr_ack for the read of CTRL before the reset"});
+    else if (csr_rdata !== 32'h1) case_error($sformatf("%s: CTRL read 0x%h before the reset, expected 0x1", name, csr_rdata));
+    @(posedge cfg_clk);
+  endtask
+
+  // Case 1. The held read of CTRL meets a core reset. csr_req falls just after
+  // the release, and in the same move the requester sets up a write of 0 to
+  // CTRL without raising csr_req. Nothing may be performed, so ENABLE stays 1.
+  // The release comes lead ns before the fifth cfg_clk edge after the
+  // acknowledge, the edge that first samples csr_req low.
+  task automatic unrequested_write(real fall, real lead, real move);
+    string       name;
+    logic [31:0] value;
+    name = $sformatf("case 1, rst_core_n low %.1f ns after the acknowledge, released %.2f ns before the edge, csr_req low %.2f ns after",
+                     fall, lead, move);
+    held_ctrl_read(name);
+    #(fall);
+    core_reset(5.0 * CFG_PERIOD - fall - lead);
+    #(move);
+    csr_req = 1'b0;
+    csr_we = 1'b1;
+    csr_addr = REG_CTRL;
+    csr_wdata = 32'h0;
+    core_steps(READY_AFTER_RELEASE + 4);
+    if (st_ready !== 1'b1) case_error({name, ": st_ready low after the reset"});
+    cfg_steps(2);
+    csr_read(REG_CTRL, value);
+    if (value !== 32'h1) begin
+      case_error($sformatf("%s: CTRL 0x%h, expected 0x1 as no write was requested", name, value));
+      csr_write(REG_CTRL, 32'h1);
+    end
+  endtask
+
+  // Case 2. The held read of CTRL meets a reset and csr_req falls lower ns
+  // after the release. The next request, a read of CREDIT_INIT, must be
+  // answered by its own access, which comes no earlier than the third clk_core
+  // edge after the cfg_clk edge that samples it, so csr_ack must still be low
+  // at the two samples that follow the raise. With rst_cfg_n the requester
+  // here holds csr_req past the release, which a requester reset with it
+  // would not do, and the port must still not take the held read again.
+  task automatic late_answer(bit cfg, real fall, real length, real lower, real raise);
+    string       name;
+    int          waited;
+    name = $sformatf("case 2, %s low %.1f ns after the acknowledge for %.2f ns, csr_req low %.0f ns after the release, read raised %.2f ns after an edge",
+                     cfg ? "rst_cfg_n" : "rst_core_n", fall, length, lower, raise);
+    held_ctrl_read(name);
+    #(fall);
+    if (cfg) cfg_reset(length);
+    else core_reset(length);
+    #(lower);
+    csr_req = 1'b0;
+
+    // Next request once csr_ack is sampled low
+    waited = 0;
+    do begin
+      @(posedge cfg_strobe);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < 20);
+    if (csr_ack !== 1'b0) case_error({name, ": csr_ack not sampled low after csr_req fell"});
+    @(posedge cfg_clk);
+    #(raise);
+    csr_we = 1'b0;
+    csr_addr = REG_CREDIT_INIT;
+    csr_req = 1'b1;
+    for (waited = 0; waited < 2; waited++) begin
+      @(posedge cfg_strobe);
+      if (csr_ack === 1'b1) case_error({name, ": csr_ack high before the read of CREDIT_INIT could be performed"});
+    end
+    while (csr_ack !== 1'b1 && waited < 20) begin
+      @(posedge cfg_strobe);
+      waited++;
+    end
+    if (csr_ack !== 1'b1) case_error({name, ": no csr_ack for the read of CREDIT_INIT"});
+    else if (csr_rdata !== 32'd32) case_error($sformatf("%s: read of CREDIT_INIT returned %0d, expected 32", name, csr_rdata));
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_req = 1'b0;
+    cfg_steps(3);
+  endtask
+
+  // Case 3. HALFWARPS holds 33 and is read, and rst_core_n falls after the
+  // read is performed. The perform edge is taken as the third clk_core edge
+  // after the cfg_clk edge that samples the request, the earliest that the
+  // port allows. The requester holds csr_req until it is acknowledged, before
+  // the synchronizer sees the reset or after the reset, and either way the
+  // read returns 33. The counters must be 0 before the stores.
+  task automatic read_across_reset(real after, real length);
+    string       name;
+    int          waited;
+    bit          answered;
+    logic [31:0] value;
+    name = $sformatf("case 3, rst_core_n low %.1f ns after the read for %.2f ns", after, length);
+    for (int n = 0; n < 33; n++) send(coalesced_store(fresh_line(n % BANKS), 1'(n / BANKS % 2)));
+    idle(4);
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_we = 1'b0;
+    csr_addr = REG_HALFWARPS;
+    csr_req = 1'b1;
+    fork
+      begin
+        @(posedge cfg_clk);
+        repeat (3) @(posedge clk_core);
+        #(after);
+        core_reset(length);
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge cfg_strobe);
+          waited++;
+        end while (csr_ack !== 1'b1 && waited < 30);
+        answered = csr_ack === 1'b1;
+        value = csr_rdata;
+        @(posedge cfg_clk);
+        #(CFG_DRIVE_DELAY);
+        csr_req = 1'b0;
+      end
+    join
+    if (!answered) case_error({name, ": no csr_ack for the read of HALFWARPS"});
+    else if (value !== 32'd33) case_error($sformatf("%s: HALFWARPS read %0d, expected 33", name, value));
+    cfg_steps(2);
+  endtask
+
+  function automatic void case_verdict(string name, int placements, int failed);
+    if (case_errors == 0) $display("csr_resets: %s passed in %0d placements", name, placements);
+    else $display("csr_resets: %s FAILED in %0d of %0d placements, first: %s", name, failed, placements, case_first_error);
+    case_errors = 0;
+  endfunction
+
+  task automatic test_csr_resets();
+    real leads[4] = '{1.45, 1.9, 2.4, 2.85};
+    int  placements;
+    int  failed;
+    int  previous;
+    drive_idle();
+    case_errors = 0;
+
+    // Case 1
+    placements = 0;
+    failed = 0;
+    foreach (leads[i]) begin
+      for (int f = 0; f < 2; f++) begin
+        for (int m = 0; m < 2; m++) begin
+          previous = case_errors;
+          unrequested_write(f ? 3.0 : 1.5, leads[i], m ? leads[i] - 0.3 : 0.2);
+          placements++;
+          if (case_errors > previous) failed++;
+        end
+      end
+    end
+    case_verdict("case 1", placements, failed);
+
+    // Case 2, each reset. After rst_cfg_n the sweep of the fall of csr_req
+    // runs on past the third cfg_clk edge after the release, where a port
+    // that takes the held read again would answer the next one with it.
+    for (int cfg = 0; cfg < 2; cfg++) begin
+      placements = 0;
+      failed = 0;
+      for (int n = 0; n < (cfg ? 7 : 5); n++) begin
+        previous = case_errors;
+        late_answer(1'(cfg), n % 2 ? 3.5 : 1.5, 44.0 + 1.25 * real'(n % 5), 14.0 + (cfg ? 8.0 : 2.0) * real'(n),
+                    n % 3 == 0 ? CSR_EARLY : n % 3 == 1 ? CFG_DRIVE_DELAY : CSR_LATE);
+        placements++;
+        if (case_errors > previous) failed++;
+      end
+      case_verdict(cfg ? "case 2 on rst_cfg_n" : "case 2 on rst_core_n", placements, failed);
+    end
+
+    // Case 3, from counters cleared by a core reset
+    placements = 0;
+    failed = 0;
+    core_reset();
+    for (int n = 0; n < 6; n++) begin
+      previous = case_errors;
+      read_across_reset(8.0 + 3.0 * real'(n), RESET_MIN + 2.75 * real'(n % 3));
+      placements++;
+      if (case_errors > previous) failed++;
+    end
+    case_verdict("case 3", placements, failed);
+    idle(20);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int          length;
@@ -1576,6 +1785,9 @@ module scu_tb;
     core_reset();
     check_drain_order("after a core reset");
     drain_out();
+
+    // Register port across resets
+    test_csr_resets();
     expect_register(REG_CTRL, 32'h1, "CTRL at the end");
   endtask
 
@@ -1627,6 +1839,7 @@ module scu_tb;
       "registers": test_registers();
       "flush": test_flush();
       "resets": test_resets();
+      "csr_resets": test_csr_resets();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     idle(5);
