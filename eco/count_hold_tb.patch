@@ -8,7 +8,7 @@
    longint cfg_edge = 0;
  
    function automatic void report_error(string message);
-@@ -373,6 +374,11 @@
+@@ -390,6 +391,11 @@
    bit          counters_exact = 1'b1;           // no flush has met stores in flight
    bit          order_watch = 1'b0;
    logic [1:0]  order_seen[$];                   // sending bank of each flit while watched
@@ -20,7 +20,7 @@
  
    // Calibration and throughput
    bit          recording = 1'b0;
-@@ -429,6 +435,7 @@
+@@ -446,6 +452,7 @@
    always @(posedge core_strobe) begin
      bit accept;
      core_edge++;
@@ -28,7 +28,7 @@
  
      // Reset windows
      if (!rst_core_n) begin
-@@ -445,6 +452,8 @@
+@@ -462,6 +469,8 @@
          intake_disabled = 1'b0;
          stop_capacity = CREDIT_RESET;
          counters_exact = 1'b1;
@@ -37,7 +37,7 @@
        end
        core_low_edges = 0;
        core_high_edges++;
-@@ -533,6 +542,18 @@
+@@ -550,6 +559,18 @@
      end
      if (core_judged && rst_core_n && $isunknown(l2w_valid)) report_error("l2w_valid unknown");
  
@@ -56,7 +56,7 @@
      // Pass-through, two edges, reset or not
      if (core_edge > 3 && rret_out !== rret_history[1]) begin
        report_error($sformatf("rret_out %h, expected %h", rret_out[63:0], rret_history[1][63:0]));
-@@ -585,6 +606,22 @@
+@@ -605,6 +626,22 @@
      csr_req_last = csr_req;
    end
  
@@ -79,7 +79,7 @@
    task automatic cfg_step();
      @(posedge cfg_clk);
      #(CFG_DRIVE_DELAY);
-@@ -842,7 +879,10 @@
+@@ -877,7 +914,10 @@
    // COUNTERS
    // A flush that meets a group on its way to the bank may turn the group's
    // hit into a miss, which then costs one more eviction. After such a flush
@@ -91,7 +91,7 @@
    task automatic check_counters(bit with_stalls = 1'b1);
      logic [31:0] hits;
      logic [31:0] misses;
-@@ -859,7 +899,9 @@
+@@ -894,7 +934,9 @@
        if (evictions !== model.evictions) report_error($sformatf("EVICTIONS %0d, expected %0d", evictions, model.evictions));
      end
      else begin
@@ -102,7 +102,7 @@
        if (misses < model.misses || evictions - model.evictions !== misses - model.misses) begin
          report_error($sformatf("MISSES %0d and EVICTIONS %0d against %0d and %0d in the model", misses, evictions, model.misses, model.evictions));
        end
-@@ -1133,9 +1175,11 @@
+@@ -1168,9 +1210,11 @@
  
      // Writes, reserved bits and read-only registers
      csr_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -116,7 +116,7 @@
      csr_write(REG_CREDIT_INIT, 32'hFFFF_FF90);
      expect_register(REG_CREDIT_INIT, 32'd16, "CREDIT_INIT after writing 0xFFFFFF90");
      expect_register(REG_CREDIT_LIVE, 32'd16, "CREDIT_LIVE after writing CREDIT_INIT");
-@@ -1151,7 +1195,7 @@
+@@ -1186,7 +1230,7 @@
      csr_write(16'h8000, 32'h0);
      csr_write(16'h0044, 32'd5);
      csr_write(16'h1004, 32'd5);
@@ -125,7 +125,7 @@
      expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT after writes to unmapped addresses");
      foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped after writes");
  
-@@ -1163,6 +1207,8 @@
+@@ -1198,6 +1242,8 @@
      expect_register(REG_CREDIT_INIT, 32'd20, "CREDIT_INIT, skewed", 1'b1);
      expect_register(REG_CTRL, 32'h0, "CTRL, skewed", 1'b1);
      csr_write(REG_CREDIT_INIT, 32'd32, 1'b1);
@@ -134,7 +134,7 @@
      csr_write(REG_CTRL, 32'h1, 1'b1);
      expect_register(REG_CTRL, 32'h1, "CTRL, skewed", 1'b1);
      expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT, skewed", 1'b1);
-@@ -1491,6 +1537,333 @@
+@@ -1791,6 +1837,333 @@
      expect_register(REG_CTRL, 32'h1, "CTRL at the end");
    endtask
  
@@ -468,10 +468,10 @@
    // WATCHDOG
    initial begin
      real limit;
-@@ -1539,6 +1912,7 @@
-       "registers": test_registers();
+@@ -1840,6 +2213,7 @@
        "flush": test_flush();
        "resets": test_resets();
+       "csr_resets": test_csr_resets();
 +      "count_hold": test_count_hold();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase

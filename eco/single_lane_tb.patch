@@ -423,7 +423,7 @@
      endfunction
 --- a/tb/scu_tb.sv
 +++ b/tb/scu_tb.sv
-@@ -373,6 +373,9 @@
+@@ -390,6 +390,9 @@
    bit          counters_exact = 1'b1;           // no flush has met stores in flight
    bit          order_watch = 1'b0;
    logic [1:0]  order_seen[$];                   // sending bank of each flit while watched
@@ -433,7 +433,7 @@
  
    // Calibration and throughput
    bit          recording = 1'b0;
-@@ -406,6 +409,10 @@
+@@ -423,6 +426,10 @@
      store.address = st_addr;
      store.data = st_data;
      store.enable = st_be;
@@ -444,22 +444,24 @@
      if (recording) recorded_stores.push_back(store);
      else void'(model.store(store));
    endfunction
-@@ -600,9 +607,11 @@
-   // cycle and sets the other inputs late, with a different register and
-   // direction on them until then. Under a reset the requester keeps csr_req
-   // high until it is acknowledged.
+@@ -623,10 +630,12 @@
+   // requester as well. It then drops csr_req at its requester_drop_edge-th
+   // cfg_clk edge under the reset, or as the reset falls for 0, and the
+   // transfer ends unanswered.
 -  bit  csr_timed = 1'b1;                        // no reset can meet this transfer
 -  int  csr_cycles = 0;                          // length of the last transfer
 -  real csr_ack_time = 0.0;
+-  int  requester_drop_edge = 1;
 +  bit     csr_timed = 1'b1;                     // no reset can meet this transfer
 +  int     csr_cycles = 0;                       // length of the last transfer
 +  real    csr_ack_time = 0.0;
++  int     requester_drop_edge = 1;
 +  longint csr_req_edge = 0;                     // last clk_core edge before csr_req rose
 +  longint csr_ack_edge = 0;                     // clk_core edge at which csr_ack was seen
  
    task automatic csr_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                output logic [31:0] read_data, input bit skewed = 1'b0, output bit acknowledged);
-@@ -618,6 +627,7 @@
+@@ -642,6 +651,7 @@
        csr_we = !write;
        csr_wdata = ~data;
        csr_req = 1'b1;
@@ -467,7 +469,7 @@
        #(CSR_LATE - CSR_EARLY);
        csr_addr = address;
        csr_we = write;
-@@ -629,6 +639,7 @@
+@@ -653,6 +663,7 @@
        csr_we = write;
        csr_wdata = data;
        csr_req = 1'b1;
@@ -475,7 +477,7 @@
      end
      waited = 0;
      do begin
-@@ -643,6 +654,7 @@
+@@ -673,6 +684,7 @@
      if (csr_timed && waited > CSR_ACK_EDGES + 1) report_error($sformatf("csr_ack came %0d cfg_clk edges after csr_req", waited));
      acknowledged = 1'b1;
      csr_ack_time = $realtime;
@@ -483,7 +485,7 @@
      read_data = csr_rdata;
      @(posedge cfg_clk);
      #(skewed ? CSR_EARLY : CFG_DRIVE_DELAY);
-@@ -1133,9 +1145,11 @@
+@@ -1168,9 +1180,11 @@
  
      // Writes, reserved bits and read-only registers
      csr_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -497,7 +499,7 @@
      csr_write(REG_CREDIT_INIT, 32'hFFFF_FF90);
      expect_register(REG_CREDIT_INIT, 32'd16, "CREDIT_INIT after writing 0xFFFFFF90");
      expect_register(REG_CREDIT_LIVE, 32'd16, "CREDIT_LIVE after writing CREDIT_INIT");
-@@ -1151,7 +1165,7 @@
+@@ -1186,7 +1200,7 @@
      csr_write(16'h8000, 32'h0);
      csr_write(16'h0044, 32'd5);
      csr_write(16'h1004, 32'd5);
@@ -506,7 +508,7 @@
      expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT after writes to unmapped addresses");
      foreach (unmapped[i]) expect_register(unmapped[i], 32'h0, "unmapped after writes");
  
-@@ -1163,6 +1177,8 @@
+@@ -1198,6 +1212,8 @@
      expect_register(REG_CREDIT_INIT, 32'd20, "CREDIT_INIT, skewed", 1'b1);
      expect_register(REG_CTRL, 32'h0, "CTRL, skewed", 1'b1);
      csr_write(REG_CREDIT_INIT, 32'd32, 1'b1);
@@ -515,7 +517,7 @@
      csr_write(REG_CTRL, 32'h1, 1'b1);
      expect_register(REG_CTRL, 32'h1, "CTRL, skewed", 1'b1);
      expect_register(REG_CREDIT_INIT, 32'd32, "CREDIT_INIT, skewed", 1'b1);
-@@ -1491,6 +1507,295 @@
+@@ -1791,6 +1807,295 @@
      expect_register(REG_CTRL, 32'h1, "CTRL at the end");
    endtask
  
@@ -811,10 +813,10 @@
    // WATCHDOG
    initial begin
      real limit;
-@@ -1539,6 +1844,7 @@
-       "registers": test_registers();
+@@ -1840,6 +2145,7 @@
        "flush": test_flush();
        "resets": test_resets();
+       "csr_resets": test_csr_resets();
 +      "single_lane": test_single_lane();
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
