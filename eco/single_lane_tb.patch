@@ -445,9 +445,9 @@
      else void'(model.store(store));
    endfunction
 @@ -623,10 +630,12 @@
-   // requester as well. It then drops csr_req at its requester_drop_edge-th
-   // cfg_clk edge under the reset, or as the reset falls for 0, and the
-   // transfer ends unanswered.
+   // requester too, which then drops csr_req as the reset falls if
+   // requester_drop_edge is 0, else at that cfg_clk edge of the reset, and
+   // the transfer ends unanswered.
 -  bit  csr_timed = 1'b1;                        // no reset can meet this transfer
 -  int  csr_cycles = 0;                          // length of the last transfer
 -  real csr_ack_time = 0.0;
