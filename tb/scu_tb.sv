@@ -193,6 +193,21 @@ module scu_tb;
     repeat (count) core_step();
   endtask
 
+  // Core-domain inputs change only DRIVE_DELAY after a clk_core edge. A
+  // register access or a reset returns on its own time, and a store driven
+  // then can rise after the monitor's sample but before the edge, where the
+  // design takes it and the monitor does not. The drivers wait for the next
+  // edge instead.
+  realtime core_rise_time = -1.0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+
+  task automatic core_align();
+    real since;
+    since = $realtime - core_rise_time;
+    if (core_rise_time >= 0.0 && (since < DRIVE_DELAY - 0.0005 || since > DRIVE_DELAY + 0.0005)) core_step();
+  endtask
+
   // STORE GENERATION
   function automatic logic [37:0] word_address(logic [32:0] line, logic half, logic [3:0] word);
     return {line, half, word};
@@ -290,6 +305,7 @@ module scu_tb;
   logic accepted_last = 1'b0;                   // st_valid and st_ready sampled at the last edge
 
   task automatic drive_store(half_warp_t store);
+    core_align();
     st_valid = 1'b1;
     st_active = store.active;
     st_addr = store.address;
@@ -299,6 +315,7 @@ module scu_tb;
 
   task automatic drive_idle();
     half_warp_t junk;
+    core_align();
     junk = noise_store();
     st_valid = 1'b0;
     st_active = junk.active;
@@ -578,8 +595,11 @@ module scu_tb;
       report_error("csr_ack high as rst_core_n ends");
     end
     if (cfg_judged && rst_cfg_n && $isunknown(csr_ack)) report_error("csr_ack unknown");
-    if (cfg_judged && cfg_high_edges > RESET_SEEN_EDGE && cfg_core_high_edges > RESET_SEEN_EDGE) begin
-      if (csr_ack && !csr_ack_last && !csr_req_last) report_error("csr_ack rose without csr_req");
+
+    // csr_ack is high only while its request is held, around resets as well,
+    // and falls at the first edge that samples csr_req low
+    if (cfg_judged && csr_ack === 1'b1 && csr_req_last !== 1'b1) begin
+      report_error(csr_ack_last ? "csr_ack still high after csr_req was sampled low" : "csr_ack rose without csr_req");
     end
     csr_ack_last = csr_ack;
     csr_req_last = csr_req;
@@ -598,11 +618,15 @@ module scu_tb;
 
   // One four-phase transfer. A skewed transfer raises csr_req early in the
   // cycle and sets the other inputs late, with a different register and
-  // direction on them until then. Under a reset the requester keeps csr_req
-  // high until it is acknowledged.
+  // direction on them until then. A core reset does not reset the requester,
+  // which keeps csr_req high until it is acknowledged. rst_cfg_n resets the
+  // requester too, which then drops csr_req as the reset falls if
+  // requester_drop_edge is 0, else at that cfg_clk edge of the reset, and
+  // the transfer ends unanswered.
   bit  csr_timed = 1'b1;                        // no reset can meet this transfer
   int  csr_cycles = 0;                          // length of the last transfer
   real csr_ack_time = 0.0;
+  int  requester_drop_edge = 1;
 
   task automatic csr_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, input bit skewed = 1'b0, output bit acknowledged);
@@ -632,9 +656,15 @@ module scu_tb;
     end
     waited = 0;
     do begin
-      @(posedge cfg_strobe);
-      waited++;
-    end while (!(csr_ack === 1'b1) && waited < 200);
+      @(posedge cfg_strobe or negedge rst_cfg_n);
+      if (rst_cfg_n) waited++;
+    end while (rst_cfg_n && !(csr_ack === 1'b1) && waited < 200);
+    if (!rst_cfg_n) begin
+      repeat (requester_drop_edge) @(posedge cfg_clk);
+      if (requester_drop_edge > 0) #(CFG_DRIVE_DELAY);
+      csr_req = 1'b0;
+      return;
+    end
     if (csr_ack !== 1'b1) begin
       report_error($sformatf("no csr_ack for %s of 0x%h", write ? "write" : "read", address));
       csr_req = 1'b0;
@@ -654,7 +684,6 @@ module scu_tb;
       if (!write && csr_ack === 1'b1 && csr_rdata !== read_data) report_error("csr_rdata changed while csr_ack was high");
     end while (csr_ack !== 1'b0 && waited < 200);
     if (csr_ack !== 1'b0) report_error("csr_ack did not fall");
-    if (csr_timed && waited > CSR_ACK_EDGES + 1) report_error($sformatf("csr_ack fell %0d cfg_clk edges after csr_req", waited));
     csr_cycles = int'(cfg_edge) - started;
     cfg_step();
     cfg_junk();
@@ -681,6 +710,7 @@ module scu_tb;
   // FLUSH
   task automatic flush_sequence(int timeout = 20000);
     int waited;
+    core_align();
     flush_req = 1'b1;
     waited = 0;
     do begin
@@ -709,9 +739,14 @@ module scu_tb;
 
   // RESETS
   // A reset edge is kept out of the short window between a sample and its
-  // clock edge, so that each edge is counted on the side it was seen.
+  // clock edge, so that each edge is counted on the side it was seen. It
+  // also steps off the edge itself, where the design may take the new level
+  // at that edge while the monitor has sampled the old one.
   task automatic clear_of_edges();
-    while (core_strobe || cfg_strobe) #(0.005);
+    while (core_strobe || cfg_strobe) begin
+      wait (!core_strobe && !cfg_strobe);
+      #(0.005);
+    end
   endtask
 
   task automatic core_reset(real length = RESET_MIN);
@@ -1346,22 +1381,57 @@ module scu_tb;
     check_counters();
   endtask
 
+  // Number of the first clk_core edge after now
+  function automatic longint next_core_edge();
+    return core_strobe ? core_edge : core_edge + 1;
+  endfunction
+
   // A write of CREDIT_INIT with a reset asserted in one cycle of the transfer.
-  // Under a core reset the value is 32 if the write was acknowledged before
-  // the reset ended, else 24. A cfg_clk reset alone never loses it.
-  task automatic write_under_reset(int kind, int offset);
+  //
+  // A core reset undoes a write performed at R or before, and the requester
+  // holds csr_req until the write is acknowledged. An acknowledge before the
+  // reset ended means the write was performed before R and reads 32. The
+  // ports bound the perform edge only from below, by the third clk_core edge
+  // after the cfg_clk edge that samples the request. If that edge is after R,
+  // taken as the fourth edge after the fall in case the first misses it, the
+  // write reads 24. Otherwise the ports cannot tell on which side of R it was
+  // performed, so 24 and 32 are both accepted.
+  //
+  // rst_cfg_n resets the requester, which drops csr_req at drop_edge. A write
+  // sampled before then stands and reads 24, because its request stays up at
+  // clk_core for a cfg_clk period or more and the core sees it within three
+  // clk_core periods. A write dropped before it was sampled is never taken.
+  // With both resets the write always reads 32: the core reset undoes what
+  // was performed before R, and the request is cleared before the core
+  // leaves reset.
+  task automatic write_under_reset(int kind, int offset, int drop_edge);
     logic [31:0] unused;
     logic [31:0] value;
     bit          acknowledged;
     real         reset_end;
+    real         fall_time;
+    real         sample_time;
+    longint      latest_reset_edge;             // R if the first edge misses the fall
+    longint      earliest_perform;
     logic [31:0] expected;
+    bit          either;
     csr_timed = 1'b0;
+    requester_drop_edge = drop_edge;
     reset_end = 1.0e9;
     fork
       csr_transfer(1'b1, REG_CREDIT_INIT, 32'd24, unused, 1'b0, acknowledged);
       begin
         @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        sample_time = $realtime;
+        earliest_perform = next_core_edge() + 2;
+      end
+      begin
+        @(posedge cfg_clk);
         #(CFG_PERIOD * real'(offset) + 3.3 + 0.011 * real'(pick(CONTROL, 300)));
+        clear_of_edges();
+        fall_time = $realtime;
+        latest_reset_edge = next_core_edge() + 3;
         case (kind)
           0: core_reset();
           1: cfg_reset();
@@ -1372,11 +1442,27 @@ module scu_tb;
     join
     cfg_steps(6);
     csr_timed = 1'b1;
-    expected = (kind != 1 && acknowledged && csr_ack_time < reset_end) ? 32'd32 : 32'd24;
+    requester_drop_edge = 1;
+
+    // Outcomes allowed
+    either = 1'b0;
+    case (kind)
+      0: begin
+        if (acknowledged && csr_ack_time < reset_end) expected = 32'd32;
+        else begin
+          expected = 32'd24;
+          either = earliest_perform <= latest_reset_edge;
+        end
+      end
+      1: expected = drop_edge == 0 && fall_time < sample_time ? 32'd32 : 32'd24;
+      default: expected = 32'd32;
+    endcase
+
     csr_read(REG_CREDIT_INIT, value);
-    if (value !== expected) begin
-      report_error($sformatf("CREDIT_INIT %0d after a %s reset %0d cycles into a write, expected %0d", value,
-                             kind == 0 ? "core" : kind == 1 ? "cfg" : "double", offset, expected));
+    if (value !== expected && !(either && value === 32'd32)) begin
+      report_error($sformatf("CREDIT_INIT %0d after a %s reset %0d cycles into a write, requester dropping csr_req at edge %0d, expected %s",
+                             value, kind == 0 ? "core" : kind == 1 ? "cfg" : "double", offset, drop_edge,
+                             either ? "24 or 32" : $sformatf("%0d", expected)));
     end
     if (value !== 32'd32) csr_write(REG_CREDIT_INIT, 32'd32);
   endtask
@@ -1384,7 +1470,8 @@ module scu_tb;
   // A core reset while a read is acknowledged and csr_req is still high. The
   // reset falls lead ns before a cfg_clk edge, ahead of the core logic's own
   // reset, so csr_ack must be cleared by the cfg_clk synchronizer of
-  // rst_core_n at the third cfg_clk edge. The monitor checks that.
+  // rst_core_n at the third cfg_clk edge. The monitor checks that. csr_req is
+  // held past that edge, since csr_ack would otherwise fall with it.
   task automatic core_reset_with_ack(real lead);
     int waited;
     @(posedge cfg_clk);
@@ -1403,7 +1490,7 @@ module scu_tb;
     fork
       core_reset();
       begin
-        @(posedge cfg_clk);
+        repeat (RESET_SEEN_EDGE) @(posedge cfg_clk);
         #(CFG_DRIVE_DELAY);
         csr_req = 1'b0;
       end
@@ -1414,6 +1501,215 @@ module scu_tb;
 
   task automatic cfg_steps(int count);
     repeat (count) cfg_step();
+  endtask
+
+  // REGISTER PORT ACROSS RESETS
+  // Errors of the cases, counted apart so that each case has its verdict
+  int    case_errors = 0;
+  string case_first_error = "";
+
+  function automatic void case_error(string message);
+    if (case_errors == 0) case_first_error = message;
+    case_errors++;
+    report_error(message);
+  endfunction
+
+  // A read of CTRL, acknowledged at the cfg_clk edge at which this returns,
+  // with csr_req left high as the protocol allows
+  task automatic held_ctrl_read(string name);
+    int waited;
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_we = 1'b0;
+    csr_addr = REG_CTRL;
+    csr_wdata = random_word(NOISE);
+    csr_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_strobe);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < 20);
+    if (csr_ack !== 1'b1) case_error({name, ": no csr_ack for the read of CTRL before the reset"});
+    else if (csr_rdata !== 32'h1) case_error($sformatf("%s: CTRL read 0x%h before the reset, expected 0x1", name, csr_rdata));
+    @(posedge cfg_clk);
+  endtask
+
+  // Case 1. The held read of CTRL meets a core reset. csr_req falls just after
+  // the release, and in the same move the requester sets up a write of 0 to
+  // CTRL without raising csr_req. Nothing may be performed, so ENABLE stays 1.
+  // The release comes lead ns before the fifth cfg_clk edge after the
+  // acknowledge, the edge that first samples csr_req low.
+  task automatic unrequested_write(real fall, real lead, real move);
+    string       name;
+    logic [31:0] value;
+    name = $sformatf("case 1, rst_core_n low %.1f ns after the acknowledge, released %.2f ns before the edge, csr_req low %.2f ns after",
+                     fall, lead, move);
+    held_ctrl_read(name);
+    #(fall);
+    core_reset(5.0 * CFG_PERIOD - fall - lead);
+    #(move);
+    csr_req = 1'b0;
+    csr_we = 1'b1;
+    csr_addr = REG_CTRL;
+    csr_wdata = 32'h0;
+    core_steps(READY_AFTER_RELEASE + 4);
+    if (st_ready !== 1'b1) case_error({name, ": st_ready low after the reset"});
+    cfg_steps(2);
+    csr_read(REG_CTRL, value);
+    if (value !== 32'h1) begin
+      case_error($sformatf("%s: CTRL 0x%h, expected 0x1 as no write was requested", name, value));
+      csr_write(REG_CTRL, 32'h1);
+    end
+  endtask
+
+  // Case 2. The held read of CTRL meets a reset and csr_req falls lower ns
+  // after the release. The next request, a read of CREDIT_INIT, must be
+  // answered by its own access, which comes no earlier than the third clk_core
+  // edge after the cfg_clk edge that samples it, so csr_ack must still be low
+  // at the two samples that follow the raise. With rst_cfg_n the requester
+  // here holds csr_req past the release, which a requester reset with it
+  // would not do, and the port must still not take the held read again.
+  task automatic late_answer(bit cfg, real fall, real length, real lower, real raise);
+    string       name;
+    int          waited;
+    name = $sformatf("case 2, %s low %.1f ns after the acknowledge for %.2f ns, csr_req low %.0f ns after the release, read raised %.2f ns after an edge",
+                     cfg ? "rst_cfg_n" : "rst_core_n", fall, length, lower, raise);
+    held_ctrl_read(name);
+    #(fall);
+    if (cfg) cfg_reset(length);
+    else core_reset(length);
+    #(lower);
+    csr_req = 1'b0;
+
+    // Next request once csr_ack is sampled low
+    waited = 0;
+    do begin
+      @(posedge cfg_strobe);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < 20);
+    if (csr_ack !== 1'b0) case_error({name, ": csr_ack not sampled low after csr_req fell"});
+    @(posedge cfg_clk);
+    #(raise);
+    csr_we = 1'b0;
+    csr_addr = REG_CREDIT_INIT;
+    csr_req = 1'b1;
+    for (waited = 0; waited < 2; waited++) begin
+      @(posedge cfg_strobe);
+      if (csr_ack === 1'b1) case_error({name, ": csr_ack high before the read of CREDIT_INIT could be performed"});
+    end
+    while (csr_ack !== 1'b1 && waited < 20) begin
+      @(posedge cfg_strobe);
+      waited++;
+    end
+    if (csr_ack !== 1'b1) case_error({name, ": no csr_ack for the read of CREDIT_INIT"});
+    else if (csr_rdata !== 32'd32) case_error($sformatf("%s: read of CREDIT_INIT returned %0d, expected 32", name, csr_rdata));
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_req = 1'b0;
+    cfg_steps(3);
+  endtask
+
+  // Case 3. HALFWARPS holds 33 and is read, and rst_core_n falls after the
+  // read is performed. The perform edge is taken as the third clk_core edge
+  // after the cfg_clk edge that samples the request, the earliest that the
+  // port allows. The requester holds csr_req until it is acknowledged, before
+  // the synchronizer sees the reset or after the reset, and either way the
+  // read returns 33. The counters must be 0 before the stores.
+  task automatic read_across_reset(real after, real length);
+    string       name;
+    int          waited;
+    bit          answered;
+    logic [31:0] value;
+    name = $sformatf("case 3, rst_core_n low %.1f ns after the read for %.2f ns", after, length);
+    for (int n = 0; n < 33; n++) send(coalesced_store(fresh_line(n % BANKS), 1'(n / BANKS % 2)));
+    idle(4);
+    @(posedge cfg_clk);
+    #(CFG_DRIVE_DELAY);
+    csr_we = 1'b0;
+    csr_addr = REG_HALFWARPS;
+    csr_req = 1'b1;
+    fork
+      begin
+        @(posedge cfg_clk);
+        repeat (3) @(posedge clk_core);
+        #(after);
+        core_reset(length);
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge cfg_strobe);
+          waited++;
+        end while (csr_ack !== 1'b1 && waited < 30);
+        answered = csr_ack === 1'b1;
+        value = csr_rdata;
+        @(posedge cfg_clk);
+        #(CFG_DRIVE_DELAY);
+        csr_req = 1'b0;
+      end
+    join
+    if (!answered) case_error({name, ": no csr_ack for the read of HALFWARPS"});
+    else if (value !== 32'd33) case_error($sformatf("%s: HALFWARPS read %0d, expected 33", name, value));
+    cfg_steps(2);
+  endtask
+
+  function automatic void case_verdict(string name, int placements, int failed);
+    if (case_errors == 0) $display("csr_resets: %s passed in %0d placements", name, placements);
+    else $display("csr_resets: %s FAILED in %0d of %0d placements, first: %s", name, failed, placements, case_first_error);
+    case_errors = 0;
+  endfunction
+
+  task automatic test_csr_resets();
+    real leads[4] = '{1.45, 1.9, 2.4, 2.85};
+    int  placements;
+    int  failed;
+    int  previous;
+    drive_idle();
+    case_errors = 0;
+
+    // Case 1
+    placements = 0;
+    failed = 0;
+    foreach (leads[i]) begin
+      for (int f = 0; f < 2; f++) begin
+        for (int m = 0; m < 2; m++) begin
+          previous = case_errors;
+          unrequested_write(f ? 3.0 : 1.5, leads[i], m ? leads[i] - 0.3 : 0.2);
+          placements++;
+          if (case_errors > previous) failed++;
+        end
+      end
+    end
+    case_verdict("case 1", placements, failed);
+
+    // Case 2, each reset. After rst_cfg_n the sweep of the fall of csr_req
+    // runs on past the third cfg_clk edge after the release, where a port
+    // that takes the held read again would answer the next one with it.
+    for (int cfg = 0; cfg < 2; cfg++) begin
+      placements = 0;
+      failed = 0;
+      for (int n = 0; n < (cfg ? 7 : 5); n++) begin
+        previous = case_errors;
+        late_answer(1'(cfg), n % 2 ? 3.5 : 1.5, 44.0 + 1.25 * real'(n % 5), 14.0 + (cfg ? 8.0 : 2.0) * real'(n),
+                    n % 3 == 0 ? CSR_EARLY : n % 3 == 1 ? CFG_DRIVE_DELAY : CSR_LATE);
+        placements++;
+        if (case_errors > previous) failed++;
+      end
+      case_verdict(cfg ? "case 2 on rst_cfg_n" : "case 2 on rst_core_n", placements, failed);
+    end
+
+    // Case 3, from counters cleared by a core reset
+    placements = 0;
+    failed = 0;
+    core_reset();
+    for (int n = 0; n < 6; n++) begin
+      previous = case_errors;
+      read_across_reset(8.0 + 3.0 * real'(n), RESET_MIN + 2.75 * real'(n % 3));
+      placements++;
+      if (case_errors > previous) failed++;
+    end
+    case_verdict("case 3", placements, failed);
+    idle(20);
   endtask
 
   task automatic test_resets();
@@ -1472,7 +1768,8 @@ module scu_tb;
     csr_write(REG_CREDIT_INIT, 32'd32);
     $display("register transfer takes %0d cfg_clk cycles", length);
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset <= length; offset++) write_under_reset(kind, offset);
+      for (int offset = 0; offset <= length; offset++) write_under_reset(kind, offset, (offset + kind) % 4);
+      if (kind > 0) write_under_reset(kind, 0, 0);  // dropped before the port samples it
     end
 
     // A core reset with csr_ack high
@@ -1488,6 +1785,9 @@ module scu_tb;
     core_reset();
     check_drain_order("after a core reset");
     drain_out();
+
+    // Register port across resets
+    test_csr_resets();
     expect_register(REG_CTRL, 32'h1, "CTRL at the end");
   endtask
 
@@ -1539,6 +1839,7 @@ module scu_tb;
       "registers": test_registers();
       "flush": test_flush();
       "resets": test_resets();
+      "csr_resets": test_csr_resets();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     idle(5);
