@@ -84,13 +84,14 @@ First review
      - high
      - Both outputs fall at the first edge that sees the synchronized reset,
        and the logic behind them is reset one edge later. A ``cfg_clk``
-       synchronizer of ``rst_core_n`` clears the acknowledge path. The minimum
+       synchronizer of ``rst_core_n`` holds ``csr_ack`` low. The minimum
        reset is 4 ``cfg_clk`` plus 4 ``clk_core`` periods. This replaces the
        asynchronous gating first chosen (second review, case 3).
      - resets runs (two seeds): each reset alone in mid-traffic at the
        minimum length, both together, and in every cycle of a register
        transfer, with assertions on ``st_ready``, ``l2w_valid`` and
-       ``csr_ack``, passing
+       ``csr_ack``, and the register port's reset cases (``csr_resets``,
+       run within them), passing
    * - L4
      - With 20 flits in the NoC stop, a 64-cycle ``rst_core_n`` reloaded 32
        credits, and a flush then sent 26 flits into 12 free places.

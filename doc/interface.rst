@@ -296,8 +296,10 @@ registers themselves live in ``clk_core``.
    ``csr_addr`` and ``csr_wdata`` at that edge. The port is idle when the
    previous access has returned from ``clk_core``, ``csr_ack`` is low and
    ``csr_req`` has been sampled low since the previous acknowledge.
-#. The access is performed in ``clk_core`` at exactly one edge. ``csr_ack``
-   rises at a ``cfg_clk`` edge afterwards. After a read, ``csr_rdata`` holds
+#. The access is performed in ``clk_core`` at exactly one edge, the third
+   after the ``cfg_clk`` edge that takes the request, or the fourth where
+   the synchronizer's first flop misses it. ``csr_ack`` rises at a
+   ``cfg_clk`` edge afterwards. After a read, ``csr_rdata`` holds
    the value read at the perform edge while ``csr_ack`` is high.
 #. The requester lowers ``csr_req``. ``csr_ack`` falls at the first
    ``cfg_clk`` edge that samples ``csr_req`` low.
@@ -498,7 +500,8 @@ Reset of ``cfg_clk``
   first ``cfg_clk`` edge that sees the reset is neither taken again nor
   acknowledged. ``rst_cfg_n`` is also the requester's reset, so the requester
   lowers ``csr_req`` while it is asserted. The port takes a new request once
-  ``csr_req`` has been sampled low.
+  ``csr_req`` has been sampled low. With ``rst_core_n`` asserted as well, this
+  rule holds and the request is not performed after the core reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``st_ready`` and ``l2w_valid`` fall one edge before the core logic is reset,
