@@ -254,22 +254,27 @@ of macros and placement blockages over at least a quarter of the square, at
 the free point nearest the square's centre, so clusters follow the standard
 cells wherever they sit, in the spine and the east channel at the top. The
 soft blockages in front of the SRAM pin edges and in the west channel keep
-their room for repair's buffers, so no cluster stands there. The pitches
+their room for repair's buffers, so no grid cluster stands there. The grid
+gives no cluster to a square that is mostly macro, so a register in the
+strip beside a bank's outer edge, or one that legalization puts into the
+west channel, can lie far from every cluster. After the grid, each register
+farther than one pitch from every cluster therefore gets a cluster of its
+own at the row point nearest it outside the hard blockages, which leaves
+0.2 pitches for the moves of legalization, repair and the tree. The pitches
 give about 1.5% of each level's standard-cell area.
 
 ======= ===== ======== ======== =========== =========== ========== ========
 level   pitch clusters cells    share of    share of    farthest   bound
                                 cells       cell area   register
 ======= ===== ======== ======== =========== =========== ========== ========
-bank    15 um 44       572      2.28%       1.21%       16.2 um    18 um
-top     21 um 60       780      1.36%       1.14%       24.2 um    25.2 um
+bank    15 um 45       585      2.32%       1.24%       12.3 um    18 um
+top     21 um 64       832      1.53%       1.25%       19.4 um    25.2 um
 ======= ===== ======== ======== =========== =========== ========== ========
 
-The shares and distances are those of the routed levels bank-23 and
-top-40. The bound on the distance from any register to the nearest
-cluster's tie cell is 1.2 pitches, which leaves room for squares that a
-macro's edge leaves without a cluster. The area share must stay between 1%
-and 2%.
+The shares and distances are those of the routed levels bank-24 and
+top-44, where the second rule added one cluster in the bank and four at the
+top. The bound on the distance from any register to the nearest cluster's
+tie cell is 1.2 pitches. The area share must stay between 1% and 2%.
 
 Every spare input is tied low through the cluster's tie cell, never to a
 rail, so an ECO frees an input by changing a connection, and the outputs
@@ -278,8 +283,8 @@ enable on ``scan_en`` and only ``D`` tied. The clock tree reaches it and the
 scan stitch puts it on a chain like any other flop, so the scan check holds
 it too, and it is not marked don't-touch, because a don't-touch flop stops
 the tree builder. Repair may therefore size it up or take its LVT twin
-(in top-40, 14 of the 60 spare flops are ``SDFHx2`` to ``SDFHx4`` and one
-is ``SDFHx1_ASAP7_75t_L``, and in bank-23 one of 44 is ``SDFHx4``). Every
+(in top-44, 10 of the 64 spare flops are ``SDFHx2`` to ``SDFHx4``, and in
+bank-24 one of 45 is ``SDFHx4``). Every
 other spare and each tie net are don't-touch, because repair removes a
 buffer that drives nothing and splits a tie cell's loads. The spares are
 RVT cells, and they count in the SLVT share, the utilization and the power
@@ -366,24 +371,26 @@ of ``head_remaining & ~leader`` over those lanes while the bit is set. The
 points are found by simulating the routed netlist over 8,192 vectors in
 which the lanes share three half-lines, a quarter of the lanes with one
 address bit flipped so that a compare of part of the address does not pass
-for the whole, and the register-file bits are built from the patched netlist
+for the whole. The new register's input is built from the patched netlist
 over nets that the routed top already has.
 The edited netlist is then proven equal to the patched RTL before layout,
 and the sign-off's equivalence check proves the routed revision again.
 
-The points are found again on each routed top. On top-41 the patch has 29
-lane points in lanes 1 to 15 and one merged point (lanes 8 and 11, in the
-pop's tree of the skid buffer's second clock gate), where top-40 had 30
-lane points and top-34 26. Each point keeps its driver, and
+The points are found again on each routed top. On top-44 the patch has 26
+lane points in lanes 1 to 15, where top-40 had 30 and top-34 26, and a
+merged point was needed on top-41. Each point keeps its driver, and
 a two-input gate (AND2 for a cleared bit, OR2 for a set one) takes over its
 loads, because the point's net arrives late and the lane's ``off`` term
 early. The term is one three-input gate per lane and polarity (OR3 or NOR3
 of the bit's inverted output, the lane's inverted remaining flop and its
-leader net). The register is a scan flop stitched into the chain after the
-register file's ``enable``, with one gate on its input, and the read-back of
-``CTRL[1]`` takes a few gates in place of ``read_data[1]``'s old input,
-whose cells then drive nothing and are removed (six on top-41 and top-40,
-four on top-34). Spare cells drive nothing by design and are kept.
+leader net). Where the top has no net of a lane's leader bit, a net that
+is high while no lower lane remains serves in the term alike, and an AND
+tree of the lower lanes' inverted remaining flops makes it if the top has
+none (lane 6 on top-44). The register is a scan flop stitched into the
+chain after the register file's ``enable``, with one gate on its input.
+The released ``CTRL`` reads 0 in bit 1, so the read-back is two gates at
+the pin of ``read_data[1]``'s input cell that carries the selected bit,
+which gains the ``CTRL`` decode and the new bit, and no cell is removed.
 
 The new cells are placed at the mean place of the pins that they join (a
 point's gate at that of the point's net and its loads) on sites freed by
@@ -398,12 +405,11 @@ twice.
 =================== ======= ==============================================
 figure              bound   derivation
 =================== ======= ==============================================
-cells added         134     the patch as written on top-41 (66 gates
+cells added         106     the patch as written on top-44 (52 gates
                             and the register) and at most one repair cell
                             for each
-cells removed       6       the cells that fed only ``read_data[1]``'s
-                            input in top-41, since every point keeps its
-                            driver
+cells removed       0       every point keeps its driver and the
+                            read-back keeps ``read_data[1]``'s input
 start cells moved   0
 =================== ======= ==============================================
 

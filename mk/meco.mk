@@ -43,7 +43,7 @@ $(MECO_STAGE)/slack.txt: $(FLOW_BUILD)/scu/final/scu.odb scripts/meco_slack.tcl
 	    MECO_SDC=$(abspath flow/common/tree_constraints.tcl) LEVEL_SDC=$(abspath constraints/scu_func.sdc) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SET_RC_TCL=$(abspath flow/common/layer_rc.tcl) \
 	    $(PNR) $(PNR_OPTIONS) scripts/meco_slack.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
-	grep '^SLACK ' $@.log > $@
+	grep '^SLACK \|^CLOCK ' $@.log > $@
 
 $(MECO_STAGE)/edits.tcl: $(MECO_STAGE)/slack.txt $(FLOW_BUILD)/scu/final/scu.v $(FLOW_BUILD)/scu/final/scu.def \
     scripts/meco_plan.py scripts/eco_points.py scripts/eco_cones.py

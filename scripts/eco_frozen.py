@@ -20,10 +20,12 @@ def main():
              "except = ["]
     lines += [f'    "{name}",' for name in names]
     lines.append("]")
-    lines.append(f'reason = "{", ".join(arguments.new)} is the new CTRL[1] register of the ECO, a scan flop on '
-                 f'clk_core beside the other CTRL register. The other {len(removed)} names are start cells that '
-                 f'the ECO removed because they drove nothing once the changed registers took their patched '
-                 f'next state"')
+    reason = (f"{', '.join(arguments.new)} is the new CTRL[1] register of the ECO, a scan flop on "
+              f"clk_core beside the other CTRL register")
+    if removed:
+        reason += (f". The other {len(removed)} names are start cells that the ECO removed because they drove "
+                   f"nothing once the changed registers took their patched next state")
+    lines.append(f'reason = "{reason}"')
     open(arguments.output, "w").write("\n".join(lines) + "\n")
     print(f"ECO FROZEN: {len(arguments.new)} new registers and {len(removed)} removed cells, to {arguments.output}")
 

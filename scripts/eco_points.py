@@ -18,6 +18,7 @@ REMAINING = "u_intake.head_remaining[{}]$_DFFE_PP_"
 ADDRESS = "u_intake.head_addr[{}]$_DFF_P_"
 CSR_ADDRESS = "u_csr_cfg.address[{}]$_DFFE_PP_"
 CSR_REGISTERS = [0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C, 0x20, 0x24, 0x28]
+READBACK = "u_csr_core.read_data[1]$_DFFE_PP_"
 
 OFF_CELL = "NOR3xp33_ASAP7_75t_R"
 ON_CELL = "OR3x1_ASAP7_75t_R"
@@ -26,6 +27,7 @@ CLEAR_CELL = "AND2x2_ASAP7_75t_R"
 TERM_CELL = "NOR2xp33_ASAP7_75t_R"
 OR_CELLS = {2: "OR2x2_ASAP7_75t_R", 3: "OR3x1_ASAP7_75t_R", 4: "OR4x1_ASAP7_75t_R"}
 SELECT_CELL = "AO22x1_ASAP7_75t_R"
+AND_CELLS = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
 
 
 def liberty_functions(paths):
@@ -235,6 +237,9 @@ class Patch:
         self.patched = patched
         self.new_register = new_register
         stimulus = Stimulus(seed)
+        self.stimulus = stimulus
+        self.functions = functions
+        self.port_names = port_names
         self.old = Simulator(routed, functions, stimulus, port_names)
         self.new = Simulator(patched, functions, stimulus, port_names)
         self.mask = self.old.mask
@@ -250,6 +255,7 @@ class Patch:
         self.points = []
         self.register_inputs = {}
         self.pins = []
+        self.lower_clear = {}
         self.single = stimulus(("register", new_register))
 
         changed = reached(patched, [new_register]) - {new_register}
@@ -275,6 +281,30 @@ class Patch:
         name = f"patch_{len(self.cells)}"
         self.cells.append((name, cell, dict(inputs)))
         return f"new:{name}"
+
+    # A lane's leader net, or else one that is high while no lower lane
+    # remains: beside the lane's inverted remaining flop in a term, either
+    # gives the same function. Where the routed top has neither, an AND tree
+    # of the lower lanes' inverted remaining flops makes the second.
+    def leader_source(self, lane, leader):
+        net = self.routed_net(leader[lane])
+        if net is not None:
+            return f"net:{net}"
+        if lane not in self.lower_clear:
+            clear = self.mask
+            for lower in range(lane):
+                clear &= ~self.register(REMAINING.format(lower))
+            net = self.routed_net(clear & self.mask)
+            if net is not None:
+                self.lower_clear[lane] = f"net:{net}"
+            else:
+                level = [f"net:{self.routed[REMAINING.format(lower)][1]['QN']}" for lower in range(lane)]
+                while len(level) > 1:
+                    level = [self.add_cell(AND_CELLS[len(level[index:index + 4])], dict(zip("ABCD", level[index:index + 4])))
+                             if len(level[index:index + 4]) > 1 else level[index]
+                             for index in range(0, len(level), 4)]
+                self.lower_clear[lane] = level[0]
+        return self.lower_clear[lane]
 
     # GROUPER SIGNALS OF THE RTL
     def lane_signals(self):
@@ -340,10 +370,8 @@ class Patch:
         off = {}
         on = {}
         for net, lane, kind, clears in roots:
-            leader_net = self.routed_net(leader[lane])
-            if leader_net is None:
-                fail(f"no routed net carries the leader bit of lane {lane}")
-            terms = {"A": single_n, "B": f"net:{self.routed[REMAINING.format(lane)][1]['QN']}", "C": f"net:{leader_net}"}
+            terms = {"A": single_n, "B": f"net:{self.routed[REMAINING.format(lane)][1]['QN']}",
+                     "C": self.leader_source(lane, leader)}
             if clears:
                 if lane not in on:
                     on[lane] = self.add_cell(ON_CELL, terms)
@@ -399,11 +427,9 @@ class Patch:
                 lanes, positive = wrong[net]
                 for lane in lanes:
                     if lane not in terms:
-                        leader_net = self.routed_net(leader[lane])
-                        if leader_net is None:
-                            fail(f"no routed net carries the leader bit of lane {lane}")
                         remaining_n = self.routed[REMAINING.format(lane)][1]["QN"]
-                        terms[lane] = self.add_cell(TERM_CELL, {"A": f"net:{remaining_n}", "B": f"net:{leader_net}"})
+                        terms[lane] = self.add_cell(TERM_CELL, {"A": f"net:{remaining_n}",
+                                                                "B": self.leader_source(lane, leader)})
                 level = [terms[lane] for lane in lanes]
                 while len(level) > 1:
                     level = [self.add_cell(OR_CELLS[len(level[index:index + 4])],
@@ -473,7 +499,60 @@ class Patch:
         names[net] = self.add_cell(cell, inputs)
         return names[net]
 
+    # READ-BACK OF THE NEW BIT
+    # read_data[1] loads its input on an access and holds otherwise, and the
+    # released CTRL reads 0 in bit 1. So the pin of its input cell that
+    # carries the selected bit gains the CTRL decode and the new bit, from
+    # routed nets that equal them everywhere.
+    def readback(self):
+        mask = self.mask
+        d = self.routed[READBACK][1]["D"]
+        held = [Simulator(self.routed, self.functions,
+                          lambda key, state=state: state if key == ("register", READBACK) else self.stimulus(key),
+                          self.port_names).net(d) for state in (0, mask)]
+        access = ~(held[0] ^ held[1]) & mask
+        selected = held[0]
+        cell = self.old.driver[d][0]
+        carriers = []
+        for pin, net in sorted(self.routed[cell][1].items()):
+            if pin in OUTPUT_PINS:
+                continue
+            value = self.old.net(net)
+            if not (value ^ selected) & access:
+                carriers.append((pin, net, False))
+            elif not (value ^ selected ^ mask) & access:
+                carriers.append((pin, net, True))
+        if len(carriers) != 1:
+            fail(f"{cell}: {len(carriers)} pins carry read_data[1]'s selected bit, one expected")
+        pin, net, inverted = carriers[0]
+        decode = mask
+        for bit in range(16):
+            decode &= ~self.register(CSR_ADDRESS.format(bit)) & mask
+        decode_net = self.routed_net(decode)
+        decode_inverse = self.routed_net(decode ^ mask)
+        if decode_net is None and decode_inverse is None:
+            fail("no routed net decodes the CTRL address")
+        single_n = f"register:{self.new_register}"
+        if not inverted:
+            # selected | (ctrl & single)
+            if decode_inverse is not None:
+                term = self.add_cell("NOR2xp33_ASAP7_75t_R", {"A": f"net:{decode_inverse}", "B": single_n})
+            else:
+                single = self.add_cell("INVx1_ASAP7_75t_R", {"A": single_n})
+                term = self.add_cell("AND2x2_ASAP7_75t_R", {"A": f"net:{decode_net}", "B": single})
+            source = self.add_cell("OR2x2_ASAP7_75t_R", {"A": f"net:{net}", "B": term})
+        else:
+            # ~selected & ~(ctrl & single)
+            if decode_inverse is not None:
+                term = self.add_cell("OR2x2_ASAP7_75t_R", {"A": f"net:{decode_inverse}", "B": single_n})
+            else:
+                single = self.add_cell("INVx1_ASAP7_75t_R", {"A": single_n})
+                term = self.add_cell("NAND2xp5_ASAP7_75t_R", {"A": f"net:{decode_net}", "B": single})
+            source = self.add_cell("AND2x2_ASAP7_75t_R", {"A": f"net:{net}", "B": term})
+        self.pins.append((cell, pin, source))
+
     def register_logic(self):
+        self.readback()
         starts = set()
         for net, source, lane, kind, clears in self.points:
             for name, pin in self.loads[net]:

@@ -17,6 +17,8 @@ READBACK = "u_csr_core.read_data[2]$_DFFE_PP_"
 EVENTS = r"^u_csr_core\.(accept_q|launch_q|flit_q|stall_q|(hit|miss|evict)_sum_q\[\d\])\$"
 MASK = (1 << VECTORS) - 1
 TIGHT_PS = 225.0
+DIRECT_PS = 100.0
+CLOCK_REACH = 1.5
 
 # Ways to build the gated event QN | hold from one cluster's spares
 # Ways to build the gated event QN | hold from one cluster's spares. The
@@ -25,6 +27,8 @@ POSITIVE_RECIPES = [("or2",), ("nor2", "inv"), ("oai22", "inv")]
 # NAND2xp5 and AOI22xp5 drive the adder's loads through a buffer of their
 # cluster, since at 54 um an AOI22 alone broke the 320 ps slew limit
 INVERSE_RECIPES = [("inv", "nand2", "buf"), ("aoi22", "inv", "buf")]
+# The tightest events invert their own output and gate it with the flop's
+DIRECT_RECIPES = [("inv", "nand2")]
 
 
 def register(instances, pattern):
@@ -109,10 +113,19 @@ class Plan:
         return buffered_first(equal), buffered_first(inverse)
 
     # SPARES
-    def take(self, recipes, near):
+    # Clusters nearest first. Given the spare flops' clock arrivals, those
+    # within CLOCK_REACH times the nearest distance come first, earliest
+    # clock first.
+    def take(self, recipes, near, arrivals=None):
         x, y = self.places[near]
-        order = sorted(self.clusters, key=lambda index: math.hypot(self.places[self.clusters[index]["tie"]][0] - x,
-                                                                   self.places[self.clusters[index]["tie"]][1] - y))
+        distance = {index: math.hypot(self.places[self.clusters[index]["tie"]][0] - x,
+                                      self.places[self.clusters[index]["tie"]][1] - y) for index in self.clusters}
+        order = sorted(self.clusters, key=lambda index: distance[index])
+        if arrivals:
+            bound = CLOCK_REACH * distance[order[0]]
+            near_ones = [index for index in order if distance[index] <= bound]
+            near_ones.sort(key=lambda index: arrivals.get(self.clusters[index].get("flop"), math.inf))
+            order = near_ones + [index for index in order if distance[index] > bound]
         for index in order:
             cells = self.clusters[index]
             for recipe in recipes:
@@ -145,7 +158,7 @@ class Plan:
     # The enable register shares the write select and the reset of the new
     # bit, so the plan reads them off its next state: with the enable at 0
     # and at 1 (keep), and with its data bit at 0 (reset, its value being 1).
-    def register_logic(self):
+    def register_logic(self, arrivals):
         data_zero = register(self.routed, r"^u_csr_cfg\.write_data\[0\]\$")
         data_two = register(self.routed, r"^u_csr_cfg\.write_data\[2\]\$")
         enable_d = self.pin(ENABLE, "D")
@@ -166,7 +179,9 @@ class Plan:
         recipe += ["and2"] if running else ["nor2", "inv"]
         if not (selects and selects_inverse):
             recipe += ["inv"]
-        kinds, cells = self.take([recipe], ENABLE)
+        # The hold bit launches into every gated counter, so a flop whose
+        # clock comes early is worth a few more um of wire
+        kinds, cells = self.take([recipe], ENABLE, arrivals)
         spares = dict(zip(kinds, cells))
         inverters = [cell for kind, cell in zip(kinds, cells) if kind == "inv"]
         for cell in cells:
@@ -174,6 +189,7 @@ class Plan:
         flop = spares["flop"]
         buffers = [cell for kind, cell in zip(kinds, cells) if kind == "buf"]
         flop_output = self.pin(flop, "QN")
+        self.flop_output = flop_output
 
         # The hold bit reaches gates all over the register file, so the
         # flop drives only its own input cell, the inverter and a buffer,
@@ -284,7 +300,11 @@ class Plan:
     # its buffer reaches a gate about 200 ps after an event register's
     # output, so the events with less slack than TIGHT_PS, which adds 25 ps
     # for the routes, take it before the buffer, and the others take the
-    # buffered inverse first.
+    # buffered inverse first. Below DIRECT_PS an event takes the flop's own
+    # inverted output at a NAND2 with the event's inverted output, which
+    # saves the hold bit's inverter and about 80 ps in all. These gates sit
+    # near the register file, so the NAND2 drives the counter's loads without
+    # a buffer.
     def event_gates(self, slack):
         events = sorted((name for name in self.routed if re.match(EVENTS, name)), key=lambda name: slack.get(name, 0))
         if len(events) != 13 or set(events) != set(slack):
@@ -292,15 +312,28 @@ class Plan:
         buffered = self.hold
         for name in events:
             tight = slack[name] < TIGHT_PS
+            direct = slack[name] < DIRECT_PS
             self.hold = "meco_hold" if tight else buffered
             event = self.pin(name, "QN")
             label = re.sub(r"[^a-z0-9]+", "_", name.split("$")[0].split(".", 1)[1]).strip("_")
             gated = f"meco_{label}_gated"
-            kinds, cells = self.take(POSITIVE_RECIPES if tight else INVERSE_RECIPES + POSITIVE_RECIPES, name)
+            if direct:
+                recipes = DIRECT_RECIPES + POSITIVE_RECIPES
+            elif tight:
+                recipes = POSITIVE_RECIPES
+            else:
+                recipes = INVERSE_RECIPES + POSITIVE_RECIPES
+            kinds, cells = self.take(recipes, name)
             spares = dict(zip(kinds, cells))
             for spare in cells:
                 self.cell(spare, f"gate of {name}", name)
-            if kinds == ("or2",):
+            if kinds == ("inv", "nand2"):
+                self.output(f"meco_{label}_q", spares["inv"])
+                self.input(spares["inv"], "A", event)
+                self.output(gated, spares["nand2"])
+                self.input(spares["nand2"], "A", f"meco_{label}_q")
+                self.input(spares["nand2"], "B", self.flop_output)
+            elif kinds == ("or2",):
                 self.output(gated, spares["or2"])
                 self.input(spares["or2"], "A", event)
                 self.input(spares["or2"], "B", self.hold)
@@ -342,7 +375,8 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed top")
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the routed top")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--slack", required=True, help="setup slack of each event register, tightest served first")
+    parser.add_argument("--slack", required=True,
+                        help="setup slack of each event register, tightest served first, and the spare flops' clock arrivals")
     parser.add_argument("--output", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -350,13 +384,19 @@ def main():
     routed = parse(arguments.routed)
     plan = Plan(routed, liberty_functions(arguments.liberty), ports(arguments.routed),
                 placements(arguments.layout), arguments.seed)
-    plan.register_logic()
-    plan.readback_logic()
     slack = {}
+    arrivals = {}
     for line in open(arguments.slack):
         if line.startswith("SLACK "):
             word, name, value = line.split()
             slack[name] = float(value)
+        elif line.startswith("CLOCK "):
+            word, name, value = line.split()
+            arrivals[name] = float(value)
+    if not arrivals:
+        fail("no clock arrival of a spare flop")
+    plan.register_logic(arrivals)
+    plan.readback_logic()
     plan.event_gates(slack)
     with open(arguments.output, "w") as handle:
         handle.write(f"# generated by scripts/meco_plan.py from {arguments.routed}\n")

@@ -16,3 +16,9 @@ if {$found != 13} {
     puts "MECO SLACK FAIL: $found event registers, 13 expected"
     exit 1
 }
+
+# Clock arrival at each spare flop, for the choice of the hold bit's flop
+foreach inst [get_cells spare_*_flop] {
+    set name [get_full_name $inst]
+    puts [format "CLOCK %s %.1f" $name [get_property [get_pins $name/CLK] arrival_max_rise]]
+}

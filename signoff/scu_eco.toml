@@ -28,11 +28,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 134
+max = 106
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"

@@ -43,6 +43,28 @@ proc resolve {reference} {
 
 proc touch {net} { dict set ::touched [$net getName] 1 }
 
+# Logic cells whose outputs drive nothing, spares and registers aside
+proc idle_cells {} {
+    set idle {}
+    foreach inst [$::block getInsts] {
+        set master_cell [$inst getMaster]
+        if {[$master_cell isBlock] || [$master_cell getType] ne "CORE" || [$inst isDoNotTouch]} continue
+        if {[string match *DFF* [$master_cell getName]] || [string match SDF* [$master_cell getName]]
+            || [string match ICG* [$master_cell getName]]} continue
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set used 1 }
+        }
+        if {$outputs && !$used} { lappend idle $inst }
+    }
+    return $idle
+}
+
 set touched [dict create]
 set added {}
 
@@ -75,6 +97,8 @@ proc new_register {name} {
 }
 
 # EDITS
+set idle_before [dict create]
+foreach inst [idle_cells] { dict set idle_before [$inst getName] 1 }
 set cells {}
 set register_inputs {}
 set points {}
@@ -152,26 +176,15 @@ foreach pin $pins {
 # DEAD CELLS
 # A start cell whose output now drives nothing is removed, round by round,
 # with its nets once these join nothing. Spare cells, which are don't-touch
-# and drive nothing by design, stay.
+# and drive nothing by design, stay, and so do cells that drove nothing
+# before the edits, such as a clock buffer that the tree builder left
+# without loads.
 set removed {}
 set round 0
 while 1 {
     set dead {}
-    foreach inst [$block getInsts] {
-        set master_cell [$inst getMaster]
-        if {[$master_cell isBlock] || [$master_cell getType] ne "CORE" || [$inst isDoNotTouch]} continue
-        if {[string match *DFF* [$master_cell getName]] || [string match SDF* [$master_cell getName]]
-            || [string match ICG* [$master_cell getName]]} continue
-        set outputs 0
-        set used 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-            incr outputs
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set used 1 }
-        }
-        if {$outputs && !$used} { lappend dead $inst }
+    foreach inst [idle_cells] {
+        if {![dict exists $idle_before [$inst getName]]} { lappend dead $inst }
     }
     if {![llength $dead]} break
     incr round
