@@ -268,11 +268,11 @@ level   pitch clusters cells    share of    share of    farthest   bound
                                 cells       cell area   register
 ======= ===== ======== ======== =========== =========== ========== ========
 bank    15 um 45       585      2.32%       1.24%       12.3 um    18 um
-top     21 um 64       832      1.53%       1.25%       19.4 um    25.2 um
+top     21 um 64       832      1.55%       1.26%       19.4 um    25.2 um
 ======= ===== ======== ======== =========== =========== ========== ========
 
 The shares and distances are those of the routed levels bank-24 and
-top-44, where the second rule added one cluster in the bank and four at the
+top-45, where the second rule added one cluster in the bank and four at the
 top. The bound on the distance from any register to the nearest cluster's
 tie cell is 1.2 pitches. The area share must stay between 1% and 2%.
 
@@ -283,7 +283,7 @@ enable on ``scan_en`` and only ``D`` tied. The clock tree reaches it and the
 scan stitch puts it on a chain like any other flop, so the scan check holds
 it too, and it is not marked don't-touch, because a don't-touch flop stops
 the tree builder. Repair may therefore size it up or take its LVT twin
-(in top-44, 10 of the 64 spare flops are ``SDFHx2`` to ``SDFHx4``, and in
+(in top-45, 10 of the 64 spare flops are ``SDFHx2`` to ``SDFHx4``, and in
 bank-24 one of 45 is ``SDFHx4``). Every
 other spare and each tie net are don't-touch, because repair removes a
 buffer that drives nothing and splits a tie cell's loads. The spares are
@@ -376,7 +376,7 @@ over nets that the routed top already has.
 The edited netlist is then proven equal to the patched RTL before layout,
 and the sign-off's equivalence check proves the routed revision again.
 
-The points are found again on each routed top. On top-44 the patch has 26
+The points are found again on each routed top. On top-45 the patch has 27
 lane points in lanes 1 to 15, where top-40 had 30 and top-34 26, and a
 merged point was needed on top-41. Each point keeps its driver, and
 a two-input gate (AND2 for a cleared bit, OR2 for a set one) takes over its
@@ -386,7 +386,7 @@ of the bit's inverted output, the lane's inverted remaining flop and its
 leader net). Where the top has no net of a lane's leader bit, a net that
 is high while no lower lane remains serves in the term alike, and an AND
 tree of the lower lanes' inverted remaining flops makes it if the top has
-none (lane 6 on top-44). The register is a scan flop stitched into the
+none (lane 6 on top-45). The register is a scan flop stitched into the
 chain after the register file's ``enable``, with one gate on its input.
 The released ``CTRL`` reads 0 in bit 1, so the read-back is two gates at
 the pin of ``read_data[1]``'s input cell that carries the selected bit,
@@ -405,7 +405,7 @@ twice.
 =================== ======= ==============================================
 figure              bound   derivation
 =================== ======= ==============================================
-cells added         106     the patch as written on top-44 (52 gates
+cells added         108     the patch as written on top-45 (53 gates
                             and the register) and at most one repair cell
                             for each
 cells removed       0       every point keeps its driver and the

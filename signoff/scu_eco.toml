@@ -28,7 +28,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 106
+max = 108
 
 [[goal]]
 figure = "cells_removed"

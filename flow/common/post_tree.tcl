@@ -9,26 +9,31 @@ source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 # UNGATED REGISTER TREE
 # Nets reached from the clock ports through buffers alone, without passing a
 # clock gate, each with the pin that drives it and the name of the port's net
-set tree_nets {}
-set nets {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        set bterm [$block findBTerm [get_full_name $source]]
-        if {$bterm ne "NULL"} { lappend nets [list [$bterm getNet] [[$bterm getNet] getName]] }
-    }
-}
-while {[llength $nets]} {
-    lassign [lindex $nets 0] net root
-    set nets [lrange $nets 1 end]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} { lappend tree_nets [list $net $driver $root] }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend nets [list [[$inst findITerm Y] getNet] $root]
+proc ungated_tree_nets {} {
+    set block [ord::get_db_block]
+    set tree_nets {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL"} { lappend nets [list [$bterm getNet] [[$bterm getNet] getName]] }
         }
     }
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net root
+        set nets [lrange $nets 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { lappend tree_nets [list $net $driver $root] }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $root]
+            }
+        }
+    }
+    return $tree_nets
 }
+set tree_nets [ungated_tree_nets]
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own beside its clock pins, as large as the
@@ -182,7 +187,34 @@ proc hang_late_leaves {tree_nets} {
     puts "clock tree: mean [format %.1f $mean] ps, latest register [format %.1f $latest] ps after it, $moved late leaves moved"
     return $moved
 }
+
+# IDLE TREE BUFFERS
+# A tree buffer whose leaves all moved to other nets drives nothing. It is
+# removed, and then any buffer above it that drove only such buffers.
+proc remove_idle_tree_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} { lappend idle $inst }
+        }
+        if {![llength $idle]} break
+        foreach inst $idle {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "clock tree: $removed idle tree buffers removed"
+}
 hang_late_leaves $tree_nets
+remove_idle_tree_buffers
+set tree_nets [ungated_tree_nets]
 
 # CONSTRAINTS AGAINST THE TREE
 read_sdc $::env(PROJECT_ROOT)/flow/common/tree_constraints.tcl
@@ -198,6 +230,8 @@ detailed_placement
 # Repair and legalizing move the leaves again, so they are checked once
 # more, and hold is repaired behind any that moved
 if {[hang_late_leaves $tree_nets] > 0} {
+    remove_idle_tree_buffers
+    set tree_nets [ungated_tree_nets]
     repair_hold
     detailed_placement
 }
