@@ -58,6 +58,11 @@ class Plan:
         self.functions = functions
         self.port_names = port_names
         self.base = self.simulator({})
+        self.loads = collections.defaultdict(list)
+        for name, (cell, pins) in routed.items():
+            for pin, net in pins.items():
+                if pin not in OUTPUT_PINS:
+                    self.loads[net].append((name, pin))
         self.lines = []
         self.clusters = collections.defaultdict(dict)
         for name in routed:
@@ -362,12 +367,21 @@ class Plan:
                     self.input(spares[first], pin, net)
                 self.output(gated, spares["inv"])
                 self.input(spares["inv"], "A", f"meco_{label}_kept")
-            for load, (cell, pins) in self.routed.items():
-                if load.startswith("spare_"):
+            for load, pin in self.loads[event]:
+                if load.startswith("spare_") or pin == "SI" or self.scan_only(load):
                     continue
-                for pin, net in pins.items():
-                    if net == event and pin not in OUTPUT_PINS and pin != "SI":
-                        self.load(load, pin, gated)
+                self.load(load, pin, gated)
+
+    # A buffer or hold delay cell whose loads, through more of them, are all
+    # scan inputs belongs to the chain (hold repair puts such cells between
+    # an event register and the next flop's scan input)
+    def scan_only(self, name):
+        cell, pins = self.routed[name]
+        if not re.match(r"^(BUF|HB)", cell):
+            return False
+        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+        loads = [load for net in outputs for load in self.loads[net]]
+        return bool(loads) and all(pin == "SI" or self.scan_only(load) for load, pin in loads)
 
 
 def main():
