@@ -1,8 +1,8 @@
 # ARGUMENTS
 # key=value words: top, files (RTL file list), netlist, technology (the
 # generated technology.mk), work, clocks, reference_tool, checker, template,
-# and optionally remove_ports, constants (PORT:VALUE), parameters, blackboxes, budget, threads
-array set option {remove_ports "" constants "" parameters "" blackboxes "" budget 1200 threads 4}
+# and optionally remove_ports, constants (PORT:VALUE), parameters, blackboxes, budget, threads, attempts
+array set option {remove_ports "" constants "" parameters "" blackboxes "" budget 1200 threads 4 attempts 5}
 foreach word $argv {
     set split [string first = $word]
     set option([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
@@ -97,16 +97,27 @@ puts -nonewline $handle $job
 close $handle
 
 # PROOF
-set status [catch {exec {*}$option(checker) --config job.yaml > checker.log 2>@1} message options]
-set code 0
-if {$status} {
-    set code 1
-    if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} {
-        set code [lindex [dict get $options -errorcode] 2]
+# The checker's search for a relation between the registers is not the
+# same from run to run: on one edited top the same job gave EQUIVALENT in
+# some runs and INCONCLUSIVE ("no relation between the registers was
+# found") in others. An EQUIVALENT verdict rests on a certificate that the
+# checker's Lean judge accepts, so a job that ends with no answer (exit 2)
+# is run again, up to the given number of attempts. Any other failure ends
+# the proof at once.
+for {set attempt 1} {$attempt <= $option(attempts)} {incr attempt} {
+    set status [catch {exec {*}$option(checker) --config job.yaml > checker.log 2>@1} message options]
+    set code 0
+    if {$status} {
+        set code 1
+        if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} {
+            set code [lindex [dict get $options -errorcode] 2]
+        }
     }
+    set verdict [lsearch -inline -regexp [split [exec cat checker.log] \n] {Verdict:}]
+    puts "equivalence of $option(top), attempt $attempt: [string range $verdict [string first Verdict: $verdict] end]"
+    file copy -force checker.log checker_$attempt.log
+    if {$code != 2} break
 }
-set verdict [lsearch -inline -regexp [split [exec cat checker.log] \n] {Verdict:}]
-puts "equivalence of $option(top): [string range $verdict [string first Verdict: $verdict] end]"
 puts "log: $work/checker.log"
 if {$code != 0} {
     puts [exec tail -30 checker.log]
