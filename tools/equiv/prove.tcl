@@ -2,7 +2,7 @@
 # key=value words: top, files (RTL file list), netlist, technology (the
 # generated technology.mk), work, clocks, reference_tool, checker, template,
 # and optionally remove_ports, constants (PORT:VALUE), parameters, blackboxes, budget, threads, attempts
-array set option {remove_ports "" constants "" parameters "" blackboxes "" budget 1200 threads 4 attempts 5}
+array set option {remove_ports "" constants "" parameters "" blackboxes "" budget 1200 threads 4 attempts 10}
 foreach word $argv {
     set split [string first = $word]
     set option([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
