@@ -219,7 +219,8 @@ check-cases-eco: $(CHECK_SIM_CELLS)
 
 # BAD INPUT OF THE ECO'S PROOF
 # The edits with one patch point left out must fail the proof of the edited
-# netlist against the patched RTL
+# netlist against the patched RTL, in one attempt, since no attempt of the
+# search can prove them
 ECO_PROOF_CASE := tests/cases/eco_point_dropped.sed
 CHECK_CASES += check-cases-eco-proof
 
@@ -232,7 +233,7 @@ check-cases-eco-proof: $(ECO_STAGE)/edits.tcl $(ECO_SRC)/stamp
 	    echo "FAIL eco_point_dropped: the case does not change $(ECO_STAGE)/edits.tcl"; exit 1; \
 	fi; \
 	$(call eco_edit,$$work/edits.tcl,$$work) || { echo "FAIL eco_point_dropped: the edits did not apply"; exit 1; }; \
-	$(call eco_prove,$$work/edited.v,$$work/proof) > $$work/check.log 2>&1; status=$$?; \
+	$(call eco_prove,$$work/edited.v,$$work/proof) attempts=1 > $$work/check.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "FAIL eco_point_dropped: the proof passed"; exit 1; fi; \
 	if tail -1 $$work/check.log | grep -qF -- "$$expected"; then \
 	    echo "pass eco_point_dropped: $$(grep -m1 'equivalence of' $$work/check.log)"; \

@@ -117,7 +117,7 @@ checks-meco:
 
 # BAD INPUT OF THE PROOF
 # The edits with the gate of one counter event left out must fail the proof
-# of the edited netlist against the patched RTL
+# of the edited netlist against the patched RTL, in one attempt
 MECO_PROOF_CASE := tests/cases/meco_gate_dropped.sed
 CHECK_CASES += check-cases-meco-proof
 
@@ -130,7 +130,7 @@ check-cases-meco-proof: $(MECO_STAGE)/edits.tcl $(MECO_SRC)/stamp
 	    echo "FAIL meco_gate_dropped: the case does not change $(MECO_STAGE)/edits.tcl"; exit 1; \
 	fi; \
 	$(call meco_edit,$$work/edits.tcl,$$work) || { echo "FAIL meco_gate_dropped: the edits did not apply"; exit 1; }; \
-	$(call eco_prove,$$work/edited.v,$$work/proof,$(MECO_SRC)) > $$work/check.log 2>&1; status=$$?; \
+	$(call eco_prove,$$work/edited.v,$$work/proof,$(MECO_SRC)) attempts=1 > $$work/check.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "FAIL meco_gate_dropped: the proof passed"; exit 1; fi; \
 	if tail -1 $$work/check.log | grep -qF -- "$$expected"; then \
 	    echo "pass meco_gate_dropped: $$(grep -m1 'equivalence of' $$work/check.log)"; \
