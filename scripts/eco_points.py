@@ -329,6 +329,14 @@ class Patch:
         following = [remaining[lane] & ~group[lane] & mask for lane in range(LANES)]
         return remaining, leader, group, following
 
+    # Output nets of the cells behind the changed registers outside the
+    # register file, with their values
+    def intake_nets(self):
+        intake = sorted({name for name, pin in self.targets if not name.startswith("u_csr_core.")})
+        for name in fan_in(self.routed, intake):
+            for net in (net for pin, net in self.routed[name][1].items() if pin in OUTPUT_PINS):
+                yield net, self.old.net(net)
+
     # PATCH POINTS OF THE GROUPER
     # Where a lane is remaining, a net that carries its group bit or its
     # remaining-next bit (either polarity) is a point. With the new bit set
@@ -337,26 +345,23 @@ class Patch:
     def grouper_points(self):
         remaining, leader, group, following = self.lane_signals()
         mask = self.mask
-        intake = sorted({name for name, pin in self.targets if not name.startswith("u_csr_core.")})
         classes = {}
-        for name in fan_in(self.routed, intake):
-            for net in (net for pin, net in self.routed[name][1].items() if pin in OUTPUT_PINS):
-                value = self.old.net(net)
-                for lane in range(1, LANES):
-                    care = remaining[lane]
-                    if group[lane] & care in (0, care):
-                        continue
-                    signals = (("group bit", group[lane], True), ("inverted group bit", ~group[lane] & mask, False),
-                               ("remaining-next bit", following[lane], False),
-                               ("inverted remaining-next bit", ~following[lane] & mask, True))
-                    # Named by the signal that it equals everywhere, or else
-                    # by the one that it equals where the lane remains
-                    exact = [(kind, clears) for kind, reference, clears in signals if value == reference]
-                    cared = [(kind, clears) for kind, reference, clears in signals if value & care == reference & care]
-                    if exact:
-                        classes[net] = (lane, exact[0][0], exact[0][1])
-                    elif cared:
-                        classes[net] = (lane, f"{cared[0][0]} where the lane remains", cared[0][1])
+        for net, value in self.intake_nets():
+            for lane in range(1, LANES):
+                care = remaining[lane]
+                if group[lane] & care in (0, care):
+                    continue
+                signals = (("group bit", group[lane], True), ("inverted group bit", ~group[lane] & mask, False),
+                           ("remaining-next bit", following[lane], False),
+                           ("inverted remaining-next bit", ~following[lane] & mask, True))
+                # Named by the signal that it equals everywhere, or else
+                # by the one that it equals where the lane remains
+                exact = [(kind, clears) for kind, reference, clears in signals if value == reference]
+                cared = [(kind, clears) for kind, reference, clears in signals if value & care == reference & care]
+                if exact:
+                    classes[net] = (lane, exact[0][0], exact[0][1])
+                elif cared:
+                    classes[net] = (lane, f"{cared[0][0]} where the lane remains", cared[0][1])
         roots = []
         for net, (lane, kind, clears) in sorted(classes.items()):
             name = self.old.driver[net][0]
@@ -392,20 +397,17 @@ class Patch:
         remaining, leader, group, following = self.lane_signals()
         mask = self.mask
         single = self.single
-        intake = sorted({name for name, pin in self.targets if not name.startswith("u_csr_core.")})
         classes = {}
-        for name in fan_in(self.routed, intake):
-            for net in (net for pin, net in self.routed[name][1].items() if pin in OUTPUT_PINS):
-                value = self.old.net(net)
-                for positive in (True, False):
-                    wanted = value if positive else value ^ mask
-                    lanes = [lane for lane in range(1, LANES) if following[lane] and not following[lane] & ~wanted]
-                    merged = 0
-                    for lane in lanes:
-                        merged |= following[lane]
-                    if len(lanes) >= 2 and merged == wanted:
-                        classes[net] = (tuple(lanes), positive)
-                        break
+        for net, value in self.intake_nets():
+            for positive in (True, False):
+                wanted = value if positive else value ^ mask
+                lanes = [lane for lane in range(1, LANES) if following[lane] and not following[lane] & ~wanted]
+                merged = 0
+                for lane in lanes:
+                    merged |= following[lane]
+                if len(lanes) >= 2 and merged == wanted:
+                    classes[net] = (tuple(lanes), positive)
+                    break
 
         terms = {}
         while True:
