@@ -825,6 +825,166 @@ on the placed bank's views are estimates.
      - none left
      - 0 (own check)
      - 64,847
+   * - bank-24
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +36.7 (flow extraction; +141.1 placed, +64.0 after the tree; 45 spare clusters)
+     - +4.3 (FF)
+     - 0
+     - 0 (router)
+     - 6,761 (51%)
+   * - top-41
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +95.9 (flow extraction; +134.3 placed, +52.4 after the tree; a register 67.1 um from the spares)
+     - +3.5 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - top-42
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +68.0 (flow extraction; spares beside registers out of reach)
+     - +5.2 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - top-43
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +57.0 (flow extraction; such spares in soft blockages too)
+     - +1.7 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - top-44
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +66.5 (flow extraction; +118.7 placed, +45.7 after the tree; spares beyond one pitch)
+     - +4.6 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - top-45
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +67.1 (flow extraction; +118.7 placed, +38.7 after the tree; idle tree buffers removed)
+     - +3.5 (FF)
+     - 1
+     - 0 (router)
+     - 64,591
+   * - eco-12
+     - scu, ECO on top-41
+     - routed, GDS
+     - 0
+     - 0
+     - +32.6 (flow extraction; 66 gates with a merged point)
+     - +5.4 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - eco-13
+     - scu, ECO on top-44
+     - routed, GDS
+     - 0
+     - 0
+     - +54.4 (flow extraction; 52 gates, read-back at its carrier pin)
+     - +1.2 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - eco-14
+     - scu, ECO on top-45
+     - routed, GDS
+     - 0
+     - 0
+     - +40.3 (flow extraction; 53 gates)
+     - +0.4 (FF)
+     - none left
+     - 0 (own check)
+     - 64,597
+   * - meco-11
+     - scu, spares of top-41
+     - routed, GDS
+     - -1.6
+     - not recorded
+     - -1.6 (flow extraction; release 2.0's plan)
+     - +3.0 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - meco-12
+     - scu, spares of top-41
+     - routed, GDS
+     - 0
+     - 0
+     - +20.9 (flow extraction; tight events under 225 ps)
+     - +3.0 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - meco-13
+     - scu, spares of top-44
+     - routed, GDS
+     - -45.2
+     - not recorded
+     - -45.2 (flow extraction; as meco-12)
+     - +4.6 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - meco-14
+     - scu, spares of top-44
+     - routed, GDS
+     - -61.3
+     - not recorded
+     - -61.3 (flow extraction; events under 150 ps on the flop's output)
+     - +4.6 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - meco-15
+     - scu, spares of top-44
+     - routed, GDS
+     - 0
+     - 0
+     - +9.1 (flow extraction; the flop chosen by clock arrival)
+     - +4.6 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - meco-16
+     - scu, spares of top-45
+     - routed, GDS
+     - 0
+     - 0
+     - +27.6 (flow extraction; a scan chain through a hold gate)
+     - +3.5 (FF)
+     - none left
+     - 0 (own check)
+     - 64,591
+   * - meco-17
+     - scu, spares of top-45
+     - routed, GDS
+     - 0
+     - 0
+     - +28.1 (flow extraction)
+     - +3.5 (FF)
+     - none left
+     - 0 (own check)
+     - 64,591
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -840,7 +1000,9 @@ runs, :doc:`eco_trial` for the first runs of the single-lane ECO,
 :doc:`release_1_5`, and :doc:`top_tree_trace` traces the growth of the
 top's clock insertion from release 1.2 to 1.3, :doc:`spare_cells` the
 layouts with spare cells of release 2.0, :doc:`count_hold_eco` the
-metal-only ECO on them and :doc:`release_2_0_candidate` the fresh-clone
+metal-only ECO on them, :doc:`register_port_resets` the mended register
+port with the top laid out again and both revisions made again on it,
+and :doc:`release_2_0_candidate` the fresh-clone
 run of all four levels. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
@@ -927,6 +1089,16 @@ points found again, and meco-1 to meco-10 the count-hold ECO on the spares
 of top-39 and top-40 (:doc:`count_hold_eco`), all in the same folder. The
 meco runs change no cell, so their area is the top's.
 
+Bank-24 and top-41 to top-45 were built in the working build folder with 8
+threads from the sources with the mended register port, and eco-12 to
+eco-14 and meco-11 to meco-17 on them (:doc:`register_port_resets`). Top-41
+failed the spare check, top-42 and top-43 tried two forms of the spare
+stage's rule for registers out of reach, and top-44 failed the flat timing
+check on tree buffers that drove nothing. Eco-13 and meco-13 to meco-15 were
+made on top-44, eco-12, meco-11 and meco-12 on top-41. The runs of the
+ECO stages on top-42 and top-43 were stopped before layout. A fresh clone
+built bank-24, top-45, eco-14 and meco-17 again with the same DEFs.
+
 Cell counts at synthesis
 ------------------------
 
@@ -977,6 +1149,11 @@ after the marks were grown to five pixels. ``scu_bank_routed_23.png``,
 build of release 2.0 (DEF MD5 112db815..., f87c2568... and a46b80e7...,
 which a fresh clone built again the same), drawn with
 ``RUN_scu_bank=bank-23``, ``RUN_scu=top-40`` and ``RUN_scu_meco=meco-10``.
+``scu_bank_routed_24.png``, ``scu_routed_45.png``, ``scu_routed_45_small.png``,
+``scu_eco_cells_14.png`` and ``scu_meco_spares_17.png`` come from the
+working build with the mended register port, whose DEFs a fresh clone
+built again the same, drawn with ``make pictures-routed RUN_scu_bank=bank-24
+RUN_scu=top-45 RUN_scu_eco=eco-14 RUN_scu_meco=meco-17``.
 
 .. list-table::
    :header-rows: 1
@@ -986,6 +1163,33 @@ which a fresh clone built again the same), drawn with
      - content
      - pixels
      - size (kB)
+   * - scu_bank_routed_24.png
+     - bank-24
+     - the routed bank with its 45 spare clusters, every layer
+     - 1002 x 1502
+     - 325
+   * - scu_routed_45.png
+     - top-45
+     - the routed top with its 64 spare clusters, every layer
+     - 1444 x 1499
+     - 248
+   * - scu_routed_45_small.png
+     - top-45
+     - the README's picture
+     - 480 x 498
+     - 35
+   * - scu_eco_cells_14.png
+     - eco-14
+     - the single-lane revision in grey under its 56 added cells, each grown
+       to five pixels
+     - 1444 x 1499
+     - 101
+   * - scu_meco_spares_17.png
+     - meco-17
+     - the count-hold revision in grey, its 36 used spares in magenta over
+       the 796 unused ones in cyan
+     - 1444 x 1499
+     - 101
    * - scu_bank_routed_23.png
      - bank-23
      - the routed bank with its 44 spare clusters, every layer
