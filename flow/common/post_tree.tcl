@@ -96,6 +96,38 @@ proc choose_net {candidates x y target root {reach ""}} {
     }
     return $best
 }
+# Midpoints of the core grid's VSS and VDD strap pairs on M5 that cover y
+proc strap_pairs {y} {
+    set block [ord::get_db_block]
+    foreach name {VSS VDD} {
+        set centres($name) {}
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                if {[$box yMin] > $y || [$box yMax] < $y || [$box getDY] < [$box getDX]} continue
+                lappend centres($name) [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set limit [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+    set pairs {}
+    foreach ground $centres(VSS) {
+        foreach power $centres(VDD) {
+            if {abs($power - $ground) < $limit} { lappend pairs [expr {($power + $ground) / 2}] }
+        }
+    }
+    return [lsort -integer -unique $pairs]
+}
+
+proc overlaps_macro {x0 y0 x1 y1 margin} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x0 < [$box xMax] + $margin && $x1 > [$box xMin] - $margin && $y0 < [$box yMax] + $margin && $y1 > [$box yMin] - $margin} { return 1 }
+    }
+    return 0
+}
+
 set sram_buffers {}
 dict for {inst_name pin_names} $sram_pins {
     set sram [$block findInst $inst_name]
@@ -116,6 +148,25 @@ dict for {inst_name pin_names} $sram_pins {
         set buffer_x [expr {[$box xMax] + $offset}]
     } else {
         set buffer_x [expr {[$box xMin] - $offset - [$buffer_master getWidth]}]
+    }
+
+    # The buffer draws the most current of any cell near the SRAM, and two
+    # microns of M1 and M2 rail from it to the next strap left it 3.5 mV
+    # off ground in the bank. So it moves over the nearest strap pair that
+    # keeps it clear of the halo, within one strap pitch.
+    set width [$buffer_master getWidth]
+    set height [$buffer_master getHeight]
+    set centre [expr {$buffer_x + $width / 2}]
+    set best ""
+    foreach pair [strap_pairs $y] {
+        set left [expr {$pair - $width / 2}]
+        if {abs($pair - $centre) > 5.4 * $dbu} continue
+        if {[overlaps_macro $left $y [expr {$left + $width}] [expr {$y + $height}] $offset]} continue
+        if {$best eq "" || abs($pair - $centre) < abs($best - $centre)} { set best $pair }
+    }
+    if {$best ne ""} {
+        set buffer_x [expr {$best - $width / 2}]
+        puts "clock tree: [$buffer getName] over the strap pair at [format %.3f [expr {double($best) / $dbu}]] um"
     }
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
