@@ -27,6 +27,8 @@ CLEAR_CELL = "AND2x2_ASAP7_75t_R"
 TERM_CELL = "NOR2xp33_ASAP7_75t_R"
 OR_CELLS = {2: "OR2x2_ASAP7_75t_R", 3: "OR3x1_ASAP7_75t_R", 4: "OR4x1_ASAP7_75t_R"}
 SELECT_CELL = "AO22x1_ASAP7_75t_R"
+NOR_CELLS = {2: "NOR2xp33_ASAP7_75t_R", 3: "NOR3xp33_ASAP7_75t_R", 4: "NOR4xp25_ASAP7_75t_R"}
+NAND_CELLS = {2: "NAND2xp5_ASAP7_75t_R", 3: "NAND3xp33_ASAP7_75t_R", 4: "NAND4xp25_ASAP7_75t_R"}
 AND_CELLS = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R"}
 
 
@@ -256,6 +258,9 @@ class Patch:
         self.register_inputs = {}
         self.pins = []
         self.lower_clear = {}
+        self.off_terms = {}
+        self.on_terms = {}
+        self.pop_net = None
         self.single = stimulus(("register", new_register))
 
         changed = reached(patched, [new_register]) - {new_register}
@@ -355,13 +360,19 @@ class Patch:
                            ("remaining-next bit", following[lane], False),
                            ("inverted remaining-next bit", ~following[lane] & mask, True))
                 # Named by the signal that it equals everywhere, or else
-                # by the one that it equals where the lane remains
+                # by the one that it equals where the lane remains, or else
+                # by the one that it equals where the lane trails the leader
+                trails = care & ~leader[lane]
                 exact = [(kind, clears) for kind, reference, clears in signals if value == reference]
                 cared = [(kind, clears) for kind, reference, clears in signals if value & care == reference & care]
+                trailing = [(kind, clears) for kind, reference, clears in signals
+                            if value & trails == reference & trails and value & trails not in (0, trails)]
                 if exact:
                     classes[net] = (lane, exact[0][0], exact[0][1])
                 elif cared:
                     classes[net] = (lane, f"{cared[0][0]} where the lane remains", cared[0][1])
+                elif trailing:
+                    classes[net] = (lane, f"{trailing[0][0]} where the lane trails the leader", trailing[0][1])
         roots = []
         for net, (lane, kind, clears) in sorted(classes.items()):
             name = self.old.driver[net][0]
@@ -372,8 +383,8 @@ class Patch:
         # The point's net arrives late and the lane's terms early, so each
         # point takes one two-input gate and each lane one three-input term
         single_n = f"register:{self.new_register}"
-        off = {}
-        on = {}
+        off = self.off_terms
+        on = self.on_terms
         for net, lane, kind, clears in roots:
             terms = {"A": single_n, "B": f"net:{self.routed[REMAINING.format(lane)][1]['QN']}",
                      "C": self.leader_source(lane, leader)}
@@ -387,18 +398,158 @@ class Patch:
                 source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": off[lane]})
             self.points.append((net, source, lane, kind, clears))
 
+    # A reference that is high where the new bit is set and a lane of the
+    # list trails the leader, or its complement, from the lanes' terms
+    def trailing_term(self, lanes, high):
+        remaining, leader, group, following = self.lane_signals()
+        for lane in lanes:
+            if lane not in self.on_terms and lane not in self.off_terms:
+                self.on_terms[lane] = self.add_cell(ON_CELL, {
+                    "A": f"register:{self.new_register}",
+                    "B": f"net:{self.routed[REMAINING.format(lane)][1]['QN']}",
+                    "C": self.leader_source(lane, leader)})
+        ons = [self.on_terms[lane] for lane in lanes if lane in self.on_terms]
+        offs = [self.off_terms[lane] for lane in lanes if lane not in self.on_terms]
+        parts = []
+        for terms, inverted in ((ons, high), (offs, not high)):
+            for index in range(0, len(terms), 4):
+                part = terms[index:index + 4]
+                if len(part) == 1:
+                    parts.append(self.add_cell("INVx1_ASAP7_75t_R", {"A": part[0]}) if inverted else part[0])
+                else:
+                    cells = (NAND_CELLS if high else NOR_CELLS) if inverted else (OR_CELLS if high else AND_CELLS)
+                    parts.append(self.add_cell(cells[len(part)], dict(zip("ABCD", part))))
+        while len(parts) > 1:
+            cells = OR_CELLS if high else AND_CELLS
+            parts = [self.add_cell(cells[len(parts[index:index + 4])], dict(zip("ABCD", parts[index:index + 4])))
+                     if len(parts[index:index + 4]) > 1 else parts[index]
+                     for index in range(0, len(parts), 4)]
+        return parts[0]
+
+    # POP POINT
+    # The pop needs every lane's remaining-next bit, and synthesis can spread
+    # that test over nets that no lane point reaches. Of the nets that are
+    # low wherever a lane follows, the one nearest to "no lane follows" is a
+    # point. With the new bit set it is also cleared while any lane trails
+    # the leader.
+    def pop_point(self):
+        remaining, leader, group, following = self.lane_signals()
+        mask = self.mask
+        follows = 0
+        for lane in range(1, LANES):
+            follows |= following[lane]
+        best = None
+        for net, value in self.intake_nets():
+            for positive in (True, False):
+                held = value if positive else value ^ mask
+                if not held or held & follows:
+                    continue
+                miss = bin(held ^ (~follows & mask)).count("1")
+                if best is None or miss < best[0]:
+                    best = (miss, positive, value)
+        if best is None:
+            return
+        miss, positive, value = best
+
+        # Of the two polarities, the one that feeds the other
+        net = self.routed_net(value)
+        other = self.routed_net(value ^ mask)
+        if other is not None and (net is None or self.behind(net, {other})):
+            net, positive = other, not positive
+        lanes = list(range(1, LANES))
+        if positive:
+            source = self.add_cell(CLEAR_CELL, {"A": f"net:{net}", "B": self.trailing_term(lanes, False)})
+        else:
+            source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": self.trailing_term(lanes, True)})
+        self.pop_net = net
+        self.points.append((net, source, None, ("" if positive else "inverted ") + "no lane follows", None))
+
+    # Register pins outside the register file that the edits leave wrong,
+    # with the number of vectors at which each is
+    def wrong_intake_pins(self):
+        overrides = self.overrides()
+        changed = self.evaluate(overrides)
+        wrong = {}
+        for (name, pin), net in sorted(self.targets.items()):
+            if name.startswith("u_csr_core."):
+                continue
+            routed_net = self.routed[name][1][pin]
+            value = overrides.get((name, pin), changed.get(routed_net, self.old.net(routed_net)))
+            difference = (value ^ self.new.net(net)) & self.mask
+            if difference:
+                wrong[(name, pin)] = bin(difference).count("1")
+        return wrong
+
+    # COVERING POINTS
+    # A gate can OR parts of the pop's test, so that each part may be high
+    # where another part is. A net of a wrong pin's cone that is high
+    # wherever a lane of a set follows is a point, tried from the pin
+    # outward and kept where it leaves fewer vectors wrong. With the new bit
+    # set it is also raised while a lane of the set trails the leader.
+    def covering_points(self):
+        remaining, leader, group, following = self.lane_signals()
+        mask = self.mask
+        wrong = self.wrong_intake_pins()
+        pointed = {point[0] for point in self.points}
+        order = []
+        seen = set()
+        level = [self.routed[name][1][pin] for name, pin in wrong]
+        while level and wrong:
+            outer = []
+            for net in level:
+                if net in seen or net not in self.old.driver:
+                    continue
+                seen.add(net)
+                order.append(net)
+                cell, pins = self.routed[self.old.driver[net][0]]
+                if not sequential(cell):
+                    outer += [input_net for pin, input_net in pins.items() if pin not in OUTPUT_PINS]
+            level = outer
+        for net in order:
+            if not wrong:
+                return
+            if net in pointed:
+                continue
+            value = self.old.net(net)
+            for positive in (True, False):
+                held = value if positive else value ^ mask
+                lanes = [lane for lane in range(1, LANES) if following[lane] and not following[lane] & ~held]
+                if len(lanes) >= 2:
+                    break
+            else:
+                continue
+            kept = (len(self.cells), len(self.points), dict(self.on_terms), dict(self.lower_clear))
+            if positive:
+                source = self.add_cell(SET_CELL, {"A": f"net:{net}", "B": self.trailing_term(lanes, True)})
+            else:
+                source = self.add_cell(CLEAR_CELL, {"A": f"net:{net}", "B": self.trailing_term(lanes, False)})
+            kind = ("" if positive else "inverted ") + "cover of the remaining-next bits of lanes " + " ".join(map(str, lanes))
+            self.points.append((net, source, None, kind, None))
+            now = self.wrong_intake_pins()
+            if sum(now.values()) < sum(wrong.values()):
+                wrong = now
+                pointed.add(net)
+            else:
+                del self.cells[kept[0]:]
+                del self.points[kept[1]:]
+                self.on_terms = kept[2]
+                self.lower_clear = kept[3]
+
     # MERGED POINTS
     # Synthesis can merge the remaining-next bits of several lanes into one
     # gate, for example in the pop's tree, so no lane point reaches it. A net
     # that equals the OR of the remaining-next bits of a set of lanes (either
     # polarity) is a point where the lane points leave it wrong. With the new
-    # bit set it takes the OR of (remaining & ~leader) over those lanes.
+    # bit set it takes the OR of (remaining & ~leader) over those lanes. Nets
+    # behind the pop point are left to it.
     def merged_points(self):
         remaining, leader, group, following = self.lane_signals()
         mask = self.mask
         single = self.single
         classes = {}
         for net, value in self.intake_nets():
+            if self.pop_net is not None and self.behind(self.pop_net, {net}):
+                continue
             for positive in (True, False):
                 wanted = value if positive else value ^ mask
                 lanes = [lane for lane in range(1, LANES) if following[lane] and not following[lane] & ~wanted]
@@ -683,7 +834,9 @@ def main():
     patch = Patch(routed, patched, liberty_functions(arguments.liberty), ports(arguments.routed), new[0],
                   arguments.seed)
     patch.grouper_points()
+    patch.pop_point()
     patch.merged_points()
+    patch.covering_points()
     patch.register_logic()
     patch.check()
     patch.write(arguments.output, [arguments.routed, arguments.patched])
