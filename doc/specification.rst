@@ -222,6 +222,13 @@ own current, while the top's straps carry the whole unit's current, hence the
 larger share. Each SRAM counts at 1.2 mW. In the top's IR check each bank is
 counted at the power of its own sign-off run, drawn at its M6 supply pins.
 
+Each SRAM's clock buffer draws more current than any other cell near the
+SRAM, so it is placed over the nearest pair of M5 straps in front of the
+pin edge, within one strap pitch. On bank-24, with 1.5 to 2.7 um of M1 and
+M2 rail between the buffer and the next strap, the buffer stood 3.54 mV
+(0.505%) off ground, and over the straps on bank-25 the bank's worst drop
+is 0.43% (VSS, at an SRAM).
+
 
 Spare cells
 -----------
@@ -363,30 +370,42 @@ follow from the remaining-next bits, and the byte enables of the group
 register from the group bits. Synthesis computes the two bits apart in most
 lanes and folds some into the pop's AND tree, so a net counts as a point
 where it equals one of the two bits (either polarity) on every vector in
-which the lane remains, and only the first such net on a path is taken.
-Where synthesis merges the remaining-next bits of several lanes into one
-gate that no lane point reaches, a net that equals their OR (either
-polarity) is a merged point, and a select takes over its loads with the OR
-of ``head_remaining & ~leader`` over those lanes while the bit is set. The
-points are found by simulating the routed netlist over 8,192 vectors in
-which the lanes share three half-lines, a quarter of the lanes with one
-address bit flipped so that a compare of part of the address does not pass
-for the whole. The new register's input is built from the patched netlist
+which the lane remains, or else on every vector in which the lane remains
+behind the leader (lane 1 on top-46, whose remaining-next bit is an AND of
+two nets there), and only the first such net on a path is taken.
+
+The pop's test that no lane follows can be spread over nets that no lane
+point reaches. The net nearest to that test among those that are low
+wherever a lane follows is the pop point, and with the bit set it is also
+cleared while any lane remains behind the leader, which is the OR of the
+lanes' ``off`` terms. Where synthesis merges the remaining-next bits of
+several lanes into one gate outside the pop point's cone, a net that
+equals their OR (either polarity) is a merged point, and a select takes
+over its loads with the OR of ``head_remaining & ~leader`` over those lanes
+while the bit is set. Where a register pin is still wrong after these, a
+net of its cone that is high wherever a lane of a set follows, and may be
+high elsewhere too, is a covering point, raised by those lanes' ``off``
+terms. Covering
+points are tried from the pin outward and kept only where they leave fewer
+vectors wrong. The points are found by simulating the routed netlist over
+8,192 vectors in which the lanes share three half-lines, a quarter of the
+lanes with one address bit flipped so that a compare of part of the address
+does not pass for the whole. The new register's input is built from the patched netlist
 over nets that the routed top already has.
 The edited netlist is then proven equal to the patched RTL before layout,
 and the sign-off's equivalence check proves the routed revision again.
 
-The points are found again on each routed top. On top-45 the patch has 27
-lane points in lanes 1 to 15, where top-40 had 30 and top-34 26, and a
-merged point was needed on top-41. Each point keeps its driver, and
-a two-input gate (AND2 for a cleared bit, OR2 for a set one) takes over its
-loads, because the point's net arrives late and the lane's ``off`` term
-early. The term is one three-input gate per lane and polarity (OR3 or NOR3
+The points are found again on each routed top. On top-46 the patch has 27
+lane points in lanes 1 to 15, the pop point, one merged point and one
+covering point, where top-45 had 27 lane points alone. Each point keeps its
+driver, and a two-input gate (AND2 for a cleared bit, OR2 for a set one)
+takes over its loads, because the point's net arrives late and the lane's
+``off`` term early. The term is one three-input gate per lane and polarity (OR3 or NOR3
 of the bit's inverted output, the lane's inverted remaining flop and its
 leader net). Where the top has no net of a lane's leader bit, a net that
 is high while no lower lane remains serves in the term alike, and an AND
 tree of the lower lanes' inverted remaining flops makes it if the top has
-none (lane 6 on top-45). The register is a scan flop stitched into the
+none (lane 9 on top-46). The register is a scan flop stitched into the
 chain after the register file's ``enable``, with one gate on its input.
 The released ``CTRL`` reads 0 in bit 1, so the read-back is two gates at
 the pin of ``read_data[1]``'s input cell that carries the selected bit,
@@ -407,7 +426,8 @@ figure              bound   derivation
 =================== ======= ==============================================
 cells added         108     the patch as written on top-45 (53 gates
                             and the register) and at most one repair cell
-                            for each
+                            for each, which the patch on top-46 (80 gates
+                            and the register) also meets
 cells removed       0       every point keeps its driver and the
                             read-back keeps ``read_data[1]``'s input
 start cells moved   0
@@ -422,9 +442,9 @@ points found then did not cover them, and kept the released cones and their
 wires. Its cells fell where the released cones sit, in the west half of the
 spine's middle, and about 1,870 routed nets that they reuse stretched from
 10.8 to 43.9 mm of wire at placement, so global routing overflowed there by
-5,451 tracks. The patch of release 1.5 has no such cone, because the
-remaining-next points, the pop's folded nets and the merged points cover
-every changed register.
+5,451 tracks. The patch has no such cone, because the
+lane points, the pop point and the merged and covering points cover every
+changed register.
 
 
 Count hold
