@@ -390,14 +390,16 @@ points are tried from the pin outward and kept only where they leave fewer
 vectors wrong. The points are found by simulating the routed netlist over
 8,192 vectors in which the lanes share three half-lines, a quarter of the
 lanes with one address bit flipped so that a compare of part of the address
-does not pass for the whole. The new register's input is built from the patched netlist
+does not pass for the whole, and in a third of which exactly two or three
+lanes remain. The edits are then checked on a second set of vectors drawn
+apart from the first. The new register's input is built from the patched netlist
 over nets that the routed top already has.
 The edited netlist is then proven equal to the patched RTL before layout,
 and the sign-off's equivalence check proves the routed revision again.
 
 The points are found again on each routed top. On top-46 the patch has 27
-lane points in lanes 1 to 15, the pop point, one merged point and one
-covering point, where top-45 had 27 lane points alone. Each point keeps its
+lane points in lanes 1 to 15, the pop point, one merged point and two
+covering points, where top-45 had 27 lane points alone. Each point keeps its
 driver, and a two-input gate (AND2 for a cleared bit, OR2 for a set one)
 takes over its loads, because the point's net arrives late and the lane's
 ``off`` term early. The term is one three-input gate per lane and polarity (OR3 or NOR3
@@ -426,7 +428,7 @@ figure              bound   derivation
 =================== ======= ==============================================
 cells added         108     the patch as written on top-45 (53 gates
                             and the register) and at most one repair cell
-                            for each, which the patch on top-46 (80 gates
+                            for each, which the patch on top-46 (85 gates
                             and the register) also meets
 cells removed       0       every point keeps its driver and the
                             read-back keeps ``read_data[1]``'s input

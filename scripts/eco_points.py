@@ -53,7 +53,9 @@ def liberty_functions(paths):
 # register. Purely random values would almost never make two lanes share a
 # half-line or decode an address. A quarter of the lanes take their
 # half-line with one bit flipped, so that a compare of part of the address
-# does not pass for the whole compare.
+# does not pass for the whole compare. In a third of the vectors exactly
+# two or three lanes remain, since a patch on top-46 that passed the
+# densities alone was wrong where only lanes 3 and 4 remained.
 class Stimulus:
     def __init__(self, seed):
         self.generator = random.Random(seed)
@@ -64,7 +66,9 @@ class Stimulus:
         picks = [[generator.randrange(3) for _ in range(LANES)] for _ in range(VECTORS)]
         flips = [[1 << generator.randrange(ADDRESS_BITS - 4) if generator.random() < 0.25 else 0
                   for _ in range(LANES)] for _ in range(VECTORS)]
-        density = [generator.choice([0.1, 0.2, 0.5, 0.9]) for _ in range(VECTORS)]
+        density = [generator.choice([0.1, 0.2, 0.5, 0.9, 2, 3]) for _ in range(VECTORS)]
+        chosen = [set(generator.sample(range(LANES), share)) if isinstance(share, int) else None
+                  for share in density]
         csr = [generator.choice(CSR_REGISTERS) if generator.random() < 0.8 else generator.getrandbits(16)
                for _ in range(VECTORS)]
         for lane in range(LANES):
@@ -76,7 +80,10 @@ class Stimulus:
                 self.values[("register", ADDRESS.format(ADDRESS_BITS * lane + bit))] = word
             word = 0
             for vector in range(VECTORS):
-                word |= (generator.random() < density[vector]) << vector
+                if chosen[vector] is None:
+                    word |= (generator.random() < density[vector]) << vector
+                else:
+                    word |= (lane in chosen[vector]) << vector
             self.values[("register", REMAINING.format(lane))] = word
         for bit in range(16):
             word = 0
@@ -778,7 +785,7 @@ class Patch:
                         changed[net] = value
         return changed
 
-    def check(self):
+    def check(self, vectors="the vectors"):
         overrides = self.overrides()
         changed = self.evaluate(overrides)
         differing = []
@@ -792,7 +799,7 @@ class Patch:
             if self.value_of(source, cells) != self.new.net(self.patched[self.new_register][1][pin]):
                 differing.append(f"{self.new_register}/{pin}")
         if differing:
-            fail(f"{len(differing)} register pins differ from the patched netlist after the edits, "
+            fail(f"{len(differing)} register pins differ from the patched netlist after the edits on {vectors}, "
                  f"first {differing[0]}")
 
     def tcl(self, reference):
@@ -839,6 +846,12 @@ def main():
     patch.covering_points()
     patch.register_logic()
     patch.check()
+
+    # The same edits on vectors drawn apart from those that found them
+    held_out = Patch(routed, patched, patch.functions, patch.port_names, new[0], arguments.seed + 1)
+    held_out.cells, held_out.points, held_out.pins = patch.cells, patch.points, patch.pins
+    held_out.register_inputs = patch.register_inputs
+    held_out.check("held-out vectors")
     patch.write(arguments.output, [arguments.routed, arguments.patched])
 
     kinds = collections.Counter(cell for name, cell, inputs in patch.cells)
