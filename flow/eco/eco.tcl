@@ -177,6 +177,41 @@ proc clear_fill {x y} {
     set ::fill $kept
     return $cleared
 }
+# CLOCK WIRES
+# The new cells stay off sites under clock wires on M1 and M2 near their
+# places, since a clock net routed again to make way for one came out
+# longer, and the registers behind it were clocked 4.9 ps later (hold at
+# u_intake.second_part[15] failed by 1.2 ps on eco-17). The keep-outs go
+# once the new cells and their repair are placed.
+source [file join [file dirname [info script]] held_wires.tcl]
+set reach [expr {10 * [$db getDbuPerMicron]}]
+set clock_keepouts {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $::way_shape]} {
+        set shape $::way_shape
+        if {![$shape isVia]} {
+            set layer [[$shape getTechLayer] getName]
+        } elseif {[$shape getTechVia] ne "NULL"} {
+            set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+            set layer M1
+        }
+        if {$layer ni {M1 M2}} continue
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        dict for {inst place} $position {
+            if {abs($x - [lindex $place 0]) < $reach && abs($y - [lindex $place 1]) < $reach} {
+                lappend clock_keepouts [odb::dbBlockage_create $block {*}[grown $shape]]
+                break
+            }
+        }
+    }
+}
+puts "ECO CLOCK WIRES: [llength $clock_keepouts] keep-outs over clock wires on M1 and M2"
+
 set fill_removed 0
 dict for {inst place} $position {
     lassign $place x y
@@ -209,6 +244,7 @@ lock_start_cells
 detailed_placement
 unlock_start_cells
 touch_all
+foreach keepout $clock_keepouts { odb::dbBlockage_destroy $keepout }
 set renamed [name_repair_cells]
 puts "ECO REPAIR: $renamed cells added by repair"
 
@@ -223,7 +259,6 @@ foreach inst [$block getInsts] {
     }
 }
 # Other nets whose wires pass over a new cell on M1, or over its pins on M2
-source [file join [file dirname [info script]] held_wires.tcl]
 foreach inst [$block getInsts] {
     if {[dict exists $placed $inst]} continue
     add_way_box M1 [grown [$inst getBBox]]
