@@ -20,7 +20,6 @@ TIGHT_PS = 225.0
 DIRECT_PS = 100.0
 CLOCK_REACH = 1.5
 
-# Ways to build the gated event QN | hold from one cluster's spares
 # Ways to build the gated event QN | hold from one cluster's spares. The
 # first three take the positive hold bit, the last two its inverse.
 POSITIVE_RECIPES = [("or2",), ("nor2", "inv"), ("oai22", "inv")]
@@ -270,33 +269,63 @@ class Plan:
         if not decodes and not decodes_inverse:
             fail("no net decodes the CTRL address")
 
-        if inverted:
+        # The carrier can also hold the register off an access, as the
+        # OAI21 of the load enable, the register's output and the carrier
+        # did on top-46. There the new term also takes a net of the access,
+        # since without it a CTRL address left in the port set the bit
+        # between accesses.
+        hold = self.base.net(self.flop_output) ^ MASK
+        ctrl_hold = decode & hold
+        wanted = self.base.net(readback_d) | (access & ctrl_hold)
+        carried = self.base.net(net)
+        cell_type, cell_pins = self.routed[cell]
+        output_pin = next(name for name in cell_pins if name in OUTPUT_PINS)
+        def output_with(value):
+            inputs = {name: self.base.net(other) for name, other in cell_pins.items() if name not in OUTPUT_PINS}
+            inputs[pin] = value
+            return self.base.evaluate(cell_type, output_pin, inputs)
+        if output_with((carried & ~ctrl_hold) if inverted else (carried | ctrl_hold)) == wanted:
+            gate = None
+        else:
+            accesses, accesses_inverse = self.match(self.candidates([READBACK]), access)
+            if not accesses and not accesses_inverse:
+                fail(f"{cell}: its pin {pin} holds read_data[2] off an access, and no net carries the access")
+            gated = access & ctrl_hold
+            if output_with((carried & ~gated) if inverted else (carried | gated)) != wanted:
+                fail(f"{cell}: the read-back gated by the access still differs off an access")
+            gate = ("positive", accesses[0]) if accesses else ("inverse", accesses_inverse[0])
+
+        # ctrl & hold (or its inverse), then the access, then the carrier
+        steps = []
+        if gate is None and inverted:
             # ~selected & (~ctrl | ~hold)
             if decodes_inverse:
-                kinds, cells = self.take([("or2", "and2")], cell)
-                term = ("or2", (decodes_inverse[0], self.hold_inverse))
+                steps.append(("or2", "meco_ctrl_hold", (decodes_inverse[0], self.hold_inverse)))
             else:
-                kinds, cells = self.take([("nand2", "and2")], cell)
-                term = ("nand2", (decodes[0], self.hold))
-            final = ("and2", net)
+                steps.append(("nand2", "meco_ctrl_hold", (decodes[0], self.hold)))
+        elif decodes:
+            steps.append(("and2", "meco_ctrl_hold", (decodes[0], self.hold)))
         else:
-            # selected | (ctrl & hold)
-            if decodes:
-                kinds, cells = self.take([("and2", "or2")], cell)
-                term = ("and2", (decodes[0], self.hold))
-            else:
-                kinds, cells = self.take([("nor2", "or2")], cell)
-                term = ("nor2", (decodes_inverse[0], self.hold_inverse))
-            final = ("or2", net)
-        spares = dict(zip(kinds, cells))
+            steps.append(("nor2", "meco_ctrl_hold", (decodes_inverse[0], self.hold_inverse)))
+        term = "meco_ctrl_hold"
+        if gate is None:
+            pass
+        elif gate[0] == "positive":
+            steps.append(("nand2" if inverted else "and2", "meco_ctrl_hold_access", ("meco_ctrl_hold", gate[1])))
+            term = "meco_ctrl_hold_access"
+        else:
+            steps.append(("inv", "meco_ctrl_hold_inverse", ("meco_ctrl_hold",)))
+            steps.append(("or2" if inverted else "nor2", "meco_ctrl_hold_access",
+                          ("meco_ctrl_hold_inverse", gate[1])))
+            term = "meco_ctrl_hold_access"
+        steps.append(("and2" if inverted else "or2", "meco_readback", (net, term)))
+        kinds, cells = self.take([tuple(step[0] for step in steps)], cell)
         for spare in cells:
             self.cell(spare, "read-back of CTRL[2]", cell)
-        self.output("meco_ctrl_hold", spares[term[0]])
-        self.input(spares[term[0]], "A", term[1][0])
-        self.input(spares[term[0]], "B", term[1][1])
-        self.output("meco_readback", spares[final[0]])
-        self.input(spares[final[0]], "A", final[1])
-        self.input(spares[final[0]], "B", "meco_ctrl_hold")
+        for spare, (kind, output, inputs) in zip(cells, steps):
+            self.output(output, spare)
+            for input_pin, input_net in zip(("A", "B"), inputs):
+                self.input(spare, input_pin, input_net)
         self.load(cell, pin, "meco_readback")
 
     # INCREMENTS
