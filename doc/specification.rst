@@ -509,7 +509,10 @@ each event register's output is gated on its way to the adder, so that a
 held counter adds zero. The scan flops have only an inverted output, so the
 gate forms ``QN | hold`` for each of the 13 event bits (the four single
 events and the three bits of each bank sum), and the edited netlist is
-proven equal to the RTL's load enable. The change is written as a patch of the RTL and one of the
+proven equal to the RTL's load enable. The read-back joins the ``CTRL``
+decode and the bit at the pin of ``read_data[2]``'s input cell that carries
+the selected bit, and where that pin also holds the register between
+accesses (an OAI21 on top-46) the term takes a net of the access as well. The change is written as a patch of the RTL and one of the
 testbench (eco/), which ``make`` applies to copies.
 
 

@@ -985,6 +985,146 @@ on the placed bank's views are estimates.
      - none left
      - 0 (own check)
      - 64,591
+   * - bank-25
+     - scu_bank
+     - routed, GDS
+     - 0
+     - 0
+     - +51.9 (flow extraction; +141.1 placed, +66.9 after the tree; SRAM clock buffers over the strap pairs)
+     - +4.2 (FF)
+     - 1
+     - 0 (router)
+     - 6,770 (51%)
+   * - top-46
+     - scu
+     - routed, GDS
+     - 0
+     - 0
+     - +60.0 (flow extraction; +109.7 placed, +51.2 after the tree; bank-25's views)
+     - +2.7 (FF)
+     - 1
+     - 0 (router)
+     - 64,564
+   * - eco-15
+     - scu, ECO on top-46
+     - edited, proof undecided
+     - not recorded
+     - not recorded
+     - not recorded (402 cells added and 76 removed, 19 register pins copied)
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+   * - eco-16
+     - scu, ECO on top-46
+     - edited, proof undecided
+     - not recorded
+     - not recorded
+     - not recorded (80 gates with the pop and covering points, wrong on held-out vectors)
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+   * - eco-17
+     - scu, ECO on top-46
+     - routed, GDS
+     - 0
+     - 0
+     - +14.9 (flow extraction; 85 gates)
+     - -1.2 (FF)
+     - none left
+     - 0 (own check)
+     - 64,572
+   * - eco-18
+     - scu, ECO on top-46
+     - routed, GDS
+     - 0
+     - 0
+     - +19.4 (flow extraction; new cells off the clock wires)
+     - +3.3 (FF)
+     - none left
+     - 0 (own check)
+     - 64,572
+   * - meco-18
+     - scu, spares of top-46
+     - edited, proof failed
+     - not recorded
+     - not recorded
+     - not recorded (read-back without the access)
+     - not recorded
+     - not reached
+     - not reached
+     - 64,564
+   * - meco-20
+     - scu, spares of top-46
+     - routed, GDS
+     - -7.3
+     - -7.3
+     - -7.3 (flow extraction; read-back with the access)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-21
+     - scu, spares of top-46
+     - routed, GDS
+     - -15.8
+     - -34.7
+     - -15.8 (flow extraction; an OR2 and an inverter of its own for the half-warp event)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-22
+     - scu, spares of top-46
+     - routed, GDS
+     - -59.8
+     - -359.5
+     - -59.8 (flow extraction; own inverters for the events under 125 ps)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-24
+     - scu, spares of top-46
+     - routed, GDS
+     - -51.0
+     - not recorded
+     - -51.0 (flow extraction; tight events' inverters on the buffered inverse)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-25
+     - scu, spares of top-46
+     - routed, GDS
+     - -49.1
+     - not recorded
+     - -49.1 (flow extraction; the buffered hold bit outside the flop's cluster)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-27
+     - scu, spares of top-46
+     - routed, GDS
+     - -7.2
+     - -7.2
+     - -7.2 (flow extraction; OR2 reach, buffered inverse in any cluster)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-28
+     - scu, spares of top-46
+     - routed, GDS
+     - -25.0
+     - not recorded
+     - -25.0 (flow extraction; as meco-27 with meco-21's half-warp gate)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -1002,7 +1142,8 @@ top's clock insertion from release 1.2 to 1.3, :doc:`spare_cells` the
 layouts with spare cells of release 2.0, :doc:`count_hold_eco` the
 metal-only ECO on them, :doc:`register_port_resets` the mended register
 port with the top laid out again and both revisions made again on it,
-and :doc:`release_2_0_candidate` the fresh-clone
+:doc:`bank_drop_top_46` the bank's drop at its SRAM clock buffers and both
+revisions made again on top-46, and :doc:`release_2_0_candidate` the fresh-clone
 run of all four levels. Top-6 is route-7 of
 :doc:`top_routing`. The pictures of the runs are listed under Pictures.
 
@@ -1098,6 +1239,16 @@ check on tree buffers that drove nothing. Eco-13 and meco-13 to meco-15 were
 made on top-44, eco-12, meco-11 and meco-12 on top-41. The runs of the
 ECO stages on top-42 and top-43 were stopped before layout. A fresh clone
 built bank-24, top-45, eco-14 and meco-17 again with the same DEFs.
+
+Bank-25 and top-46 were built in the working build folder with 8 threads
+with the SRAM clock buffers over the strap pairs, and eco-15 to eco-18 and
+meco-18 to meco-29 on top-46 (:doc:`bank_drop_top_46`). Meco-19 was meco-18
+with the new vectors of the single-lane finder and was stopped in its
+proof, meco-23 and meco-29 built meco-21 and meco-27 again with the same
+figures, and meco-26 gave meco-25's figures with one more recipe that no
+event took. Meco-24 to meco-29 change the count-hold plan only, and none of
+them was kept, so the revision is meco-20. A fresh clone built bank-25,
+top-46, eco-18 and meco-20 again with the same figures.
 
 Cell counts at synthesis
 ------------------------

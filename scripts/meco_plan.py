@@ -17,8 +17,8 @@ READBACK = "u_csr_core.read_data[2]$_DFFE_PP_"
 EVENTS = r"^u_csr_core\.(accept_q|launch_q|flit_q|stall_q|(hit|miss|evict)_sum_q\[\d\])\$"
 MASK = (1 << VECTORS) - 1
 TIGHT_PS = 225.0
-DIRECT_PS = 100.0
 CLOCK_REACH = 1.5
+OR2_REACH = 2.5
 
 # Ways to build the gated event QN | hold from one cluster's spares. The
 # first three take the positive hold bit, the last two its inverse.
@@ -26,8 +26,6 @@ POSITIVE_RECIPES = [("or2",), ("nor2", "inv"), ("oai22", "inv")]
 # NAND2xp5 and AOI22xp5 drive the adder's loads through a buffer of their
 # cluster, since at 54 um an AOI22 alone broke the 320 ps slew limit
 INVERSE_RECIPES = [("inv", "nand2", "buf"), ("aoi22", "inv", "buf")]
-# The tightest events invert their own output and gate it with the flop's
-DIRECT_RECIPES = [("inv", "nand2")]
 
 
 def register(instances, pattern):
@@ -76,6 +74,10 @@ class Plan:
         return Simulator(self.routed, self.functions, lambda key: overrides.get(key, self.stimulus(key)),
                          self.port_names)
 
+    @staticmethod
+    def cluster(name):
+        return int(name.split("_")[1])
+
     def pin(self, name, pin):
         return self.routed[name][1][pin]
 
@@ -120,7 +122,10 @@ class Plan:
     # Clusters nearest first. Given the spare flops' clock arrivals, those
     # within CLOCK_REACH times the nearest distance come first, earliest
     # clock first.
-    def take(self, recipes, near, arrivals=None):
+    # With a reach, only clusters within that many times the nearest
+    # distance are tried (with only, that one cluster alone), and None is
+    # returned where none has the spares.
+    def take(self, recipes, near, arrivals=None, reach=None, only=None):
         x, y = self.places[near]
         distance = {index: math.hypot(self.places[self.clusters[index]["tie"]][0] - x,
                                       self.places[self.clusters[index]["tie"]][1] - y) for index in self.clusters}
@@ -130,6 +135,10 @@ class Plan:
             near_ones = [index for index in order if distance[index] <= bound]
             near_ones.sort(key=lambda index: arrivals.get(self.clusters[index].get("flop"), math.inf))
             order = near_ones + [index for index in order if distance[index] > bound]
+        if reach is not None:
+            order = [index for index in order if distance[index] <= reach * distance[order[0]]]
+        if only is not None:
+            order = [index for index in order if index == only]
         for index in order:
             cells = self.clusters[index]
             for recipe in recipes:
@@ -143,6 +152,8 @@ class Plan:
                 if len(taken) == len(recipe):
                     self.free -= set(taken)
                     return recipe, taken
+        if reach is not None:
+            return None
         fail(f"no cluster has spares for any of {recipes}")
 
     def cell(self, name, role, near):
@@ -330,15 +341,18 @@ class Plan:
 
     # INCREMENTS
     # Each event register's QN becomes QN | hold at every load but the scan
-    # chain's, so a held counter adds zero. The positive hold bit through
-    # its buffer reaches a gate about 200 ps after an event register's
-    # output, so the events with less slack than TIGHT_PS, which adds 25 ps
-    # for the routes, take it before the buffer, and the others take the
-    # buffered inverse first. Below DIRECT_PS an event takes the flop's own
-    # inverted output at a NAND2 with the event's inverted output, which
-    # saves the hold bit's inverter and about 80 ps in all. These gates sit
-    # near the register file, so the NAND2 drives the counter's loads without
-    # a buffer.
+    # chain's, so a held counter adds zero. The hold bit reaches a gate
+    # after the event register's output, so the events with less slack than
+    # TIGHT_PS, which adds 25 ps for the routes, take the positive hold bit:
+    # first in the flop's own cluster, straight from its inverter, then at
+    # an OR2 within OR2_REACH times the nearest cluster's distance, then in
+    # any form. Outside the flop's cluster they take it after the buffer,
+    # since that inverter drove gates in three clusters too slowly on top-46
+    # (59 ps, the hit and stall counters 15.8 ps short). The other events
+    # take the buffered inverse in any cluster that has the spares for it,
+    # which keeps the positive buffer to the tight gates. These gates sit
+    # near the register file, so they drive the counter's loads without a
+    # buffer.
     def event_gates(self, slack):
         events = sorted((name for name in self.routed if re.match(EVENTS, name)), key=lambda name: slack.get(name, 0))
         if len(events) != 13 or set(events) != set(slack):
@@ -346,28 +360,22 @@ class Plan:
         buffered = self.hold
         for name in events:
             tight = slack[name] < TIGHT_PS
-            direct = slack[name] < DIRECT_PS
             self.hold = "meco_hold" if tight else buffered
             event = self.pin(name, "QN")
             label = re.sub(r"[^a-z0-9]+", "_", name.split("$")[0].split(".", 1)[1]).strip("_")
             gated = f"meco_{label}_gated"
-            if direct:
-                recipes = DIRECT_RECIPES + POSITIVE_RECIPES
-            elif tight:
-                recipes = POSITIVE_RECIPES
+            if tight:
+                found = (self.take(POSITIVE_RECIPES, name, reach=math.inf, only=self.cluster(self.flop))
+                         or self.take([("or2",)], name, reach=OR2_REACH) or self.take(POSITIVE_RECIPES, name))
             else:
-                recipes = INVERSE_RECIPES + POSITIVE_RECIPES
-            kinds, cells = self.take(recipes, name)
+                found = self.take(INVERSE_RECIPES, name, reach=math.inf) or self.take(POSITIVE_RECIPES, name)
+            kinds, cells = found
+            if tight and self.cluster(cells[0]) != self.cluster(self.flop):
+                self.hold = buffered
             spares = dict(zip(kinds, cells))
             for spare in cells:
                 self.cell(spare, f"gate of {name}", name)
-            if kinds == ("inv", "nand2"):
-                self.output(f"meco_{label}_q", spares["inv"])
-                self.input(spares["inv"], "A", event)
-                self.output(gated, spares["nand2"])
-                self.input(spares["nand2"], "A", f"meco_{label}_q")
-                self.input(spares["nand2"], "B", self.flop_output)
-            elif kinds == ("or2",):
+            if kinds == ("or2",):
                 self.output(gated, spares["or2"])
                 self.input(spares["or2"], "A", event)
                 self.input(spares["or2"], "B", self.hold)
