@@ -1125,6 +1125,36 @@ on the placed bank's views are estimates.
      - none left
      - 0 (own check)
      - 64,564
+   * - meco-30
+     - scu, spares of top-46
+     - routed, GDS
+     - -4.4
+     - not recorded
+     - -4.4 (flow extraction; the half-warp event at the flop's cluster's OR2)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-31
+     - scu, spares of top-46
+     - routed, GDS
+     - 0
+     - 0
+     - +2.6 (flow extraction; tight events in the flop's own cluster first)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
+   * - meco-32
+     - scu, spares of top-46
+     - routed, GDS
+     - 0
+     - 0
+     - +2.6 (flow extraction; meco-31 without the NAND2 recipe)
+     - +3.1 (FF)
+     - none left
+     - 0 (own check)
+     - 64,564
 
 The records are :doc:`bank_outline`, :doc:`top_intake_buffers`,
 :doc:`delay_cells_in_repair`, :doc:`bank_routing`,
@@ -1242,13 +1272,12 @@ built bank-24, top-45, eco-14 and meco-17 again with the same DEFs.
 
 Bank-25 and top-46 were built in the working build folder with 8 threads
 with the SRAM clock buffers over the strap pairs, and eco-15 to eco-18 and
-meco-18 to meco-29 on top-46 (:doc:`bank_drop_top_46`). Meco-19 was meco-18
+meco-18 to meco-32 on top-46 (:doc:`bank_drop_top_46`). Meco-19 was meco-18
 with the new vectors of the single-lane finder and was stopped in its
 proof, meco-23 and meco-29 built meco-21 and meco-27 again with the same
 figures, and meco-26 gave meco-25's figures with one more recipe that no
-event took. Meco-24 to meco-29 change the count-hold plan only, and none of
-them was kept, so the revision is meco-20. A fresh clone built bank-25,
-top-46, eco-18 and meco-20 again with the same figures.
+event took. Meco-21 to meco-32 change the count-hold plan only, and the
+revision is meco-32.
 
 Cell counts at synthesis
 ------------------------

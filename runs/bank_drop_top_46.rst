@@ -104,12 +104,14 @@ Count-hold revision on top-46
   top-45, and its gate (the event's own inverter and a NAND2 with the hold
   flop's output) costs about 56 ps and leaves a 70 ps slew on three loads.
 
-Six further plans were built, each aimed at what the one before showed:
+The hold bit comes from one spare flop with a single weak output, and each
+cluster has two inverters and one OR2. The plans below were each aimed at
+what the one before showed:
 
 ========= =================================================== ============
 run       change to the plan                                  worst setup
 ========= =================================================== ============
-meco-20   as committed                                        -7.3 ps
+meco-20   as before                                           -7.3 ps
 meco-21   the half-warp event at an OR2 with an inverter of   -15.8 ps
           its own on the flop's output
 meco-22   the same for every event under 125 ps               -59.8 ps
@@ -120,6 +122,10 @@ meco-25   tight gates outside the flop's cluster after the    -49.1 ps
 meco-27   meco-25 with the OR2 sought within 2.5 times the    -7.2 ps
           nearest distance and the inverse in any cluster
 meco-28   meco-27 with meco-21's half-warp gate               -25.0 ps
+meco-30   meco-27 with the half-warp event at the OR2 of the  -4.4 ps
+          flop's cluster on the shared hold inverter
+meco-31   meco-30 with tight events in the flop's own         +2.6 ps
+          cluster first
 ========= =================================================== ============
 
 Meco-21 gave the half-warp counter +0.8 ps, but took the OR2 and the
@@ -127,14 +133,31 @@ second inverter of the flop's own cluster, so the hit and stall events
 went 20 um away, behind the shared hold inverter with six loads (59 ps).
 Meco-22 gave the flop's output six loads, which took 151 ps. In meco-24
 and meco-25 the inverse and positive buffers each drove nine loads in
-five clusters (96 and 68 ps). Meco-27 left only the half-warp counter short,
-by 7.2 ps, with the hit counter at +8.7 and the group counter at +2.3 ps,
-and meco-28 moved the half-warp event to its OR2 again at the cost of the
-hit and stall counters. None was kept, since none met timing and meco-27
-is 0.1 ps better than the committed plan. What limits the revision is one
-spare flop with a single weak output, two inverters and one OR2 in each
-cluster, and a half-warp counter whose event has 63.7 ps for a gate of
-about 55 ps on its slowest input.
+five clusters (96 and 68 ps). Meco-27 left only the half-warp counter
+short, by 7.2 ps: with the other events on the buffered inverse in any
+cluster and the tight gates outside the flop's cluster after the positive
+buffer, the shared inverter drove only that buffer and the gates of its
+own cluster (25 ps). Meco-30 gave the half-warp event that cluster's OR2
+on the shared inverter, +2.4 ps, and the hit event went to the next
+cluster's OR2 after the buffer (-4.4 ps). Meco-31 serves tight events in
+the flop's cluster first, so the hit event took its NOR2 and inverter
+there and the stall event the next cluster's OR2. The event's own inverter
+with a NAND2 was no longer the better gate for any event and was taken
+out of the plan (meco-32, the same figures).
+
+============================ ============ ============
+counter (``[31]``)           meco-20      meco-31
+============================ ============ ============
+``halfwarps_count``          -7.3 ps      +2.6 ps
+``groups_count``             not read     +8.9 ps
+``hits_count``               not read     +10.3 ps
+``stalls_count``             not read     +16.6 ps
+============================ ============ ============
+
+Meco-31 uses 41 spares in 7 clusters (36 in meco-20) and routes 85 nets
+again, 17 of them in the way. Every plan from meco-20 on was proven equal
+to the patched RTL before its layout, at the first attempt where the
+proof's log was read (meco-20, meco-25 to meco-28 and meco-30 to meco-32).
 
 Sign-off
 --------
@@ -144,8 +167,8 @@ To be filled from the fresh-clone run.
 Not done or unchecked
 ---------------------
 
-- The count-hold revision misses setup at the half-warp counter by 7.3 ps
-  (meco-20), and the miss stands in signoff/pending.
+- The count-hold revision meets setup by 2.6 ps at the half-warp counter,
+  the thinnest margin of the four levels.
 - The equivalence checker left both wrong edits undecided (no answer)
   rather than failing them, with one NOT-EQUIVALENT among seventeen runs.
   The project's proof still passes only on an EQUIVALENT verdict.
