@@ -47,7 +47,10 @@ proc unlock_start_cells {} {
     }
 }
 
-# Only cells that the stage added, and the nets that they drive, may change
+# Only cells that the stage added, and the nets that they drive or read,
+# may change. A start net that a new cell reads may take a buffer, since
+# the new load's wire can break the slew limit there (0.36 ns at
+# eco_patch_82 on eco-18), but its driver keeps its size.
 proc touch_only_added {} {
     set_dont_touch [get_cells *]
     set_dont_touch [get_nets *]
@@ -56,7 +59,7 @@ proc touch_only_added {} {
         unset_dont_touch [get_cells [$inst getName]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] ni {POWER GROUND}} {
+            if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$net getSigType] ni {POWER GROUND CLOCK}} {
                 unset_dont_touch [get_nets [$net getName]]
             }
         }
@@ -218,6 +221,18 @@ dict for {inst place} $position {
     incr fill_removed [clear_fill $x $y]
     $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
     $inst setPlacementStatus PLACED
+}
+# Fill also goes beside the drivers of the start nets that new cells read,
+# so that repair can buffer such a net near its driver
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $placed [$driver getInst]]} continue
+        lassign [$driver getAvgXY] found x y
+        if {$found} { incr fill_removed [clear_fill $x $y] }
+    }
 }
 lock_start_cells
 detailed_placement
