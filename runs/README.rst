@@ -1045,6 +1045,26 @@ on the placed bank's views are estimates.
      - none left
      - 0 (own check)
      - 64,572
+   * - eco-19
+     - scu, ECO on top-46
+     - routed, GDS
+     - 0
+     - 0
+     - +38.5 (flow extraction; repair on the start nets that new cells read)
+     - +2.4 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
+   * - eco-20
+     - scu, ECO on top-46
+     - routed, GDS
+     - 0
+     - 0
+     - +40.3 (flow extraction; fill out beside those nets' drivers)
+     - +2.7 (FF)
+     - none left
+     - 0 (own check)
+     - not recorded
    * - meco-18
      - scu, spares of top-46
      - edited, proof failed
@@ -1271,7 +1291,7 @@ ECO stages on top-42 and top-43 were stopped before layout. A fresh clone
 built bank-24, top-45, eco-14 and meco-17 again with the same DEFs.
 
 Bank-25 and top-46 were built in the working build folder with 8 threads
-with the SRAM clock buffers over the strap pairs, and eco-15 to eco-18 and
+with the SRAM clock buffers over the strap pairs, and eco-15 to eco-20 and
 meco-18 to meco-32 on top-46 (:doc:`bank_drop_top_46`). Meco-19 was meco-18
 with the new vectors of the single-lane finder and was stopped in its
 proof, meco-23 and meco-29 built meco-21 and meco-27 again with the same
@@ -1334,6 +1354,12 @@ which a fresh clone built again the same), drawn with
 working build with the mended register port, whose DEFs a fresh clone
 built again the same, drawn with ``make pictures-routed RUN_scu_bank=bank-24
 RUN_scu=top-45 RUN_scu_eco=eco-14 RUN_scu_meco=meco-17``.
+``scu_bank_routed_25.png``, ``scu_routed_46.png``, ``scu_routed_46_small.png``,
+``scu_eco_cells_20.png`` and ``scu_meco_spares_32.png`` come from the working
+build with the SRAM clock buffers over the straps, whose DEFs (MD5
+cc1ad787..., 64c33e0b..., ac4c0468... and ba806723...) a fresh clone built
+again the same, drawn with ``make pictures-routed RUN_scu_bank=bank-25
+RUN_scu=top-46 RUN_scu_eco=eco-20 RUN_scu_meco=meco-32``.
 
 .. list-table::
    :header-rows: 1
@@ -1343,6 +1369,34 @@ RUN_scu=top-45 RUN_scu_eco=eco-14 RUN_scu_meco=meco-17``.
      - content
      - pixels
      - size (kB)
+   * - scu_bank_routed_25.png
+     - bank-25
+     - the routed bank with its 45 spare clusters and the SRAM clock buffers
+       over the straps, every layer
+     - 1002 x 1502
+     - 323
+   * - scu_routed_46.png
+     - top-46
+     - the routed top with its 65 spare clusters, every layer
+     - 1444 x 1499
+     - 250
+   * - scu_routed_46_small.png
+     - top-46
+     - the README's picture
+     - 480 x 498
+     - 36
+   * - scu_eco_cells_20.png
+     - eco-20
+     - the single-lane revision in grey under its 97 added cells, each grown
+       to five pixels
+     - 1444 x 1499
+     - 100
+   * - scu_meco_spares_32.png
+     - meco-32
+     - the count-hold revision in grey, its 41 used spares in magenta over
+       the 804 unused ones in cyan
+     - 1444 x 1499
+     - 99
    * - scu_bank_routed_24.png
      - bank-24
      - the routed bank with its 45 spare clusters, every layer
@@ -1355,7 +1409,7 @@ RUN_scu=top-45 RUN_scu_eco=eco-14 RUN_scu_meco=meco-17``.
      - 248
    * - scu_routed_45_small.png
      - top-45
-     - the README's picture
+     - the README's picture of the register port's mend
      - 480 x 498
      - 35
    * - scu_eco_cells_14.png

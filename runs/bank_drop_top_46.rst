@@ -85,6 +85,22 @@ netlist, and the patch points were found again on it.
   repair are placed (1,123 keep-outs, removed before routing). Eco-18:
   setup +19.4 ps, hold +3.3 ps, 86 cells and 4 repair buffers added, none
   removed or moved, 378 nets routed again.
+- A first fresh-clone ``make signoff`` (of 46b7d77) gave SIGNOFF PASS for
+  bank-25 and top-46 and failed eco-18 on one item::
+
+      FAIL  electrical   11 of 13 items passed, 187 s
+              fail slew/func/SS: 2 pins over; worst eco_patch_82/A 0.3603 ns (at most 0.32), rebuffer16101/A 0.3587 ns (at most 0.32)
+
+  The ``CTRL`` decode net, driven by a ``NAND3xp33`` at (290, 176) um,
+  gained the read-back's OR2 at (232, 157) um, and repair could touch only
+  the nets that new cells drive. Eco-19 lets repair buffer the start nets
+  that new cells read (their drivers keep their size): it added a buffer,
+  but beside the new cells, where the fill had been taken out, and the
+  driver still saw 0.354 ns. Eco-20 also takes the fill out beside those
+  nets' drivers, and the buffer went next to the ``NAND3xp33``: no slew,
+  capacitance or fanout miss, setup +40.3 ps, hold +2.7 ps, 86 cells and
+  11 repair buffers added, 385 nets routed again. That run was stopped
+  there, and the run below started from the mended commit.
 
 Count-hold revision on top-46
 -----------------------------
