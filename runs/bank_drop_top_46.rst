@@ -178,7 +178,36 @@ proof's log was read (meco-20, meco-25 to meco-28 and meco-30 to meco-32).
 Sign-off
 --------
 
-To be filled from the fresh-clone run.
+A fresh clone of a1c8fc0 with an empty build folder and the locked limits
+beside it ran ``make signoff RECORD=--record`` in 120 minutes. It built the
+four levels with the working build's DEFs (MD5 cc1ad787, 64c33e0b,
+ac4c0468 and ba806723) and gave::
+
+    SIGNOFF PASS scu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS scu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS scu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS scu_meco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+======== ======== ========== ========== ========= ======================
+level    run      setup (ps) hold (ps)  IR drop   ECO
+======== ======== ========== ========== ========= ======================
+scu_bank bank-25  +53.4      +4.1       0.43%
+scu      top-46   +60.1      +4.1       1.36%
+scu_eco  eco-20   +40.5      +2.3       1.36%     97 added, 353 nets
+scu_meco meco-32  +2.6       +4.1       1.36%     41 spares, 81 nets
+======== ======== ========== ========== ========= ======================
+
+Every own check passed in the same run but the RC slack correlation, at
+both levels::
+
+    check-rc-scu_bank: RC CORRELATION scu_bank FAIL: route stage's estimate: capacitance +5.45% (limit 8%), setup slack -17.7 ps (limit 15 ps) on 4077 nets
+    check-rc-scu: RC CORRELATION scu FAIL: route stage's estimate: capacitance +1.63% (limit 8%), setup slack -20.3 ps (limit 15 ps) on 18330 nets
+
+Bank-24 met the bank's (+11.7 ps). On bank-25 the clock nets' estimate
+costs 3.5 ps of the 17.7, so the gap lies on the signal nets of the new
+worst path, which was not studied. Every bad case failed as expected. The
+case check of the RC script also runs the bank's real extraction as its
+good case, and that failed with the miss.
 
 Not done or unchecked
 ---------------------
@@ -188,4 +217,5 @@ Not done or unchecked
 - The equivalence checker left both wrong edits undecided (no answer)
   rather than failing them, with one NOT-EQUIVALENT among seventeen runs.
   The project's proof still passes only on an EQUIVALENT verdict.
-- The top's RC correlation was not worked.
+- The RC correlation was not worked at either level, and the bank's new
+  miss was not traced to its path.
