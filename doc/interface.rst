@@ -467,8 +467,10 @@ the first edge misses it.
 * ``flush_ack`` is low from edge R + 1 and a flush in progress is abandoned.
   A ``flush_req`` still high when the core logic leaves reset starts a new
   flush.
-* No cycle from edge R up to the rise of ``st_ready`` after the release
-  counts in ``STALLS``.
+* ``STALLS`` counts a stall cycle from edge R on only if it is sampled at
+  the fourth ``clk_core`` edge after ``rst_core_n`` rises or later (the
+  fifth if the first edge misses the release). With ``flush_req`` low,
+  ``st_ready`` is high by then.
 * A synchronizer of ``rst_core_n`` into ``cfg_clk`` holds ``csr_ack`` low
   from the first ``cfg_clk`` edge that sees the reset until it sees the
   release, and no request is taken meanwhile.
