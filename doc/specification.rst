@@ -420,11 +420,11 @@ read, with every start cell locked, and the fill is put back. Repair may
 change only the new cells and the nets that they drive or read, so a start
 net that a new cell reads may take a buffer but its driver keeps its size.
 New cells also stay off sites under clock wires on M1 and M2 near their
-places, so that no clock net is routed again to make way for them. Only the touched nets and the nets whose wires cross a new cell on M1
-or its pins on M2 are routed again, while every other wire is held as
-special wiring. Where a marker is left once the held wires are back, the
-nets that it names are routed again with every other wire held, at most
-twice.
+places, so that no clock net is routed again to make way for them. Only the
+touched nets and the nets whose wires cross a new cell on M1 or its pins on
+M2 are routed again, while every other wire is held as special wiring.
+Where a marker is left once the held wires are back, the nets that it names
+are routed again with every other wire held, at most twice.
 
 =================== ======= ==============================================
 figure              bound   derivation
